@@ -1,0 +1,166 @@
+Balcony-ACQ interface
+=====================
+
+This is what the channelizer, tracking and a test engineer see of the engine:
+its ports, its configuration registers, the records it sends, and what it does
+wherever two requests meet. All timing is in cycles of ``clk`` (694.4 ps). A
+signal is sampled at a rising edge, and "cycle c" is the clock period that
+ends with the edge that samples it.
+
+Ports
+-----
+
+========== === ===== ==============================================================
+port       dir width use
+========== === ===== ==============================================================
+clk        in  1     compute clock, 1.44 GHz
+rst_n      in  1     asynchronous reset, active low, synchronized inside
+smp_data   in  64    sample or configuration word from the channelizer
+smp_valid  in  1     smp_data holds a word this cycle
+hof_data   out 64    hand-off record to tracking
+hof_valid  out 1     hof_data holds a record
+hof_ready  in  1     tracking takes the record at this edge
+scan_en    in  1     scan shift enable (0 in functional mode)
+scan_in    in  16    scan chain inputs
+scan_out   out 16    scan chain outputs
+========== === ===== ==============================================================
+
+The sample bus has no ready. Every word with smp_valid at 1 is taken unless the
+engine is in reset. The hand-off port is a valid/ready interface: a record
+moves at an edge where hof_valid and hof_ready are both 1. Once hof_valid is 1,
+it and hof_data stay unchanged until that edge. hof_valid and hof_data come
+straight from registers and never depend on hof_ready in the same cycle.
+
+Sample words
+------------
+
+A word carries four samples, the earliest in bits 15:0. Each sample has I in
+its low byte and Q in its high byte, two's complement, within -127 to +127.
+A sample of -128 never comes from the channelizer, which is what makes the
+packet header below unambiguous.
+
+Configuration packets
+---------------------
+
+A word whose bits 63:16 are ``48'h8080_8080_8080`` is a packet header, with an
+opcode in bits 15:8 and an argument in bits 7:0.
+
+====== ====== =================================================================
+opcode name   action
+====== ====== =================================================================
+0x01   WRITE  the next word with smp_valid is written into register ARG,
+              whatever its value (even a header pattern)
+0x02   START  starts the capture of a burst with tag ARG
+other         ignored
+====== ====== =================================================================
+
+Headers and the data word of a WRITE are never stored as samples or counted
+among a capture's words. A WRITE to an unknown register address consumes its
+data word and changes nothing. A WRITE's new value is seen by the first START
+after its data word, even in the next cycle.
+
+Registers
+---------
+
+======= ========== ======= ====================================================
+address name       bits    meaning and reset value
+======= ========== ======= ====================================================
+0x00    CODE_SEED  12:0    seed of LFSR A, reset 13'h0001
+                   28:16   seed of LFSR B, reset 13'h0001
+0x01    DOPPLER    23:0    DOPPLER_START, phase increment of bin 0 per sample
+                           (a 24-bit fraction of a cycle, two's complement),
+                           reset 24'hFE_0000 (-32 steps)
+                   47:24   DOPPLER_STEP, increment between bins, reset 24'h00_1000
+                           (about 5.5 kHz)
+                   54:48   BINS, number of bins, reset 64
+0x02    THRESHOLD  15:0    detection threshold as a multiple of the mean, 8.8
+                           unsigned, reset 16'h0800 (8.0)
+======= ========== ======= ====================================================
+
+Other bits are ignored. Every START keeps its own copy of all three registers,
+so a WRITE during a capture or a search changes only later bursts. BINS is
+clamped when the copy is taken: 0 searches one bin, and values above 64 search
+64.
+
+Hand-off records
+----------------
+
+======= ==============================================================
+bits    field
+======= ==============================================================
+63:56   burst tag
+55:54   rank (0 is the best)
+53      detection
+52      last record of this burst
+51      dropped record
+50:43   zero
+42:32   phase in half chips (0 to 2,047)
+31:30   zero
+29:24   Doppler bin (0 to 63)
+23:0    energy (for a dropped record: bits 23:8 zero, bits 7:0 the lost count)
+======= ==============================================================
+
+Every START ends in exactly one of two outcomes:
+
+* It is searched. The search sends one to four records with its tag, rank 0
+  first. If its best local maximum passes the threshold, one record goes out
+  for each of the up to four largest local maxima that pass, with the
+  detection flag set. Otherwise one record goes out for the best local
+  maximum with the detection flag clear. The last record has ``last`` set.
+* It is dropped. It is then counted in a dropped record, whose tag is the
+  first dropped START's and whose count (saturating at 255) says how many
+  consecutive STARTs it stands for, this one included.
+
+Records of one search leave in rank order. A dropped record leaves ahead of
+search records that are still waiting. Otherwise records leave in the order
+they were formed.
+
+Where requests meet
+-------------------
+
+================================== ============================================
+case                               outcome
+================================== ============================================
+START while a capture is running   dropped, and the capture carries on
+START with no free bank            dropped
+START while a dropped record waits dropped, and counted into the waiting record
+WRITE during a capture             takes effect for later STARTs, and its two
+                                   words are not stored
+WRITE during a search              takes effect for later STARTs only
+unknown opcode during a capture    ignored, and not stored
+burst full while a search runs     waits in its bank until the search and its
+                                   scan are done
+hof_ready low                      records wait. Once the queue is full, the
+                                   scan of the finished search waits, so the
+                                   next search waits too, and new STARTs are
+                                   dropped as banks fill
+reset                              see below
+================================== ============================================
+
+A dropped record is formed in its slot on the first drop and counted up on
+each later one until the output takes it. A drop in the cycle the output takes
+it starts a new record.
+
+Reset
+-----
+
+Reset is asynchronous at the pin and synchronized inside. The clock must run
+while rst_n is low, and rst_n must stay low for at least eight cycles. A reset
+aborts whatever is running: captures, searches, scans and queued records are
+lost without a record, both banks become free, and the registers return to
+their reset values. If F0 is the first edge at which the synchronizer samples
+rst_n low, hof_valid is 0 from edge F0 + 3 until a new record is formed.
+
+Let E0 be the first rising edge at which the synchronizer samples rst_n high.
+Words presented at edges up to and including E0 + 2 are ignored. The first word
+that can be taken is the one sampled at edge E0 + 3. A START there is accepted
+and its burst is searched with the reset values of the registers.
+
+Throughput
+----------
+
+A burst searched with B bins, with the engine idle when its capture ends and
+hof_ready held high, sends its last record about ``B * G * 384 + 2,400`` cycles
+after its last word, where ``G = ceil(2048 / 8N)``. At N = 32 and 64 bins that
+is about 199,000 cycles, within one preamble time of 524,288 cycles, so the
+engine keeps pace with back-to-back bursts.

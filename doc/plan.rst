@@ -1,0 +1,415 @@
+Balcony-ACQ specification
+=========================
+
+Balcony-ACQ finds the code phase and Doppler offset of each user burst on one
+beam channel of the relay return-link receiver. It captures the 4,096-chip
+BPSK preamble of a burst into one of two sample banks, replays it 16 samples
+per cycle through a derotator, correlates it in 256 correlators spread over
+eight identical tiles, keeps the best energy of every code phase over up to 64
+Doppler bins, and hands the strongest peaks to tracking. The receiver carries
+twelve of these engines. Each is an ASAP7 hard macro with one compute clock of
+1.44 GHz.
+
+This document is the specification. What is visible at the ports and
+registers, including every case where requests meet, is in the interface
+description (doc/interface.rst). The plan review and its tests are in
+doc/design_review.rst.
+
+Rates and search arithmetic
+---------------------------
+
+The channelizer sends 8-bit I/Q at 22.5 Msample/s (two samples per chip at
+11.25 Mchip/s), four samples to a 64-bit word. Our clock is 64 times the sample
+rate, 1.44 GHz (694.4 ps), so a word arrives at most every 256 cycles. The
+capture unit can still take a word every cycle, which the testbench uses to
+fill a bank quickly.
+
+A preamble is 8,192 samples (2,048 words), exactly one bank of eight 256x64
+SRAMs. Word ``w`` of a burst lives in SRAM ``w mod 8`` of its bank, row
+``w / 8``.
+
+A hypothesis is a code phase ``tau`` in half chips (0 to 2,047, so the burst
+start is searched over 1,024 chips) and a Doppler bin ``b``. The correlator for
+``tau`` integrates 6,144 samples (3,072 chips) in three coherent segments of
+2,048 samples (1,024 chips) and adds the three energies.
+
+``N`` is the number of correlators per tile (``CORRELATORS`` in ``acq_pkg``,
+32, legal only at even values from 16 to 40). One pass tests ``8N`` adjacent
+phases at one bin and lasts 6,144 / 16 = 384 cycles. A search runs
+``G = ceil(2048 / 8N)`` groups for each of ``B`` bins, bins outside and groups
+inside, so it takes ``B * G * 384`` cycles of passes. At N = 32 and B = 64 that
+is 196,608 cycles (137 us) against 524,288 cycles for one preamble. At N = 16
+it is 393,216 cycles and still keeps pace with back-to-back bursts.
+
+Group ``g`` covers phases ``S = min(8N * g, 2048 - 8N)`` to ``S + 8N - 1``.
+The last group is pulled back where ``8N`` does not divide 2,048, so it
+repeats a few phases of the one before it, and no phase reaches 2,048. In
+cycle ``t`` (0 to 383) of a pass, lane ``l`` (0 to 15) carries sample
+
+    n = S + 8N + 16t + l
+
+and correlator ``j`` (0 to 8N - 1, tile ``j / N``, local index ``i = j mod N``)
+tests ``tau = S + j`` with code half chip
+
+    h = n - tau = 8N + 16t + l - j
+
+Because the replay starts ``8N`` samples after ``S``, ``h`` runs from 1 to
+``8N + 6143`` and every correlator sees valid code in every cycle. Each of its
+three segments is a full 1,024 chips, and one dump serves all 256
+accumulators. The last sample read is ``S + 8N + 6143``, at most 8,191. The
+first word read in a pass is ``(S + 8N) / 4``, a multiple of four because N is
+even, so a cycle always reads SRAMs 0 to 3 or 4 to 7 of one row.
+
+Example at N = 32: group 3 has S = 768, reads samples 1,024 to 7,167 (words
+256 to 1,791), and correlator 40 (tile 1, local 8) tests phase 808 with code
+half chips 216 to 6,359.
+
+Spreading code
+--------------
+
+The code chip ``k`` (``k = 0`` is the first chip of the preamble) is
+``a(k) xor b(k)``, where ``a`` and ``b`` are the outputs of two 13-bit
+Fibonacci LFSRs loaded with the burst's seeds. Each register shifts right. Its
+output is bit 0, and the new bit 12 is the XOR of the feedback taps:
+
+======== ============== ===================
+register taps            polynomial
+======== ============== ===================
+A        bits 0, 1, 3, 4 x^13 + x^4 + x^3 + x + 1
+B        bits 0, 1, 6, 7 x^13 + x^7 + x^6 + x + 1
+======== ============== ===================
+
+``a(0)`` is bit 0 of seed A before any shift. Both polynomials are primitive
+(period 8,191). A seed of zero stays zero, which is legal but makes a poor
+code. A chip bit of 0 means +1 and a bit of 1 means -1. Half chips ``2k`` and
+``2k + 1`` carry chip ``k``.
+
+The code window holds ``8N + 15`` half chips. In cycle ``t`` its element ``k``
+is half chip ``16t + 1 + k``. Correlator ``j`` in lane ``l`` uses element
+``8N - 1 - j + l``. Tile ``T`` receives elements ``N(7 - T)`` to
+``N(7 - T) + N + 14`` as ``bc_code``, and its local correlator ``i`` in lane
+``l`` uses ``bc_code[N - 1 - i + l]``.
+
+The window is the same at the start of every pass, because ``h`` does not
+depend on the group. The code generator therefore runs the two LFSRs once at
+the start of a search for ``4N + 8`` chips (``N/2 + 1`` cycles at eight chips
+per cycle), keeps that first window and the LFSR states after it, and reloads
+both at the start of every pass. In each later cycle the window moves by 16
+half chips and eight new chips enter.
+
+Feeder and derotation
+---------------------
+
+The feeder reads four words per cycle, selects them into 16 lanes, and removes
+the Doppler hypothesis of the pass. Sample ``m`` of a word (0 to 3, the
+earliest in bits 15:0) has I in bits ``16m + 7 : 16m`` and Q in bits
+``16m + 15 : 16m + 8``, both two's complement and limited to -127 to +127 by
+the channelizer.
+
+The phase increment of bin ``b`` is ``f = (DOPPLER_START + b * DOPPLER_STEP)
+mod 2^24`` per sample. Lane ``l`` in cycle ``t`` of a pass is rotated by
+
+    phi = (f * (16t + l)) mod 2^24
+
+so the phase starts at zero in every pass. A constant phase within a pass
+cancels in the energy, so this loses nothing. The top eight bits of ``phi``
+index two 256-entry tables of 7-bit signed values:
+
+    C[k] = round(63 * cos(2 pi k / 256)),  S[k] = round(63 * sin(2 pi k / 256))
+
+(rounded half away from zero, so every entry lies in -63 to +63). The table in
+the RTL is generated from this formula by ``model/trig_table.py``. With
+``c = C[phi[23:16]]`` and ``s = S[phi[23:16]]``:
+
+    yI = I * c + Q * s
+    yQ = Q * c - I * s
+
+Each result is divided by 1,024, rounded half away from zero
+(``sign(y) * floor((|y| + 512) / 1024)``) and saturated to -7 to +7. The
+symmetric range keeps the despreader's negation inside four bits. A full-scale
+input of 127 maps to about 7.8 before saturation. Example: I = 100, Q = -20,
+phi = 0 gives yI = 6,300, which rounds to 6, and yQ = -1,260, which rounds to -1.
+
+Feed pipeline
+-------------
+
+The latency from the sample-buffer read address to the accumulator update is
+12 cycles in every tile, against the limit of 13. The spare cycle is kept for
+closure. The code window and the pass flags travel through matching stages,
+so the code for sample ``n`` reaches every tile in the same cycle as the
+sample.
+
+==== =========================================================== =========================
+edge stage                                                        place
+==== =========================================================== =========================
+0    read address register                                        feeder, beside the SRAM pins
+1    SRAM takes the address                                       sample buffer
+2    read data register                                           beside each SRAM
+3    lane select (SRAMs 0 to 3 or 4 to 7 into 16 lanes)           feeder
+4    partial products of the complex multiply                     feeder
+5    sums and rounding                                            feeder
+6    saturation, feeder output register                           feeder east edge
+7    broadcast stage A, one copy per tile column                  top, west end of the spine
+8    broadcast stage B, one copy per tile                         top, spine beside each tile
+9    tile input register, one copy per correlator group           tile
+10   despread and first adder levels                              tile
+11   rest of the 16-sample adder tree                             tile
+12   accumulator add with its dump mux                            tile
+==== =========================================================== =========================
+
+A sample whose read address is at the SRAM pins in cycle ``a`` is on the tile
+ports in cycle ``a + 8`` and updates the accumulators at the edge that ends
+cycle ``a + 11``.
+
+Correlator tile
+---------------
+
+Each tile holds N correlators, one shared squarer, the noncoherent sums and a
+result buffer. The tile registers every input at its ports.
+
+Correlator ``i`` negates lane ``l``'s I and Q where its code bit is 1, adds the
+16 lanes (each sum lies in -112 to +112), and adds the sum into an 18-bit
+accumulator for I and one for Q. ``bc_dump`` marks the last sample cycle of a
+segment. In that cycle the dump register takes ``acc + sum``, the whole
+segment, and the accumulator restarts at zero, so no sum crosses from one
+segment, pass or search into the next. The add and its dump mux stay in one
+cycle. After reset the accumulators are at a segment start.
+
+The squarer then takes one correlator per cycle. It drops six LSBs of each
+dump value by an arithmetic shift, squares both and adds them:
+
+    e = (D_I >>> 6)^2 + (D_Q >>> 6)^2
+
+The noncoherent sum of a correlator is ``e`` after the first segment of a pass
+(``bc_first``), ``sat24(nc + e)`` after the second, and the result
+``sat24(nc + e)`` after the last (``bc_last``), which goes into the result
+buffer. ``sat24`` saturates at 2^24 - 1. The largest possible segment sum is
+128 cycles of 112, so ``|D| <= 14,336``, ``e <= 100,352`` and the three-segment
+total stays far below the saturation point. Saturation is kept as a guard.
+
+The results of a pass are all in the result buffer ``N + 16`` cycles after the
+cycle in which ``bc_valid``, ``bc_dump`` and ``bc_last`` were on the tile
+ports, and stay unchanged until at least ``384 + N + 4`` cycles after it.
+``res_read`` in cycle ``r`` gives ``res_valid`` in cycles ``r + 2`` to
+``r + N + 1``, with the results of correlators 0 to N - 1 in order on
+``res_energy``. Both outputs are zero in every other cycle, so the top can OR
+the eight tiles' result buses. A ``res_read`` during a read-out is ignored.
+
+Result collection and tally
+---------------------------
+
+The result collector reads the tiles one after another in phase order. For a
+pass whose last read address was at the SRAM pins in cycle ``a``, search
+control pulses ``collect_start`` in cycle ``a + N + 23``, the collector raises
+``res_read`` of tile ``T`` in cycle ``a + N + 24 + T * N``, and the results
+arrive two cycles later, one per cycle. Result ``j`` of the pass belongs to
+phase ``S + j``. The last tile's read-out ends in cycle ``a + 9N + 25``. The
+next pass's results can change no earlier than cycle ``a + N + 396``, which
+leaves 51 cycles at N = 40.
+
+The tally keeps, for every phase ``p``, the best energy over the bins searched
+so far and its bin, in eight 256x32 SRAMs (phase ``p`` in SRAM ``p mod 8``,
+row ``p / 8``, word ``{2'b00, bin[5:0], energy[23:0]}``). In the first bin of
+a search the result is written without a read, so no clear is needed after
+reset. In later bins the stored word is read and replaced only if the new
+energy is strictly greater, so on a tie the earlier bin stays. Consecutive
+phases fall in different SRAMs, so each SRAM sees at most one read and one
+write in any eight cycles. The repeated phases of a pulled-back last group are
+written twice with the same result.
+
+Threshold and hand-off records
+------------------------------
+
+After the last update of a search is written, the threshold unit scans the
+tally once, one phase per cycle in ascending order (2,048 cycles). It forms the
+sum of all energies and keeps the four largest local maxima. Phase ``p`` is a
+local maximum if ``E[p] > E[p-1]`` and ``E[p] >= E[p+1]``, where a missing
+neighbour (at phases 0 and 2,047) is ignored. Ranking only local maxima keeps
+the half-amplitude neighbours of one strong peak from displacing weaker peaks
+elsewhere. The first occurrence of the largest energy is always a local
+maximum, so there is at least one candidate. Among equal energies the lower
+phase ranks first.
+
+With ``mean = floor(sum / 2048)`` and the 8.8 threshold ``T``, candidate ``k``
+is a detection if
+
+    E_k * 256 > T * mean
+
+The search sends one record for each detection, best first, the last with its
+``last`` flag set. If the best candidate is not a detection, it sends one
+record for that candidate with the detection flag clear. So a search sends one
+to four records.
+
+The record layout:
+
+======= ==============================================================
+bits    field
+======= ==============================================================
+63:56   burst tag
+55:54   rank (0 is the best)
+53      detection
+52      last record of this burst
+51      dropped record
+50:43   zero
+42:32   phase in half chips
+31:30   zero
+29:24   bin
+23:0    energy (for a dropped record: bits 7:0 hold the lost count)
+======= ==============================================================
+
+A dropped record has rank 0, detection 0, last 1 and dropped 1, the tag of the
+first START that it reports, and the number of STARTs that it reports in bits
+7:0, saturating at 255. Tags are expected to increase by one per START, so
+tracking can name every lost burst from the first tag and the count.
+
+The hand-off unit holds a four-entry queue for search records, one slot for a
+dropped record, and a registered output with a skid buffer. When the output
+can take a record, a waiting dropped record goes first. Search records of one
+burst leave in rank order. While a dropped record waits in its slot, every
+further START is dropped and counted into it, which keeps its tags
+consecutive. hof_ready drives the load enables of the output and skid
+registers directly, because a ready registered first would let tracking take
+a record twice.
+
+Capture, banks and search control
+---------------------------------
+
+Configuration packets share the sample bus (see doc/interface.rst for the
+word formats and registers). A START is accepted only if no capture is in
+progress, a bank is free and no dropped record waits. An accepted START takes
+a snapshot of the configuration registers for its bank (seeds, Doppler start
+and step, clamped bin count, threshold, tag), and the next 2,048 sample words
+are written into the lowest-numbered free bank. Packet headers and the data
+word of a WRITE are never stored or counted. Any other START is dropped.
+
+Each bank is free, capturing, full or searched. Search control starts a search
+when it is idle and a bank is full, taking banks in the order their captures
+ended. A search preloads the code window, runs its passes back to back with no
+gap, and frees its bank as soon as the last read address of the last pass has
+been issued. It then waits for the threshold unit to finish its scan and hand
+its last record to the hand-off queue (``scan_done``) before the next search
+may start, so no search writes the tally while the previous one is being
+scanned. A burst that waits meanwhile stays in its bank.
+
+The search time, from the cycle its bank becomes full and the engine is idle
+to the acceptance of its last record with hof_ready held high, is
+``B * G * 384`` plus about ``N/2 + 9N + 2,100`` cycles of preload, read-out,
+tally pipeline and scan, about 199,000 cycles at N = 32 and B = 64. The
+specification's limit is one preamble time, 524,288 cycles.
+
+Reset
+-----
+
+rst_n is asynchronous at the pin, active low, and goes through a two-stage
+synchronizer (``acq_synchronizer``) and one distribution register before the
+top's units see it. The tiles receive it through further pipeline registers.
+Every other flop has a synchronous reset or none, because ASAP7's scan flops
+have no asynchronous reset. Reset clears every valid, state and counter,
+frees both banks, empties the record queue and sets the configuration
+registers to their reset values. SRAM contents are never assumed after reset.
+
+The clock must run while rst_n is low. rst_n must stay low for at least eight
+cycles. Its longest internal path is the two synchronizer stages, the
+distribution register and three pipeline stages to the tiles, so an eight-cycle
+pulse reaches every flop, and the tile needs four cycles of asserted reset to
+return its squarer and read-out to idle. Clock gates are enabled during reset,
+so the reset reaches every gated flop.
+
+Clock, modes and test
+---------------------
+
+There is one clock, ``clk``. The modes are ``func`` (694.4 ps, scan_en at 0)
+and ``shift`` (10 ns, scan_en at 1). Scan is full and mux-D. Each tile has two
+chains. Top chain ``c`` runs from ``scan_in[c]`` through chain ``c mod 2`` of
+tile ``c / 2`` and then through a segment of top flops to ``scan_out[c]``, so
+the 16 top chains have equal length. No chain ends on a synchronizer stage.
+``acq_clock_gate`` (the ICG cell) gates the squarer, noncoherent and result
+registers, the configuration and snapshot registers, and each tile's datapath
+between searches. Its test enable is scan_en.
+
+LVT is the base flavour. SLVT is used only where timing needs it, on at most
+35% of cells.
+
+Port budgets
+------------
+
+At the top, sample and configuration inputs have 280 ps of input delay, and
+the hand-off outputs and hof_ready 345 ps, against the mean clock arrival at
+the port registers. Every input and output is registered at the port, except
+hof_ready, which drives the hof output and skid registers' load enables
+directly (about 328 ps for its enable tree after the 21 ps uncertainty). Scan
+ports get half of the 10 ns shift period.
+
+The tile's inputs come from the stage B registers in the spine beside its
+pins, and its outputs go to the result collector's OR tree. The tile is timed
+with 250 ps of input delay on every input and 350 ps of output delay on
+res_energy and res_valid, both against its mean clock arrival. That leaves the
+top 423 ps for the clock-to-output of stage B and the drop into the tile, and
+323 ps for the result bus's run to the collector. Flat timing of the whole
+hierarchy checks both sides together.
+
+Levels and floorplan
+--------------------
+
+=========== ========= ================= ===========
+level       module    instances         signoff name
+=========== ========= ================= ===========
+tile        acq_tile  u_tile_0 to 7     acq_tile
+top         acq_top   one               acq_top
+=========== ========= ================= ===========
+
+The tile is hardened once and placed eight times. It is logic only, routed on
+M1 to M5 with its supply pins on M5, at 68% starting utilization and an aspect
+of about 1:2 (taller than wide), with its pins on the south edge. Its outline
+is derived from the synthesized cell area. The estimate of 35,000 cells at
+about 0.13 um2 each is 4,550 um2 of cells, so at 68% the core is about 58 um
+wide and 116 um tall. The figure from the first synthesis replaces it.
+
+The top routes signals on M1 to M7 and carries power on M8 and M9. The wide
+interfaces sit on the west edge in the channelizer's and the tracking block's
+pin order (``pins/``), smp_* in the north half and hof_* in the south half.
+The sample SRAMs stand in columns west of the feeder, bank 0 north and bank 1
+south, with their pin edges facing shared logic channels. The tally SRAMs sit
+south-west near the threshold and hand-off logic, so the 345 ps output budget
+leaves the hof registers close to their pins. The feeder is a strip between
+the SRAMs and the tiles, level with the spine. The eight tiles stand in two
+rows of four with 10 um channels, the north row mirrored (MX) so that both
+rows' pins face the spine between them. The broadcast and result buses run
+east and west on M6 over the tile rows, which the tiles leave free, and drop
+on M7 into the spine, whose 10 um hold only the stage B copies and the drops
+to each tile's pins.
+
+Power
+-----
+
+The static drop budget of 3% per rail is shared as 1% in the tile and 2% at
+the top, because the drops add. The SRAM estimates are 4 mW per 256x64 and
+2 mW per 256x32 (80 mW in all). Figures that rest on these estimates, or on
+the SRAMs' abstract views, are estimates. The top's drop is judged with each
+tile's power from the tile's own run and with feed points at bump positions,
+not at every strap.
+
+Unit interfaces inside the top
+------------------------------
+
+The units of the top meet at these signals. All are synchronous to ``clk``
+and active high. ``rst`` is the distributed reset.
+
+================= ============== ========= ==============================================
+signal            from           to        meaning
+================= ============== ========= ==============================================
+collect_start     search control collector pulse, cycle ``a + N + 23`` of each pass
+collect_offset    search control collector ``S`` of that pass (11 bits), valid with the pulse
+collect_bin       search control collector bin of that pass (6 bits), valid with the pulse
+collect_first_bin search control collector the pass belongs to bin 0, valid with the pulse
+collect_last      search control collector the last pass of the search, valid with the pulse
+search_tag        search control threshold  tag of the running search, stable until the next search starts
+search_threshold  search control threshold  its 8.8 threshold, stable likewise
+scan_done         threshold      search     pulse, the last record of a scan is in the hand-off queue
+drop_valid        capture        hand-off  pulse, one START was dropped
+drop_tag          capture        hand-off  its tag, valid with the pulse
+drop_pending      hand-off       capture   a dropped record waits in its slot
+res_read[7:0]     collector      tiles     one per tile
+res_valid[7:0]    tiles          collector one per tile
+res_energy        tiles          collector 8 x 24 bits, one field per tile
+================= ============== ========= ==============================================
