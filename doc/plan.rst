@@ -72,12 +72,12 @@ The code chip ``k`` (``k = 0`` is the first chip of the preamble) is
 Fibonacci LFSRs loaded with the burst's seeds. Each register shifts right. Its
 output is bit 0, and the new bit 12 is the XOR of the feedback taps:
 
-======== ============== ===================
+======== =============== =========================
 register taps            polynomial
-======== ============== ===================
+======== =============== =========================
 A        bits 0, 1, 3, 4 x^13 + x^4 + x^3 + x + 1
 B        bits 0, 1, 6, 7 x^13 + x^7 + x^6 + x + 1
-======== ============== ===================
+======== =============== =========================
 
 ``a(0)`` is bit 0 of seed A before any shift. Both polynomials are primitive
 (period 8,191). A seed of zero stays zero, which is legal but makes a poor

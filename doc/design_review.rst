@@ -1,0 +1,95 @@
+Plan review
+===========
+
+The plan was reviewed twice before design work, each time against the
+requirements alone, by working concrete cases through it. Every finding below
+had a failing case against the plan as first written. The fix is now part of
+the specification (doc/plan.rst), and each finding names the test or run that
+covers it. A run marked "first full pass" has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - finding
+     - severity
+     - failing case against the first plan
+     - fix
+     - test or run
+   * - R1
+     - serious
+     - With ``acc = dump ? sum : acc + sum``, the last cycle's sum of a segment went into the next segment, and after a search into the next burst.
+     - The dump register takes ``acc + sum`` and the accumulator restarts.
+     - Every bench run compares energies bit for bit with the model. test=workload runs two searches back to back.
+   * - R2
+     - serious
+     - A registered hof_ready lets tracking take each record twice while it holds ready high.
+     - hof_ready drives the output and skid load enables directly.
+     - The bench's protocol checks in every run, with ready high (test=workload) and toggling (test=stall).
+   * - R3
+     - serious
+     - The 10 um spine has 156 M6 tracks for about 1,360 bus wires.
+     - Buses run on M6 over the tile rows and drop on M7 into the spine.
+     - Top global route without overflow, with its congestion map (first full pass).
+   * - R4
+     - serious
+     - At N = 17 group 1 starts on SRAM 2, which the lane select cannot form.
+     - CORRELATORS is even only, and odd values fail elaboration.
+     - Model test of every even N from 16 to 40. The tile's elaboration check.
+   * - R5
+     - serious
+     - A long hof_ready stall overflows any finite queue and loses a tag silently.
+     - One slot keeps a dropped record with a saturating count.
+     - test=stall, with more than 255 drops in a row.
+   * - R6
+     - serious
+     - A START right after reset, or with a bin count of 0, scans tally words never written. A count of 100 stores bin 64 as bin 0 and overruns the burst time.
+     - Reset values for every register, the bin count clamped to 1 to 64, clock gates enabled in reset.
+     - test=reset (START at E0 + 3), test=nodetect (counts 0 and 1), test=workload (64 and 100), and the four-state run with no unknown control output.
+   * - R7
+     - moderate
+     - The SRAM field draws 5.7 W/mm2 and the tiles half the power, which the top's drop must include.
+     - The grid over the SRAMs is sized for it, and the top's drop uses each tile's own power.
+     - The top's IR report (first full pass).
+   * - R8
+     - minor
+     - 4,550 um2 of cells in a 60 x 120 um tile is 63%, not 68%.
+     - The tile outline is derived from the synthesized area.
+     - Floorplan check in CI (utilization and aspect).
+   * - S1
+     - serious
+     - A START during a capture either strands the first bank or loses its tag.
+     - The START is dropped and the capture carries on.
+     - test=drops
+   * - S2
+     - serious
+     - Search 2 can write the tally 135 cycles after search 1's last update, long before the 2,048-phase scan is done.
+     - Search control waits for the scan to finish before the next search starts.
+     - test=stall and test=drops (a full bank waits).
+   * - S3
+     - moderate
+     - The four largest energies of one arrival are its peak and its half-chip neighbours, so weaker arrivals are not reported.
+     - Only local maxima are ranked.
+     - Model test of the three-peak case, and test=detect.
+   * - S4
+     - serious
+     - A WRITE during a capture stores its two words as samples and shifts the rest of the burst by eight half chips.
+     - Headers and WRITE data words are never stored or counted.
+     - test=config
+   * - S5
+     - moderate
+     - Correlator 255 starts with 255 samples of zero code, so its first segment is 896.5 chips and its energy 92% of the best.
+     - The replay starts at ``S + 8N`` with a preloaded code window, so every segment is 1,024 chips.
+     - Model tests of the pass arithmetic, and every bench run's bit-exact energies.
+   * - S6
+     - moderate
+     - A merged dropped record carries one tag for several lost STARTs, so tracking cannot name them.
+     - The record carries the first tag and the count, and no START is accepted while it waits, so its tags are consecutive.
+     - test=stall
+
+The S5 fix changed the plan's pass arithmetic (the sample and code offsets and
+the preload of the code window) and removed the tile's code-enable port,
+because every correlator now sees valid code in every cycle. The change was
+checked the same way, by the worked example in doc/plan.rst ("Rates and search
+arithmetic") and by model tests that recompute the alignment, the sample range
+and the phase coverage for every even N.
