@@ -1,0 +1,405 @@
+// Threshold unit. After a search we read the tally once, one phase per cycle
+// from 0 to 2047, adding up every energy and keeping the four largest local
+// maxima in rank order. The mean then gives the bar, threshold times mean
+// over 256, and every kept maximum above it leaves as a hand-off record, best
+// first. If even the best one misses, it leaves alone with detection clear.
+module acq_threshold (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        scan_start,
+  input  logic [7:0]  search_tag,
+  input  logic [15:0] search_threshold,
+
+  output logic        scan_read,
+  output logic [10:0] scan_phase,
+  input  logic        scan_data_valid,
+  input  logic [5:0]  scan_data_bin,
+  input  logic [23:0] scan_data_energy,
+
+  output logic        rec_valid,
+  output logic [63:0] rec_data,
+  input  logic        rec_ready,
+  output logic        scan_done
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SCAN,
+    MULTIPLY,
+    BAR,
+    JUDGE,
+    LOAD,
+    SEND
+  } state_t;
+
+  state_t state;
+  logic   start;
+  logic   insert_last;
+  logic   multiply_done;
+  logic   send_done;
+
+  assign start = scan_start & (state == IDLE);
+
+  // Sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE:     if (start) state <= SCAN;
+        SCAN:     if (insert_last) state <= MULTIPLY;
+        MULTIPLY: if (multiply_done) state <= BAR;
+        BAR:      state <= JUDGE;
+        JUDGE:    state <= LOAD;
+        LOAD:     state <= SEND;
+        SEND:     if (send_done) state <= IDLE;
+        default:  state <= IDLE;
+      endcase
+    end
+  end
+
+  // Tally reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_read  <= 1'b0;
+      scan_phase <= 11'd0;
+    end else if (start) begin
+      scan_read  <= 1'b1;
+      scan_phase <= 11'd0;
+    end else if (scan_read) begin
+      scan_phase <= scan_phase + 11'd1;
+      if (scan_phase == 11'd2047) begin
+        scan_read <= 1'b0;
+      end
+    end
+  end
+
+  // Returning phase count
+  logic [10:0] data_phase;
+  logic        data_last;
+
+  assign data_last = scan_data_valid & (data_phase == 11'd2047);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_phase <= 11'd0;
+    end else if (start) begin
+      data_phase <= 11'd0;
+    end else if (scan_data_valid) begin
+      data_phase <= data_phase + 11'd1;
+    end
+  end
+
+  // Energy sum
+  // The 35-bit sum is split at bit 18 and the upper half runs a cycle
+  // behind on the carry of the lower one.
+  logic [17:0] sum_low;
+  logic [16:0] sum_high;
+  logic        sum_carry;
+  logic [5:0]  sum_pending;
+  logic        sum_step;
+  logic [18:0] sum_low_next;
+  logic [23:0] mean;
+
+  assign sum_low_next = {1'b0, sum_low} + {1'b0, scan_data_energy[17:0]};
+  assign mean         = {sum_high, sum_low[17:11]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_step <= 1'b0;
+    end else begin
+      sum_step <= scan_data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      sum_low     <= 18'd0;
+      sum_carry   <= 1'b0;
+      sum_pending <= 6'd0;
+    end else if (scan_data_valid) begin
+      sum_low     <= sum_low_next[17:0];
+      sum_carry   <= sum_low_next[18];
+      sum_pending <= scan_data_energy[23:18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      sum_high <= 17'd0;
+    end else if (sum_step) begin
+      sum_high <= sum_high + {11'd0, sum_pending} + {16'd0, sum_carry};
+    end
+  end
+
+  // Peak window
+  // A phase rises if it beats its left neighbour, and it is a local maximum
+  // if it rises and the next phase does not. Phase 0 always rises and
+  // phase 2047 has no right neighbour to beat it.
+  logic        current_valid;
+  logic        current_last;
+  logic        current_rising;
+  logic [23:0] current_energy;
+  logic [10:0] current_phase;
+  logic [5:0]  current_bin;
+  logic        incoming_greater;
+  logic        peak;
+
+  assign incoming_greater = scan_data_energy > current_energy;
+  assign peak             = current_valid & current_rising & (current_last | ~incoming_greater);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_valid <= 1'b0;
+      current_last  <= 1'b0;
+    end else begin
+      current_valid <= scan_data_valid;
+      current_last  <= data_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_data_valid) begin
+      current_rising <= (data_phase == 11'd0) | incoming_greater;
+      current_energy <= scan_data_energy;
+      current_phase  <= data_phase;
+      current_bin    <= scan_data_bin;
+    end
+  end
+
+  // Candidate register
+  logic        candidate_valid;
+  logic        candidate_last;
+  logic [23:0] candidate_energy;
+  logic [10:0] candidate_phase;
+  logic [5:0]  candidate_bin;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= 1'b0;
+      candidate_last  <= 1'b0;
+    end else begin
+      candidate_valid <= peak;
+      candidate_last  <= current_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (peak) begin
+      candidate_energy <= current_energy;
+      candidate_phase  <= current_phase;
+      candidate_bin    <= current_bin;
+    end
+  end
+
+  // Rank compare
+  // Candidates come in ascending phase, so a tie leaves the earlier one in
+  // front. Two local maxima are never adjacent, which lets the compare and
+  // the shift take one cycle each without a bypass.
+  logic        slot_valid  [4];
+  logic [23:0] slot_energy [4];
+  logic [10:0] slot_phase  [4];
+  logic [5:0]  slot_bin    [4];
+  logic [3:0]  above;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      above[k] = ~slot_valid[k] | (candidate_energy > slot_energy[k]);
+    end
+  end
+
+  logic        insert_valid;
+  logic [3:0]  insert_above;
+  logic [23:0] insert_energy;
+  logic [10:0] insert_phase;
+  logic [5:0]  insert_bin;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_valid <= 1'b0;
+      insert_last  <= 1'b0;
+    end else begin
+      insert_valid <= candidate_valid;
+      insert_last  <= candidate_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_valid) begin
+      insert_above  <= above;
+      insert_energy <= candidate_energy;
+      insert_phase  <= candidate_phase;
+      insert_bin    <= candidate_bin;
+    end
+  end
+
+  // Rank shift
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 4; k++) begin
+        slot_valid[k] <= 1'b0;
+      end
+    end else if (start) begin
+      for (int k = 0; k < 4; k++) begin
+        slot_valid[k] <= 1'b0;
+      end
+    end else if (insert_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        if (insert_above[k]) begin
+          slot_valid[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert_valid & insert_above[0]) begin
+      slot_energy[0] <= insert_energy;
+      slot_phase[0]  <= insert_phase;
+      slot_bin[0]    <= insert_bin;
+    end
+  end
+
+  for (genvar k = 1; k < 4; k++) begin : g_shift
+    always_ff @(posedge clk) begin
+      if (insert_valid & insert_above[k]) begin
+        if (insert_above[k - 1]) begin
+          slot_energy[k] <= slot_energy[k - 1];
+          slot_phase[k]  <= slot_phase[k - 1];
+          slot_bin[k]    <= slot_bin[k - 1];
+        end else begin
+          slot_energy[k] <= insert_energy;
+          slot_phase[k]  <= insert_phase;
+          slot_bin[k]    <= insert_bin;
+        end
+      end
+    end
+  end
+
+  // Threshold times mean
+  // A shift-and-add over the 16 threshold bits keeps each step to one
+  // 24-bit add. The mean holds still from the end of the scan on. Product
+  // bits below 8 never reach the bar, so they are shifted out and dropped.
+  logic [39:8] product;
+  logic [15:0] multiplier;
+  logic [3:0]  multiply_step;
+  logic [24:0] partial;
+
+  assign partial       = {1'b0, product[39:16]} + (multiplier[0] ? {1'b0, mean} : 25'd0);
+  assign multiply_done = (state == MULTIPLY) & (multiply_step == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      multiply_step <= 4'd0;
+    end else if (state == MULTIPLY) begin
+      multiply_step <= multiply_step + 4'd1;
+    end else begin
+      multiply_step <= 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SCAN) begin
+      product    <= 32'd0;
+      multiplier <= search_threshold;
+    end else if (state == MULTIPLY) begin
+      product    <= {partial, product[15:9]};
+      multiplier <= {1'b0, multiplier[15:1]};
+    end
+  end
+
+  // Bar and detections
+  // E * 256 > T * mean holds exactly when E > floor(T * mean / 256), so we
+  // compare the energies against the product's bits 39:8.
+  logic        bar_reachable;
+  logic [23:0] bar;
+  logic [3:0]  detect;
+
+  always_ff @(posedge clk) begin
+    if (state == BAR) begin
+      bar_reachable <= (product[39:32] == 8'd0);
+      bar           <= product[31:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == JUDGE) begin
+      for (int k = 0; k < 4; k++) begin
+        detect[k] <= slot_valid[k] & bar_reachable & (slot_energy[k] > bar);
+      end
+    end
+  end
+
+  // Records
+  // Ranks are sorted, so the detections form a prefix. With none, the last
+  // index stays 0 and rank 0 goes out with detection clear.
+  logic [1:0]  last_index;
+  logic [1:0]  send_index;
+  logic [63:0] record_word [4];
+
+  always_comb begin
+    if (detect[3]) begin
+      last_index = 2'd3;
+    end else if (detect[2]) begin
+      last_index = 2'd2;
+    end else if (detect[1]) begin
+      last_index = 2'd1;
+    end else begin
+      last_index = 2'd0;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      record_word[k] = {search_tag, 2'(k), detect[k], (2'(k) == last_index), 1'b0, 8'd0,
+               slot_phase[k], 2'd0, slot_bin[k], slot_energy[k]};
+    end
+  end
+
+  assign send_done = (state == SEND) & rec_ready & (send_index == last_index);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_valid  <= 1'b0;
+      send_index <= 2'd0;
+      scan_done  <= 1'b0;
+    end else begin
+      scan_done <= send_done;
+      if (state == LOAD) begin
+        rec_valid  <= 1'b1;
+        send_index <= 2'd0;
+      end else if (state == SEND && rec_ready) begin
+        send_index <= send_index + 2'd1;
+        if (send_done) begin
+          rec_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      rec_data <= record_word[0];
+    end else if (state == SEND && rec_ready) begin
+      rec_data <= record_word[send_index + 2'd1];
+    end
+  end
+
+  // Invariants
+  a_peaks_apart: assert property (@(posedge clk) disable iff (rst)
+    candidate_valid |-> ~peak);
+
+  a_stream_unbroken: assert property (@(posedge clk) disable iff (rst)
+    current_valid & ~current_last |-> scan_data_valid);
+
+  a_start_idle: assert property (@(posedge clk) disable iff (rst)
+    scan_start |-> state == IDLE);
+
+  a_best_kept: assert property (@(posedge clk) disable iff (rst)
+    state == JUDGE |-> slot_valid[0]);
+
+  a_record_once: assert property (@(posedge clk) disable iff (rst)
+    state == SEND |-> rec_valid);
+
+endmodule
