@@ -235,21 +235,15 @@ module acq_threshold (
   end
 
   // Rank shift
+  // Valid bits move with their slots, so an empty slot stays empty when the
+  // one above it is pushed down.
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 4; k++) begin
-        slot_valid[k] <= 1'b0;
-      end
+      slot_valid[0] <= 1'b0;
     end else if (start) begin
-      for (int k = 0; k < 4; k++) begin
-        slot_valid[k] <= 1'b0;
-      end
-    end else if (insert_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        if (insert_above[k]) begin
-          slot_valid[k] <= 1'b1;
-        end
-      end
+      slot_valid[0] <= 1'b0;
+    end else if (insert_valid & insert_above[0]) begin
+      slot_valid[0] <= 1'b1;
     end
   end
 
@@ -262,6 +256,16 @@ module acq_threshold (
   end
 
   for (genvar k = 1; k < 4; k++) begin : g_shift
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_valid[k] <= 1'b0;
+      end else if (start) begin
+        slot_valid[k] <= 1'b0;
+      end else if (insert_valid & insert_above[k]) begin
+        slot_valid[k] <= insert_above[k - 1] ? slot_valid[k - 1] : 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (insert_valid & insert_above[k]) begin
         if (insert_above[k - 1]) begin
