@@ -1,0 +1,13 @@
+# Tool command lines for the flow (see tools/README.rst)
+
+THREADS := 4
+
+# Synthesis
+# tools/synth.tcl takes its settings from the SYNTH_* variables of the stage.
+SYNTH := gatesyn tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Floorplan, placement and views
+# The router runs the OpenROAD Tcl scripts of flow/ as they stand.
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
