@@ -1,0 +1,22 @@
+// Sizes shared by the units of the top
+package acq_pkg;
+
+  // Correlators per tile. The tile is hardened with its own default of the
+  // same value, so a change here must be made there too.
+  localparam int CORRELATORS = 32;
+
+  localparam int TILES = 8;
+  localparam int LANES = 16;
+  localparam int PHASES = 2048;
+  localparam int PASS_CYCLES = 384;
+  localparam int SEGMENT_CYCLES = 128;
+
+  // Phases of one pass, and the offset of a pulled-back last group
+  localparam int PASS_PHASES = TILES * CORRELATORS;
+  localparam int LAST_OFFSET = PHASES - PASS_PHASES;
+
+  // Code window in chips, and its length in cycles of eight chips
+  localparam int WINDOW_CHIPS = 4 * CORRELATORS + 8;
+  localparam int PRELOAD_CYCLES = CORRELATORS / 2 + 1;
+
+endpackage
