@@ -1,0 +1,32 @@
+{
+  "top": "acq_top",
+  "files": [
+    "rtl/acq_clock_gate.sv",
+    "rtl/acq_synchronizer.sv",
+    "rtl/acq_correlator.sv",
+    "rtl/acq_squarer.sv",
+    "rtl/acq_noncoherent.sv",
+    "rtl/acq_tile.sv",
+    "rtl/acq_result_collector.sv",
+    "rtl/acq_tally.sv",
+    "rtl/acq_threshold.sv",
+    "rtl/acq_handoff.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.6944, "target_ns": 0.6944}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "acq_tb",
+    "files": ["tb/acq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": []
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/acq_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "acq_tile"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/acq_top.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,50 @@
+# Acquisition engine top level
+include = "signoff/acq_top.limits.toml"
+design = "designs/acq_top.json"
+
+[files]
+synth = "build/acq_top/1_synth.v"
+def = "build/acq_top/final.def"
+gds = "build/acq_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# The hardened tile, from its own build
+[[macro]]
+name = "acq_tile"
+lef = "build/acq_tile/views/acq_tile.lef"
+gds = "build/acq_tile/final.gds"
+lib = { slow = "build/acq_tile/views/acq_tile_ss.lib", fast = "build/acq_tile/views/acq_tile_ff.lib" }
+
+# The reset pin is asynchronous and meets only acq_synchronizer's first stage
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two stages inside"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the synchronizer stages are scan flops whose SI muxes join the chain"
