@@ -138,8 +138,10 @@ module acq_handoff (
     end
   end
 
+  // An empty skid buffer takes the forward data every cycle, which keeps
+  // hof_ready off these 64 enables.
   always_ff @(posedge clk) begin
-    if (skid_load) begin
+    if (~skid_valid) begin
       skid_data <= forward_data;
     end
   end
