@@ -19,4 +19,15 @@ package acq_pkg;
   localparam int WINDOW_CHIPS = 4 * CORRELATORS + 8;
   localparam int PRELOAD_CYCLES = CORRELATORS / 2 + 1;
 
+  // Configuration kept for one burst, taken when its START is accepted
+  typedef struct packed {
+    logic [12:0] seed_a;
+    logic [12:0] seed_b;
+    logic [23:0] doppler_start;
+    logic [23:0] doppler_step;
+    logic [5:0]  last_bin;
+    logic [15:0] threshold;
+    logic [7:0]  tag;
+  } snapshot_t;
+
 endpackage
