@@ -1,0 +1,662 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases/ from the reference model."""
+
+import argparse
+import filecmp
+import sys
+import tempfile
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import acq_model as model  # noqa: E402
+
+CORRELATORS = 32
+CASES_DIR = ROOT / "tests" / "cases"
+COMMAND = "python3 tests/gen_cases.py"
+
+# Each case must give the same records and decisions under every timing variant.
+VARIANTS = [
+    model.Timing(),
+    model.Timing(start_latency=1, tail_offset=-1500, queue_capacity=4, ready_interval=1, drop_delay=1),
+    model.Timing(start_latency=40, tail_offset=1500, queue_capacity=6, ready_interval=4, drop_delay=40),
+]
+
+
+# Bursts
+
+@dataclass
+class Arrival:
+    phase: int
+    increment: int
+    amplitude: float
+    carrier: float = 0.5
+
+
+def signed24(value):
+    value &= model.PHASE_MASK
+    return value - (1 << 24) if value >> 23 else value
+
+
+def burst_words(seed_a, seed_b, arrivals, noise, seed):
+    """2,048 sample words holding the given preamble arrivals plus Gaussian noise."""
+    rng = np.random.default_rng(seed)
+    sample = np.arange(model.SAMPLES_PER_BANK, dtype=np.int64)
+    chips = model.code_chips(seed_a, seed_b, 4096)
+    signs = 1.0 - 2.0 * chips
+
+    signal = np.zeros(model.SAMPLES_PER_BANK, dtype=complex)
+    for arrival in arrivals:
+        half_chip = sample - arrival.phase
+        present = (half_chip >= 0) & (half_chip < model.SAMPLES_PER_BANK)
+        code = np.where(present, signs[np.clip(half_chip, 0, model.SAMPLES_PER_BANK - 1) >> 1], 0.0)
+        rotation = (signed24(arrival.increment) * sample) & model.PHASE_MASK
+        angle = 2 * np.pi * rotation / (1 << 24) + arrival.carrier
+        signal += arrival.amplitude * code * np.exp(1j * angle)
+
+    disturbance = rng.normal(0.0, noise, (model.SAMPLES_PER_BANK, 2))
+    in_phase = np.clip(np.rint(signal.real + disturbance[:, 0]), -127, 127).astype(np.int8)
+    quadrature = np.clip(np.rint(signal.imag + disturbance[:, 1]), -127, 127).astype(np.int8)
+    interleaved = np.stack([in_phase, quadrature], axis=1).reshape(-1)
+    return [int(word) for word in interleaved.view("<u8")]
+
+
+# Stimulus
+
+class Stimulus:
+    def __init__(self):
+        self.entries = []
+        self.after_reset = False
+
+    def add(self, command, gap=0, argument=0):
+        self.entries.append((command, gap, argument))
+
+    def reset(self, cycles=8, gap=0):
+        self.add(model.CMD_RESET, gap, cycles)
+        self.after_reset = True
+
+    def word(self, value, gap=None):
+        # The first word after a reset goes to E0 + 3, the first edge that may take it, unless told otherwise.
+        if gap is None:
+            gap = 2 if self.after_reset else 0
+        self.after_reset = False
+        self.add(model.CMD_WORD, gap, value)
+
+    def words(self, values):
+        for value in values:
+            self.word(value)
+
+    def write(self, address, value, gap=None):
+        self.word(model.header(model.OP_WRITE, address), gap)
+        self.word(value)
+
+    def start(self, tag, gap=None):
+        self.word(model.header(model.OP_START, tag), gap)
+
+    def ready(self, mode, seed=0):
+        self.add(model.CMD_READY, 0, (seed & 0xFFFF) << 16 | mode)
+
+    def idle(self, cycles):
+        self.add(model.CMD_IDLE, 0, cycles)
+
+    def wait_records(self, count):
+        self.add(model.CMD_WAIT_RECORDS, 0, count)
+
+    def mark(self, tag):
+        self.add(model.CMD_MARK, 0, tag)
+
+    def end(self):
+        self.add(model.CMD_END)
+
+
+@dataclass
+class Case:
+    name: str
+    summary: str
+    stimulus: Stimulus
+    checks: list
+
+
+def records_of(engine, tag, dropped=False):
+    return [record for _, record in engine.delivered if record.tag == tag and record.dropped == dropped]
+
+
+def events_of(engine, kind):
+    return [details for _, event_kind, details in engine.events if event_kind == kind]
+
+
+def config_values(seed_a, seed_b, start, step, bins, threshold=0x0800):
+    return [(model.REG_CODE_SEED, model.code_seed_value(seed_a, seed_b)),
+            (model.REG_DOPPLER, model.doppler_value(start, step, bins)),
+            (model.REG_THRESHOLD, threshold)]
+
+
+def configure(stimulus, values):
+    for address, value in values:
+        stimulus.write(address, value)
+
+
+def expect(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def expect_detections(engine, tag, phases_and_bins):
+    records = records_of(engine, tag)
+    found = [(record.phase, record.bin) for record in records if record.detection]
+    expect(found == phases_and_bins, f"tag {tag:#04x}: detections {found}, wanted {phases_and_bins}")
+
+
+def direct_search(words, tag, seed_a, seed_b, start, step, bins, threshold=0x0800):
+    config = model.Config(seed_a, seed_b, start, step, bins, threshold)
+    return model.search(words, config.snapshot(tag), CORRELATORS)
+
+
+# Cases
+
+def workload_case():
+    stimulus = Stimulus()
+    seed_a, seed_b = 0x0ACE, 0x1357
+    start, step = 0xFE_0000, 0x00_1000
+
+    first = burst_words(seed_a, seed_b, [
+        Arrival(1234, model.bin_increment(start, step, 40), 55.0),
+        Arrival(300, model.bin_increment(start, step, 12), 20.0, carrier=2.0),
+    ], noise=24.0, seed=101)
+    second = burst_words(seed_a, seed_b, [
+        Arrival(2000, model.bin_increment(start, step, 63), 50.0, carrier=1.2),
+        Arrival(512, model.bin_increment(start, step, 0), 22.0, carrier=-0.7),
+    ], noise=24.0, seed=102)
+    first_records = len(direct_search(first, 0x01, seed_a, seed_b, start, step, 64))
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    configure(stimulus, config_values(seed_a, seed_b, start, step, 64))
+    stimulus.start(0x01)
+    stimulus.words(first)
+    stimulus.mark(0x01)
+    stimulus.write(model.REG_DOPPLER, model.doppler_value(start, step, 100))
+    stimulus.start(0x02)
+    stimulus.words(second)
+    stimulus.wait_records(first_records)
+    stimulus.mark(0x02)
+    stimulus.end()
+
+    def checks(engine):
+        expect_detections(engine, 0x01, [(1234, 40), (300, 12)])
+        expect_detections(engine, 0x02, [(2000, 63), (512, 0)])
+        expect(events_of(engine, "search")[1]["bins"] == 64, "BINS = 100 must search 64 bins")
+
+    return Case("workload", "Two full searches back to back (BINS 64, then 100 clamped to 64) with "
+                "hof_ready high. MARK entries start the search-time measurement of tags 01 and 02.",
+                stimulus, [checks])
+
+
+def detect_case():
+    stimulus = Stimulus()
+    seed_a, seed_b = 0x1B2D, 0x0F0F
+    start, step = 0x00_3000, 0x00_2000
+    strong = Arrival(777, model.bin_increment(start, step, 2), 60.0)
+    weaker = [Arrival(1500, model.bin_increment(start, step, 1), 18.0, carrier=2.5),
+              Arrival(200, model.bin_increment(start, step, 3), 16.0, carrier=-1.0)]
+    words = burst_words(seed_a, seed_b, [strong] + weaker, noise=24.0, seed=201)
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    configure(stimulus, config_values(seed_a, seed_b, start, step, 4))
+    stimulus.start(0x10)
+    stimulus.words(words)
+    stimulus.end()
+
+    def checks(engine):
+        expect_detections(engine, 0x10, [(777, 2), (1500, 1), (200, 3)])
+
+        # The strong peak's neighbours must outrank the weaker arrivals, or the case tests nothing.
+        snapshot = model.Config(seed_a, seed_b, start, step, 4).snapshot(0x10)
+        sample_i, sample_q = model.unpack_samples(words)
+        energies = model.pass_energies(sample_i, sample_q, snapshot, CORRELATORS)
+        best, _ = model.tally(energies, CORRELATORS)
+        expect(min(best[776], best[778]) > max(best[1500], best[200]), "neighbours do not outrank the weaker arrivals")
+
+    return Case("detect", "One strong arrival at phase 777 and bin 2 and two weaker ones whose energies "
+                "lie below the strong one's half-chip neighbours. Three detections, 4 bins.",
+                stimulus, [checks])
+
+
+def nodetect_case():
+    stimulus = Stimulus()
+    seed_a, seed_b = 0x0321, 0x1F00
+    start, step = 0x10_0000, 0x00_1000
+    noise_only = burst_words(seed_a, seed_b, [], noise=40.0, seed=301)
+    leaking = [burst_words(seed_a, seed_b, [Arrival(phase, model.bin_increment(start, step, 1), 60.0)],
+                           noise=24.0, seed=seed)
+               for phase, seed in ((640, 302), (1410, 303))]
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    configure(stimulus, config_values(seed_a, seed_b, start, step, 2))
+    stimulus.start(0x20)
+    stimulus.words(noise_only)
+    stimulus.wait_records(1)
+    stimulus.write(model.REG_DOPPLER, model.doppler_value(start, step, 0))
+    stimulus.start(0x21)
+    stimulus.words(leaking[0])
+    stimulus.idle(2000)
+    stimulus.write(model.REG_DOPPLER, model.doppler_value(start, step, 1))
+    stimulus.start(0x22)
+    stimulus.words(leaking[1])
+    stimulus.end()
+
+    def checks(engine):
+        records = records_of(engine, 0x20)
+        expect(len(records) == 1 and not records[0].detection, "noise must give one record without detection")
+        for tag, words, phase in ((0x21, leaking[0], 640), (0x22, leaking[1], 1410)):
+            found = records_of(engine, tag)
+            expect(all(record.bin == 0 for record in found), f"tag {tag:#04x} must report bin 0 only")
+            expect(found[0].phase == phase, f"tag {tag:#04x} must name phase {phase}")
+            # Two bins would report bin 1, which shows the clamp at the ports.
+            wider = direct_search(words, tag, seed_a, seed_b, start, step, 2)
+            expect(wider[0].bin == 1, f"tag {tag:#04x} is not stronger in bin 1")
+
+    return Case("nodetect", "Noise only with 2 bins (one record, detection clear), then bursts with "
+                "BINS 0 (clamped to 1) and BINS 1 whose arrival lies in bin 1, so only bin 0 may be reported.",
+                stimulus, [checks])
+
+
+def config_case():
+    stimulus = Stimulus()
+    first_seeds = (0x0155, 0x1AAA)
+    first_doppler = (0x00_8000, 0x00_1800, 2)
+    second_seeds = (0x0777, 0x1234)
+    second_doppler = (0xFF_0000, 0x00_2400, 1)
+    high_threshold = 0x4000
+
+    first = burst_words(*first_seeds, [
+        Arrival(1000, model.bin_increment(first_doppler[0], first_doppler[1], 1), 50.0),
+    ], noise=24.0, seed=401)
+    second = burst_words(*second_seeds, [
+        Arrival(1800, second_doppler[0], 60.0, carrier=0.9),
+        Arrival(50, second_doppler[0], 12.0, carrier=-2.2),
+    ], noise=24.0, seed=402)
+    first_records = len(direct_search(first, 0x30, *first_seeds, *first_doppler))
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    configure(stimulus, config_values(*first_seeds, *first_doppler))
+    stimulus.start(0x30)
+    stimulus.words(first[:700])
+    stimulus.write(model.REG_DOPPLER, model.doppler_value(*second_doppler))
+    stimulus.words(first[700:1000])
+    stimulus.write(0x05, model.header(model.OP_START, 0x99))
+    stimulus.words(first[1000:1200])
+    stimulus.word(model.header(0x07, 0x00))
+    stimulus.word(model.header(0x00, 0x30))
+    stimulus.words(first[1200:])
+    stimulus.idle(1500)
+    stimulus.write(model.REG_CODE_SEED, model.code_seed_value(*second_seeds))
+    stimulus.wait_records(first_records)
+    stimulus.write(model.REG_THRESHOLD, high_threshold)
+    stimulus.start(0x31)
+    stimulus.words(second)
+    stimulus.end()
+
+    def checks(engine):
+        expect_detections(engine, 0x30, [(1000, 1)])
+        expect_detections(engine, 0x31, [(1800, 0)])
+        writes = events_of(engine, "write")
+        expect([write["during"] for write in writes[3:6]] == ["capture", "capture", "search"],
+               f"writes did not land during the capture and the search: {writes[3:6]}")
+        looser = direct_search(second, 0x31, *second_seeds, *second_doppler)
+        expect(sum(record.detection for record in looser) == 2, "the old threshold must detect both arrivals")
+
+    return Case("config", "WRITEs during a capture (DOPPLER, an unknown address whose data is a START "
+                "header) and an unknown opcode, a WRITE during the search, then a START in the cycle after a "
+                "THRESHOLD data word. Tag 31 must use the new seeds, Doppler and threshold.",
+                stimulus, [checks])
+
+
+def drops_case():
+    stimulus = Stimulus()
+    seed_a, seed_b = 0x1111, 0x0222
+    start, step = 0xFF_8000, 0x00_2000
+    first = burst_words(seed_a, seed_b, [Arrival(1600, model.bin_increment(start, step, 1), 50.0)],
+                        noise=24.0, seed=501)
+    second = burst_words(seed_a, seed_b, [Arrival(90, model.bin_increment(start, step, 0), 50.0, carrier=-0.4)],
+                         noise=24.0, seed=502)
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    configure(stimulus, config_values(seed_a, seed_b, start, step, 2))
+    stimulus.start(0x40)
+    stimulus.words(first[:1000])
+    stimulus.start(0x41)
+    stimulus.words(first[1000:])
+    stimulus.start(0x42, gap=4)
+    stimulus.words(second)
+    stimulus.idle(200)
+    stimulus.start(0x43)
+    stimulus.end()
+
+    def checks(engine):
+        expect_detections(engine, 0x40, [(1600, 1)])
+        expect_detections(engine, 0x42, [(90, 0)])
+        for tag in (0x41, 0x43):
+            expect(records_of(engine, tag, dropped=True) == [model.dropped_record(tag, 1)],
+                   f"tag {tag:#04x} must be dropped alone")
+        starts = {event["tag"]: event.get("reason") for event in events_of(engine, "start")}
+        expect(starts[0x41] == "capture running" and starts[0x43] == "no free bank", f"drop reasons {starts}")
+
+    return Case("drops", "A START during a capture and a START with no free bank, both dropped, and a "
+                "burst that waits in its bank while the first is searched. 2 bins.",
+                stimulus, [checks])
+
+
+def four_arrivals(seed_a, seed_b, increment, phases, seed):
+    amplitudes = (48.0, 38.0, 30.0, 24.0)
+    arrivals = [Arrival(phase, increment, amplitude, carrier=0.7 * index)
+                for index, (phase, amplitude) in enumerate(zip(phases, amplitudes))]
+    return burst_words(seed_a, seed_b, arrivals, noise=20.0, seed=seed)
+
+
+def stall_case():
+    stimulus = Stimulus()
+    seed_a, seed_b = 0x0F35, 0x16C9
+    start, step = 0x00_2000, 0x00_1000
+    bursts = {
+        0x50: (100, 600, 1100, 1600),
+        0x51: (150, 650, 1150, 1650),
+        0x52: (200, 700, 1200, 1700),
+        0x53: (250, 750, 1250, 1750),
+        0x80: (333, 999, 1444, 1888),
+    }
+    words = {tag: four_arrivals(seed_a, seed_b, start, phases, 600 + tag) for tag, phases in bursts.items()}
+    storm = 300
+
+    stimulus.reset()
+    stimulus.ready(model.READY_LOW)
+    configure(stimulus, config_values(seed_a, seed_b, start, step, 1))
+    stimulus.start(0x50)
+    stimulus.words(words[0x50])
+    stimulus.start(0x51)
+    stimulus.words(words[0x51])
+    stimulus.idle(12000)
+    stimulus.start(0x52)
+    stimulus.words(words[0x52])
+    stimulus.start(0x53)
+    stimulus.words(words[0x53])
+    for index in range(storm):
+        stimulus.start(0x54 + index)
+    stimulus.idle(1000)
+    stimulus.ready(model.READY_HIGH)
+    stimulus.wait_records(17)
+    stimulus.ready(model.READY_TOGGLE)
+    stimulus.start(0x80)
+    stimulus.words(words[0x80][:1500])
+    stimulus.start(0x81)
+    stimulus.words(words[0x80][1500:])
+    stimulus.end()
+
+    def checks(engine):
+        for tag, phases in bursts.items():
+            expect_detections(engine, tag, [(phase, 0) for phase in phases])
+        expect(records_of(engine, 0x54, dropped=True) == [model.dropped_record(0x54, 255)],
+               "the storm must end in one dropped record with count 255")
+        expect(records_of(engine, 0x81, dropped=True) == [model.dropped_record(0x81, 1)],
+               "tag 81 must be dropped alone")
+        expect(len(engine.delivered) == 22, f"{len(engine.delivered)} records, wanted 22")
+
+    return Case("stall", "hof_ready low across four bursts of four detections each (1 bin). The queue "
+                "fills, the second scan waits, both banks fill, and 300 STARTs merge into one dropped record "
+                "(tag 54, count 255). Then hof_ready high, and a last burst with hof_ready toggling.",
+                stimulus, [checks])
+
+
+def reset_case():
+    stimulus = Stimulus()
+    old_seeds = (0x0ABC, 0x1DEF)
+    old_doppler = (0x12_0000, 0x00_3000, 1)
+    reset_config = model.Config()
+    lost = burst_words(*old_seeds, [Arrival(444, old_doppler[0], 50.0)], noise=24.0, seed=701)
+    middle = burst_words(reset_config.seed_a, reset_config.seed_b, [], noise=24.0, seed=702)
+    final = burst_words(reset_config.seed_a, reset_config.seed_b, [
+        Arrival(1357, model.bin_increment(reset_config.doppler_start, reset_config.doppler_step, 40), 55.0),
+        Arrival(99, model.bin_increment(reset_config.doppler_start, reset_config.doppler_step, 5), 25.0,
+                carrier=1.9),
+    ], noise=24.0, seed=703)
+
+    stimulus.reset()
+    stimulus.ready(model.READY_LOW)
+    configure(stimulus, config_values(*old_seeds, *old_doppler, threshold=0x0400))
+    stimulus.start(0x70)
+    stimulus.words(lost)
+    stimulus.idle(11000)
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    stimulus.start(0x7E, gap=1)
+    stimulus.start(0x71)
+    stimulus.words(middle[:100])
+    stimulus.start(0x72)
+    stimulus.wait_records(1)
+    stimulus.words(middle[100:600])
+
+    stimulus.reset()
+    stimulus.word(model.header(model.OP_WRITE, model.REG_DOPPLER), gap=1)
+    stimulus.start(0x73)
+    stimulus.words(middle[:50])
+    stimulus.start(0x74)
+    stimulus.words(middle[50:])
+    stimulus.idle(10000)
+
+    stimulus.reset()
+    stimulus.start(0x7F, gap=1)
+    stimulus.start(0x75)
+    stimulus.words(final)
+    stimulus.end()
+
+    def checks(engine):
+        resets = [event["during"] for event in events_of(engine, "reset")]
+        expect(resets == ["idle", "hand-off", "capture", "search"], f"resets landed in {resets}")
+        expect(len(events_of(engine, "ignored")) == 3, "the words at E0 + 2 must be ignored")
+        for tag in (0x70, 0x71, 0x73, 0x7E, 0x7F):
+            expect(not records_of(engine, tag) and not records_of(engine, tag, True), f"tag {tag:#04x} must be lost")
+        for tag in (0x72, 0x74):
+            expect(records_of(engine, tag, dropped=True) == [model.dropped_record(tag, 1)],
+                   f"tag {tag:#04x} must show that the START at E0 + 3 was taken")
+        expect_detections(engine, 0x75, [(1357, 40), (99, 5)])
+
+    return Case("reset", "Resets in mid-hand-off (records waiting with hof_ready low), in mid-capture and "
+                "in mid-search. After each, a word at E0 + 2 is ignored and a START at E0 + 3 is taken with "
+                "the reset values (64 bins). A START during each capture shows it was taken, and the last "
+                "burst is searched in full.",
+                stimulus, [checks])
+
+
+def small_case():
+    stimulus = Stimulus()
+    seed_a, seed_b = 0x02F1, 0x1C0D
+    start, step = 0xFF_A000, 0x00_2000
+    bin0 = model.bin_increment(start, step, 0)
+    bin1 = model.bin_increment(start, step, 1)
+    edges = burst_words(seed_a, seed_b, [Arrival(0, bin0, 50.0), Arrival(2047, bin0, 35.0, carrier=-1.3)],
+                        noise=24.0, seed=801)
+    lower = burst_words(seed_a, seed_b, [Arrival(255, bin1, 50.0), Arrival(1792, bin0, 30.0, carrier=2.4)],
+                        noise=24.0, seed=802)
+    upper = burst_words(seed_a, seed_b, [Arrival(256, bin0, 50.0), Arrival(1791, bin1, 35.0, carrier=0.2)],
+                        noise=24.0, seed=803)
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    configure(stimulus, config_values(seed_a, seed_b, start, step, 1))
+    stimulus.start(0x90)
+    stimulus.words(edges)
+    stimulus.write(model.REG_DOPPLER, model.doppler_value(start, step, 2))
+    stimulus.start(0x91)
+    stimulus.words(lower)
+    stimulus.wait_records(2)
+    stimulus.start(0x92)
+    stimulus.words(upper)
+    stimulus.end()
+
+    def checks(engine):
+        expect_detections(engine, 0x90, [(0, 0), (2047, 0)])
+        expect_detections(engine, 0x91, [(255, 1), (1792, 0)])
+        expect_detections(engine, 0x92, [(256, 0), (1791, 1)])
+
+    return Case("small", "Short searches (BINS 1 and 2) with detections at phases 0 and 2,047 and on "
+                "both sides of the group boundaries 255/256 and 1,791/1,792, in bins 0 and 1.",
+                stimulus, [checks])
+
+
+def random_case():
+    stimulus = Stimulus()
+    seed_a, seed_b = 0x1ACE, 0x0B55
+    start, step = 0x00_0800, 0x00_1000
+    first = four_arrivals(seed_a, seed_b, start, (10, 520, 1030, 1540), 901)
+    second = four_arrivals(seed_a, seed_b, start, (2040, 1290, 780, 270), 902)
+
+    stimulus.reset()
+    stimulus.ready(model.READY_RANDOM, seed=0x5EED)
+    configure(stimulus, config_values(seed_a, seed_b, start, step, 1))
+    stimulus.start(0xA0)
+    stimulus.words(first)
+    stimulus.start(0xA1)
+    stimulus.words(second[:300])
+    stimulus.start(0xA2)
+    stimulus.words(second[300:])
+    stimulus.end()
+
+    def checks(engine):
+        expect_detections(engine, 0xA0, [(10, 0), (520, 0), (1030, 0), (1540, 0)])
+        expect_detections(engine, 0xA1, [(2040, 0), (1290, 0), (780, 0), (270, 0)])
+        expect(records_of(engine, 0xA2, dropped=True) == [model.dropped_record(0xA2, 1)], "tag A2 must be dropped")
+
+    return Case("random", "Two bursts of four detections each and one drop, with hof_ready pseudo-random "
+                "(seed 5EED).", stimulus, [checks])
+
+
+CASE_BUILDERS = [workload_case, detect_case, nodetect_case, config_case, drops_case, stall_case, reset_case,
+                 small_case, random_case]
+
+
+# Checking and writing
+
+def outcome(engine):
+    """What the testbench can see: each tag's records in order, and each START's fate."""
+    per_tag = {}
+    for _, record in engine.delivered:
+        per_tag.setdefault((record.tag, record.dropped), []).append(record.value)
+    decisions = [(kind, details.get("tag"), details.get("outcome"), details.get("during"))
+                 for _, kind, details in engine.events if kind in ("start", "reset")]
+    return per_tag, decisions
+
+
+def run_case(case, cache):
+    engines = [model.replay(case.stimulus.entries, CORRELATORS, timing, cache) for timing in VARIANTS]
+    reference = outcome(engines[0])
+    for timing, engine in zip(VARIANTS[1:], engines[1:]):
+        if outcome(engine) != reference:
+            raise AssertionError(f"{case.name}: outcome depends on timing ({timing})")
+    for check in case.checks:
+        for engine in engines:
+            check(engine)
+    return engines[0]
+
+
+def write_case(directory, case, engine):
+    directory.mkdir(parents=True, exist_ok=True)
+    with open(directory / "stim.hex", "w") as stream:
+        for entry in case.stimulus.entries:
+            stream.write(model.encode_entry(*entry) + "\n")
+    with open(directory / "expect.hex", "w") as stream:
+        for _, record in engine.delivered:
+            stream.write(f"{record.value:016x}\n")
+
+
+def readme_text(rows):
+    lines = [
+        "Testbench cases",
+        "===============",
+        "",
+        f"These files are generated by ``{COMMAND}`` from the reference model",
+        "(model/acq_model.py) with N = 32. Do not edit them by hand. The generator",
+        "uses fixed seeds and writes the same bytes on every run, and",
+        f"``{COMMAND} --check`` compares a fresh set with the committed one.",
+        "",
+        "Each case directory holds ``stim.hex`` (one command per line, 24 hex digits)",
+        "and ``expect.hex`` (one record per line, 16 hex digits, in the order the",
+        "model hands them off). Each case is replayed by the model under three",
+        "timing assumptions (search start latency, search tail within 1,500 cycles",
+        "either way, queue depth 4 to 6, hand-off spacing), and the generator fails",
+        "if any record or any accept or drop decision changes between them.",
+        "",
+        "The cycle count is the model's estimate of the run's length up to END. The",
+        "search figure is the model's estimate of the longest MARK-to-last-record",
+        "interval, where the case has MARK entries.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "   :widths: 10 60 8 10 10",
+        "",
+        "   * - case",
+        "     - content",
+        "     - records",
+        "     - cycles",
+        "     - search figure",
+    ]
+    for name, summary, records, cycles, figure in rows:
+        lines += [f"   * - {name}", f"     - {summary}", f"     - {records}", f"     - {cycles:,}",
+                  f"     - {figure:,}" if figure else "     -"]
+    return "\n".join(lines) + "\n"
+
+
+def generate(output):
+    cache = {}
+    rows = []
+    for builder in CASE_BUILDERS:
+        case = builder()
+        engine = run_case(case, cache)
+        write_case(output / case.name, case, engine)
+        figures = engine.search_figure()
+        rows.append((case.name, case.summary, len(engine.delivered), engine.now,
+                     max(figures.values()) if figures else None))
+        print(f"{case.name:10s} {len(case.stimulus.entries):6d} entries {len(engine.delivered):3d} records"
+              f" {engine.now:8d} cycles")
+    (output / "README.rst").write_text(readme_text(rows))
+
+
+def compare(generated, committed):
+    differences = []
+    for path in sorted(generated.rglob("*")):
+        if path.is_file():
+            twin = committed / path.relative_to(generated)
+            if not twin.is_file() or not filecmp.cmp(path, twin, shallow=False):
+                differences.append(str(path.relative_to(generated)))
+    return differences
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--check", action="store_true", help="compare a fresh set with the one in --out")
+    options = parser.parse_args(argv)
+
+    if not options.check:
+        generate(options.out)
+        return 0
+
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(Path(scratch))
+        differences = compare(Path(scratch), options.out)
+    for name in differences:
+        print(f"differs: {name}")
+    print("cases up to date" if not differences else f"{len(differences)} files differ")
+    return 1 if differences else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
