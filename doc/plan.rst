@@ -214,8 +214,10 @@ a search the result is written without a read, so no clear is needed after
 reset. In later bins the stored word is read and replaced only if the new
 energy is strictly greater, so on a tie the earlier bin stays. Consecutive
 phases fall in different SRAMs, so each SRAM sees at most one read and one
-write in any eight cycles. The repeated phases of a pulled-back last group are
-written twice with the same result.
+write in any eight cycles. The repeated phases of a pulled-back last group
+get a second, different result, because its segments and derotation phase start
+elsewhere. In bin 0 the later pass's result stays, and in later bins both are
+compared under the same rule. At N = 32 no group is pulled back.
 
 Threshold and hand-off records
 ------------------------------
