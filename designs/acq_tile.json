@@ -8,28 +8,64 @@
     "rtl/acq_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.6944, "target_ns": 0.6944}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.6944,
+      "target_ns": 0.6944
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "acq_tb",
     "instance": "dut.u_tile_0",
     "files": [
+      "rtl/acq_pkg.sv",
       "rtl/acq_synchronizer.sv",
+      "rtl/acq_config.sv",
+      "rtl/acq_capture.sv",
+      "rtl/acq_search_control.sv",
+      "rtl/acq_sram_256x64.sv",
+      "rtl/acq_sample_buffer.sv",
+      "rtl/acq_trig_table.sv",
+      "rtl/acq_derotator.sv",
+      "rtl/acq_feeder.sv",
+      "rtl/acq_code_generator.sv",
+      "rtl/acq_broadcast.sv",
       "rtl/acq_result_collector.sv",
+      "rtl/acq_sram_256x32.sv",
       "rtl/acq_tally.sv",
       "rtl/acq_threshold.sv",
       "rtl/acq_handoff.sv",
+      "rtl/acq_top.sv",
       "tb/acq_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": []
   },
   "spec": "doc/plan.rst",
   "model": "model/acq_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/acq_tile.func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/acq_tile.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
