@@ -1,0 +1,15 @@
+# Tile global placement, then the scan chains by location
+
+source flow/load.tcl
+read_def $::env(IN)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M5
+
+# Placement
+global_placement -timing_driven -routability_driven -density 0.78
+
+# Scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+write_def $::env(OUT)
