@@ -4,7 +4,7 @@
 // read-out, so the result bus is registered as it arrives and its eight fields
 // are ORed in the next stage.
 module acq_result_collector #(
-  parameter int CORRELATORS = 32
+  parameter int CORRELATORS = acq_pkg::CORRELATORS
 ) (
   input  logic         clk,
   input  logic         rst,
