@@ -323,7 +323,7 @@ module acq_back_tb;
     if (errors == 0) begin
       $display("PASS back chain, N = %0d", CORRELATORS);
     end else begin
-      $display("FAIL back chain, N = %0d: %0d errors", CORRELATORS, errors);
+      $fatal(1, "FAIL back chain, N = %0d: %0d errors", CORRELATORS, errors);
     end
     $finish;
   end

@@ -213,7 +213,7 @@ module acq_handoff_tb;
     if (errors == 0) begin
       $display("PASS acq_handoff");
     end else begin
-      $display("FAIL acq_handoff: %0d errors", errors);
+      $fatal(1, "FAIL acq_handoff: %0d errors", errors);
     end
     $finish;
   end

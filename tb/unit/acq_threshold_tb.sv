@@ -228,7 +228,7 @@ module acq_threshold_tb;
     if (errors == 0) begin
       $display("PASS acq_threshold");
     end else begin
-      $display("FAIL acq_threshold: %0d errors", errors);
+      $fatal(1, "FAIL acq_threshold: %0d errors", errors);
     end
     $finish;
   end
