@@ -130,7 +130,9 @@ module acq_back_tb;
         tile_left[tile]--;
         tile_index[tile]++;
       end
-      if (res_read[tile] === 1'b1) begin
+      if (rst) begin
+        tile_left[tile] = 0;
+      end else if (res_read[tile] === 1'b1) begin
         tile_left[tile] = CORRELATORS + 1;
         tile_index[tile] = -1;
       end
@@ -233,15 +235,42 @@ module acq_back_tb;
       received++;
     end
     #0.1;
-    hof_ready = (ready_mode == 0) ? 1'b1 : ($urandom_range(2) == 0);
+    case (ready_mode)
+      0: hof_ready = 1'b1;
+      1: hof_ready = ($urandom_range(2) == 0);
+      default: hof_ready = 1'b0;
+    endcase
   end
 
-  // One search: passes every 384 cycles, then wait for scan_done
-  task automatic run_search(input int bin_count, input logic [7:0] tag, input logic [15:0] threshold);
+  // Reset of the whole chain for eight cycles, with its outputs checked
+  // before it ends
+  task automatic pulse_reset();
+    @(posedge clk);
+    #0.2;
+    rst = 1'b1;
+    repeat (8) @(posedge clk);
+    #0.2;
+    if (res_read !== 8'd0 || upd_valid !== 1'b0 || scan_start !== 1'b0 || scan_read !== 1'b0 ||
+        scan_data_valid !== 1'b0 || rec_valid !== 1'b0 || scan_done !== 1'b0 ||
+        hof_valid !== 1'b0 || drop_pending !== 1'b0 || rec_ready !== 1'b1) begin
+      $display("ERROR %t: outputs not idle in reset", $time);
+      errors++;
+    end
+    rst = 1'b0;
+  endtask
+
+  // One search: passes every 384 cycles, then wait for scan_done. A search
+  // with abort set is cut by a reset during its passes (1), its scan (2) or
+  // while its records wait for hof_ready (3), and must send nothing.
+  task automatic run_search(input int bin_count, input logic [7:0] tag, input logic [15:0] threshold,
+                            input int abort = 0);
     int passes = bin_count * GROUPS;
     int waited = 0;
 
     reference(bin_count, tag, threshold);
+    if (abort != 0) begin
+      expected_count = 0;
+    end
     received = 0;
     search_tag = tag;
     search_threshold = threshold;
@@ -261,12 +290,30 @@ module acq_back_tb;
       @(posedge clk);
       #0.2;
       collect_start = 1'b0;
+      if (abort == 1 && pass == passes / 2) begin
+        repeat (2 * CORRELATORS) @(posedge clk);
+        pulse_reset();
+        return;
+      end
       repeat (PASS_CYCLES - 2) @(posedge clk);
+    end
+
+    if (abort == 2) begin
+      while (scan_read !== 1'b1) begin
+        @(posedge clk);
+      end
+      repeat (700) @(posedge clk);
+      pulse_reset();
+      return;
     end
 
     while (scan_done !== 1'b1 && waited < 10000) begin
       @(posedge clk);
       waited++;
+    end
+    if (abort == 3) begin
+      pulse_reset();
+      return;
     end
     while (received < expected_count && waited < 10000) begin
       @(posedge clk);
@@ -297,8 +344,8 @@ module acq_back_tb;
     rst = 1'b0;
     repeat (4) @(posedge clk);
 
-    // Three peaks spread over bin_count, and a fourth at phase 1000 tied between
-    // bin_count 0 and 2, where bin 0 must stay
+    // Three peaks spread over bins, and a fourth at phase 1000 tied between
+    // bins 0 and 2, where bin 0 must stay
     fill(3, 0, 0);
     energy[0][99] = 1000;
     energy[1][100] = 4000;
@@ -319,6 +366,23 @@ module acq_back_tb;
     run_search(4, 8'h43, 16'h1000);
     fill(3, 24'hFFFFFF, 0);
     run_search(3, 8'h44, 16'h0180);
+
+
+    // Resets during the passes, the scan and a hand-off stall, each followed
+    // by a search whose first pass starts in the first cycle after reset
+    ready_mode = 0;
+    fill(3, 2000, 4);
+    run_search(3, 8'h50, 16'h0300, 1);
+    fill(2, 2000, 4);
+    run_search(2, 8'h51, 16'h0300);
+    run_search(2, 8'h52, 16'h0300, 2);
+    fill(2, 50, 6);
+    run_search(2, 8'h53, 16'h0100);
+    ready_mode = 2;
+    run_search(2, 8'h54, 16'h0100, 3);
+    ready_mode = 1;
+    fill(3, 24'hFFFF, 5);
+    run_search(3, 8'h55, 16'h0200);
 
     if (errors == 0) begin
       $display("PASS back chain, N = %0d", CORRELATORS);
