@@ -100,7 +100,8 @@ module acq_handoff (
   logic [63:0] forward_data;
   logic [63:0] dropped_record;
 
-  assign dropped_record = {slot_tag, 2'd0, 1'b0, 1'b1, 1'b1, 8'd0, 11'd0, 2'd0, 6'd0, 16'd0, slot_count};
+  assign dropped_record = {slot_tag, 2'd0, 1'b0, 1'b1, 1'b1, 8'd0, 11'd0, 2'd0, 6'd0,
+                           16'd0, slot_count};
 
   assign forward_valid = ~skid_valid & (slot_valid | (queue_count != 3'd0));
   assign forward_data  = slot_valid ? dropped_record : queue_data[queue_head];
@@ -108,8 +109,9 @@ module acq_handoff (
   assign queue_pop     = forward_valid & ~slot_valid;
 
   // Output and skid registers
-  // hof_ready arrives late in the cycle, so it only selects the two load
-  // enables. Everything else here comes from registers.
+  // hof_ready arrives late in the cycle, so it only drives the load enables
+  // of the output register and of skid_valid. Everything else here comes
+  // from registers.
   logic output_load;
   logic skid_load;
 

@@ -47,14 +47,38 @@ module acq_threshold (
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:     if (start) state <= SCAN;
-        SCAN:     if (insert_last) state <= MULTIPLY;
-        MULTIPLY: if (multiply_done) state <= BAR;
-        BAR:      state <= JUDGE;
-        JUDGE:    state <= LOAD;
-        LOAD:     state <= SEND;
-        SEND:     if (send_done) state <= IDLE;
-        default:  state <= IDLE;
+        IDLE: begin
+          if (start) begin
+            state <= SCAN;
+          end
+        end
+        SCAN: begin
+          if (insert_last) begin
+            state <= MULTIPLY;
+          end
+        end
+        MULTIPLY: begin
+          if (multiply_done) begin
+            state <= BAR;
+          end
+        end
+        BAR: begin
+          state <= JUDGE;
+        end
+        JUDGE: begin
+          state <= LOAD;
+        end
+        LOAD: begin
+          state <= SEND;
+        end
+        SEND: begin
+          if (send_done) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
       endcase
     end
   end

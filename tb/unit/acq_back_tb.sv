@@ -262,8 +262,8 @@ module acq_back_tb;
   // One search: passes every 384 cycles, then wait for scan_done. A search
   // with abort set is cut by a reset during its passes (1), its scan (2) or
   // while its records wait for hof_ready (3), and must send nothing.
-  task automatic run_search(input int bin_count, input logic [7:0] tag, input logic [15:0] threshold,
-                            input int abort = 0);
+  task automatic run_search(input int bin_count, input logic [7:0] tag,
+                            input logic [15:0] threshold, input int abort = 0);
     int passes = bin_count * GROUPS;
     int waited = 0;
 
