@@ -210,10 +210,10 @@ module acq_tb;
     endcase
 
     @(negedge clk);
-    rst_n <= reset_n;
-    smp_valid <= valid;
-    smp_data <= data;
-    hof_ready <= ready;
+    rst_n = reset_n;
+    smp_valid = valid;
+    smp_data = data;
+    hof_ready = ready;
     driven_edge = edge_count + 1;
   endtask
 
@@ -418,7 +418,7 @@ module acq_tb;
       if (verbose)
         $display("edge %0d: reset from edge %0d released", edge_count, reset_low_edge);
     end
-    if (in_reset && edge_count >= reset_low_edge + 3)
+    if (in_reset && edge_count >= reset_low_edge + 4)
       armed = 1'b1;
     guard = in_reset || (reset_high_edge >= 0 && edge_count <= reset_high_edge + 4);
 
