@@ -48,7 +48,18 @@
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=detect",
+      "+test=nodetect",
+      "+test=config",
+      "+test=drops",
+      "+test=stall",
+      "+test=reset",
+      "+test=small",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/acq_model.py",
