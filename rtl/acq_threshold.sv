@@ -116,44 +116,63 @@ module acq_threshold (
   end
 
   // Energy sum
-  // The 35-bit sum is split at bit 18 and the upper half runs a cycle
-  // behind on the carry of the lower one.
-  logic [17:0] sum_low;
-  logic [16:0] sum_high;
-  logic        sum_carry;
-  logic [5:0]  sum_pending;
-  logic        sum_step;
-  logic [18:0] sum_low_next;
+  // The 35-bit sum is kept in three parts of 12, 12 and 11 bits. Each part
+  // runs a cycle behind the one below and adds its carry, so no add is
+  // wider than 13 bits. The top part is final two cycles after the last
+  // energy.
+  logic [11:0] sum_low;
+  logic [11:0] sum_middle;
+  logic [10:0] sum_high;
+  logic        low_carry;
+  logic        middle_carry;
+  logic [11:0] middle_pending;
+  logic        middle_step;
+  logic        high_step;
+  logic [12:0] low_next;
+  logic [12:0] middle_next;
   logic [23:0] mean;
 
-  assign sum_low_next = {1'b0, sum_low} + {1'b0, scan_data_energy[17:0]};
-  assign mean         = {sum_high, sum_low[17:11]};
+  assign low_next    = {1'b0, sum_low} + {1'b0, scan_data_energy[11:0]};
+  assign middle_next = {1'b0, sum_middle} + {1'b0, middle_pending} + {12'd0, low_carry};
+  assign mean        = {sum_high, sum_middle, sum_low[11]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_step <= 1'b0;
+      middle_step <= 1'b0;
+      high_step   <= 1'b0;
     end else begin
-      sum_step <= scan_data_valid;
+      middle_step <= scan_data_valid;
+      high_step   <= middle_step;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      sum_low     <= 18'd0;
-      sum_carry   <= 1'b0;
-      sum_pending <= 6'd0;
+      sum_low        <= 12'd0;
+      low_carry      <= 1'b0;
+      middle_pending <= 12'd0;
     end else if (scan_data_valid) begin
-      sum_low     <= sum_low_next[17:0];
-      sum_carry   <= sum_low_next[18];
-      sum_pending <= scan_data_energy[23:18];
+      sum_low        <= low_next[11:0];
+      low_carry      <= low_next[12];
+      middle_pending <= scan_data_energy[23:12];
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      sum_high <= 17'd0;
-    end else if (sum_step) begin
-      sum_high <= sum_high + {11'd0, sum_pending} + {16'd0, sum_carry};
+      sum_middle   <= 12'd0;
+      middle_carry <= 1'b0;
+    end else if (middle_step) begin
+      sum_middle   <= middle_next[11:0];
+      middle_carry <= middle_next[12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      sum_high <= 11'd0;
+    end else if (high_step) begin
+      sum_high <= sum_high + {10'd0, middle_carry};
     end
   end
 
@@ -309,21 +328,25 @@ module acq_threshold (
   // A shift-and-add over the 16 threshold bits keeps each step to one
   // 24-bit add. The mean holds still from the end of the scan on. Product
   // bits below 8 never reach the bar, so they are shifted out and dropped.
+  // The gated mean is registered a step ahead to keep the multiplier bit's
+  // fanout out of the adder path. The first of the 17 steps adds that
+  // register's zero to a zero product, which leaves it zero.
   logic [39:8] product;
   logic [15:0] multiplier;
-  logic [3:0]  multiply_step;
+  logic [23:0] addend;
+  logic [4:0]  multiply_step;
   logic [24:0] partial;
 
-  assign partial       = {1'b0, product[39:16]} + (multiplier[0] ? {1'b0, mean} : 25'd0);
-  assign multiply_done = (state == MULTIPLY) & (multiply_step == 4'd15);
+  assign partial       = {1'b0, product[39:16]} + {1'b0, addend};
+  assign multiply_done = (state == MULTIPLY) & (multiply_step == 5'd16);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      multiply_step <= 4'd0;
+      multiply_step <= 5'd0;
     end else if (state == MULTIPLY) begin
-      multiply_step <= multiply_step + 4'd1;
+      multiply_step <= multiply_step + 5'd1;
     end else begin
-      multiply_step <= 4'd0;
+      multiply_step <= 5'd0;
     end
   end
 
@@ -331,9 +354,11 @@ module acq_threshold (
     if (state == SCAN) begin
       product    <= 32'd0;
       multiplier <= search_threshold;
+      addend     <= 24'd0;
     end else if (state == MULTIPLY) begin
       product    <= {partial, product[15:9]};
       multiplier <= {1'b0, multiplier[15:1]};
+      addend     <= multiplier[0] ? mean : 24'd0;
     end
   end
 
