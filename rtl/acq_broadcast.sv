@@ -53,46 +53,46 @@ module acq_broadcast
       stage_a_first <= sample_first;
       stage_a_last <= sample_last;
     end
+  end
 
-    for (genvar member = 0; member < 2; member++) begin : g_tile
-      localparam int TILE = 2 * column + member;
-      localparam int CHIP_OFFSET = member == 0 ? CORRELATORS / 2 : 0;
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
+    localparam int COLUMN = tile / 2;
+    localparam int CHIP_OFFSET = tile % 2 == 0 ? CORRELATORS / 2 : 0;
 
-      // Stage B (edge 8)
-      (* keep *) logic [127:0]          stage_b_sample;
-      (* keep *) logic [TILE_CHIPS-1:0] stage_b_code;
-      (* keep *) logic                  stage_b_valid;
-      (* keep *) logic                  stage_b_dump;
-      (* keep *) logic                  stage_b_first;
-      (* keep *) logic                  stage_b_last;
+    // Stage B (edge 8)
+    (* keep *) logic [127:0]          stage_b_sample;
+    (* keep *) logic [TILE_CHIPS-1:0] stage_b_code;
+    (* keep *) logic                  stage_b_valid;
+    (* keep *) logic                  stage_b_dump;
+    (* keep *) logic                  stage_b_first;
+    (* keep *) logic                  stage_b_last;
 
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          stage_b_valid <= 1'b0;
-        end else begin
-          stage_b_valid <= stage_a_valid;
-        end
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_b_valid <= 1'b0;
+      end else begin
+        stage_b_valid <= g_column[COLUMN].stage_a_valid;
       end
-
-      always_ff @(posedge clk) begin
-        stage_b_sample <= stage_a_sample;
-        stage_b_code <= stage_a_code[CHIP_OFFSET +: TILE_CHIPS];
-        stage_b_dump <= stage_a_dump;
-        stage_b_first <= stage_a_first;
-        stage_b_last <= stage_a_last;
-      end
-
-      // Half chip e of the tile's window is chip (e + 1) / 2 of its copy.
-      for (genvar element = 0; element < CORRELATORS + 15; element++) begin : g_element
-        assign tile_code[TILE][element] = stage_b_code[(element + 1) / 2];
-      end
-
-      assign tile_sample[TILE] = stage_b_sample;
-      assign tile_valid[TILE] = stage_b_valid;
-      assign tile_dump[TILE] = stage_b_dump;
-      assign tile_first[TILE] = stage_b_first;
-      assign tile_last[TILE] = stage_b_last;
     end
+
+    always_ff @(posedge clk) begin
+      stage_b_sample <= g_column[COLUMN].stage_a_sample;
+      stage_b_code <= g_column[COLUMN].stage_a_code[CHIP_OFFSET +: TILE_CHIPS];
+      stage_b_dump <= g_column[COLUMN].stage_a_dump;
+      stage_b_first <= g_column[COLUMN].stage_a_first;
+      stage_b_last <= g_column[COLUMN].stage_a_last;
+    end
+
+    // Half chip e of the tile's window is chip (e + 1) / 2 of its copy.
+    for (genvar element = 0; element < CORRELATORS + 15; element++) begin : g_element
+      assign tile_code[tile][element] = stage_b_code[(element + 1) / 2];
+    end
+
+    assign tile_sample[tile] = stage_b_sample;
+    assign tile_valid[tile] = stage_b_valid;
+    assign tile_dump[tile] = stage_b_dump;
+    assign tile_first[tile] = stage_b_first;
+    assign tile_last[tile] = stage_b_last;
   end
 
 endmodule

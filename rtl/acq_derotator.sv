@@ -1,8 +1,7 @@
 // One lane of the derotator: (I + jQ) times (c - js), divided by 1,024,
-// rounded half away from zero and saturated to -7 to +7. Each 8-by-7
-// multiply is split at bit 4 of the table value: the two partial sums are
-// registered at edge 4 and joined at edge 5, where we also round, and edge 6
-// saturates.
+// rounded half away from zero and saturated to -7 to +7. The four real
+// products are registered at edge 4, their sums are formed and rounded at
+// edge 5, and edge 6 saturates.
 module acq_derotator (
   input  logic              clk,
   input  logic signed [7:0] sample_i,
@@ -13,29 +12,17 @@ module acq_derotator (
   output logic signed [3:0] out_q
 );
 
-  // Table value halves
-  // The low half is unsigned, so it gets a zero above it.
-  logic signed [4:0] cosine_low;
-  logic signed [4:0] sine_low;
-  logic signed [2:0] cosine_high;
-  logic signed [2:0] sine_high;
-
-  assign cosine_low = {1'b0, cosine[3:0]};
-  assign sine_low = {1'b0, sine[3:0]};
-  assign cosine_high = cosine[6:4];
-  assign sine_high = sine[6:4];
-
-  // Partial products (edge 4)
-  logic signed [12:0] i_low;
-  logic signed [12:0] q_low;
-  logic signed [10:0] i_high;
-  logic signed [10:0] q_high;
+  // Products (edge 4)
+  logic signed [13:0] i_cosine;
+  logic signed [13:0] q_sine;
+  logic signed [13:0] q_cosine;
+  logic signed [13:0] i_sine;
 
   always_ff @(posedge clk) begin
-    i_low <= sample_i * cosine_low + sample_q * sine_low;
-    q_low <= sample_q * cosine_low - sample_i * sine_low;
-    i_high <= sample_i * cosine_high + sample_q * sine_high;
-    q_high <= sample_q * cosine_high - sample_i * sine_high;
+    i_cosine <= sample_i * cosine;
+    q_sine <= sample_q * sine;
+    q_cosine <= sample_q * cosine;
+    i_sine <= sample_i * sine;
   end
 
   // Sums and rounding (edge 5)
@@ -44,8 +31,8 @@ module acq_derotator (
   logic signed [5:0]  rounded_i;
   logic signed [5:0]  rounded_q;
 
-  assign sum_i = 16'(i_low) + (16'(i_high) <<< 4);
-  assign sum_q = 16'(q_low) + (16'(q_high) <<< 4);
+  assign sum_i = 16'(i_cosine) + 16'(q_sine);
+  assign sum_q = 16'(q_cosine) - 16'(i_sine);
 
   function automatic logic signed [5:0] round_sum(input logic signed [15:0] sum);
     logic up;
