@@ -122,5 +122,8 @@ $(foreach level,$(LEVELS),$(eval $(level): $(level)-place))
 acq_tile-views: $(TILE_VIEWS)
 
 # Constraints and taps of a placed level
-%-early: build/%/7_detail.def
-	signoff run signoff/$*.toml -j $(THREADS) --early $< --out build/signoff/$*.early
+define early_rule
+$(1)-early: build/$(1)/7_detail.def
+	signoff run signoff/$(1).toml -j $(THREADS) --early $$< --out build/signoff/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))

@@ -7,6 +7,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M5
 
 # Placement
+# Scan flops and taps bring the core from 68% to about 75% full, so the
+# target density sits a little above that.
 global_placement -timing_driven -routability_driven -density 0.78
 
 # Scan chains
