@@ -172,7 +172,7 @@ module acq_tb;
       expected_count++;
     for (int i = expected_count; i < EXPECT_DEPTH; i++)
       if (expected[i] != 64'h0) begin
-        fail($sformatf("expect.hex line %0d is zero", expected_count + 1));
+        fail($sformatf("expect.hex has records after the zero line %0d", expected_count + 1));
         finish_run();
         return;
       end
