@@ -41,17 +41,20 @@ module acq_broadcast
     always_ff @(posedge clk) begin
       if (rst) begin
         stage_a_valid <= 1'b0;
+        stage_a_dump <= 1'b0;
+        stage_a_first <= 1'b0;
+        stage_a_last <= 1'b0;
       end else begin
         stage_a_valid <= sample_valid;
+        stage_a_dump <= sample_dump;
+        stage_a_first <= sample_first;
+        stage_a_last <= sample_last;
       end
     end
 
     always_ff @(posedge clk) begin
       stage_a_sample <= sample;
       stage_a_code <= window[CORRELATORS * (3 - column) +: COLUMN_CHIPS];
-      stage_a_dump <= sample_dump;
-      stage_a_first <= sample_first;
-      stage_a_last <= sample_last;
     end
   end
 
@@ -70,17 +73,20 @@ module acq_broadcast
     always_ff @(posedge clk) begin
       if (rst) begin
         stage_b_valid <= 1'b0;
+        stage_b_dump <= 1'b0;
+        stage_b_first <= 1'b0;
+        stage_b_last <= 1'b0;
       end else begin
         stage_b_valid <= g_column[COLUMN].stage_a_valid;
+        stage_b_dump <= g_column[COLUMN].stage_a_dump;
+        stage_b_first <= g_column[COLUMN].stage_a_first;
+        stage_b_last <= g_column[COLUMN].stage_a_last;
       end
     end
 
     always_ff @(posedge clk) begin
       stage_b_sample <= g_column[COLUMN].stage_a_sample;
       stage_b_code <= g_column[COLUMN].stage_a_code[CHIP_OFFSET +: TILE_CHIPS];
-      stage_b_dump <= g_column[COLUMN].stage_a_dump;
-      stage_b_first <= g_column[COLUMN].stage_a_first;
-      stage_b_last <= g_column[COLUMN].stage_a_last;
     end
 
     // Half chip e of the tile's window is chip (e + 1) / 2 of its copy.

@@ -187,13 +187,13 @@ module acq_capture
   end
 
   // Invariants
-  a_one_capture: assert property (@(posedge clk) disable iff (rst)
+  a_one_capture: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(state[0] == CAPTURING && state[1] == CAPTURING));
 
-  a_take_full: assert property (@(posedge clk) disable iff (rst)
+  a_take_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     take |-> bank_ready);
 
-  a_release_searched: assert property (@(posedge clk) disable iff (rst)
+  a_release_searched: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     release_bank |-> state[search_bank] == SEARCHED);
 
 endmodule

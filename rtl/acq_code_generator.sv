@@ -89,7 +89,7 @@ module acq_code_generator
     end
   end
 
-  a_quiet_preload: assert property (@(posedge clk) disable iff (rst)
+  a_quiet_preload: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     preload_busy |-> !advance);
 
 endmodule

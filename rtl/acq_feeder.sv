@@ -45,16 +45,20 @@ module acq_feeder
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
+      start <= '0;
+      dump <= '0;
+      first <= '0;
+      last <= '0;
     end else begin
       valid <= {valid[STAGES-2:0], read_valid};
+      start <= {start[4:0], read_start};
+      dump <= {dump[STAGES-2:0], read_dump};
+      first <= {first[STAGES-2:0], read_first};
+      last <= {last[STAGES-2:0], read_last};
     end
   end
 
   always_ff @(posedge clk) begin
-    start <= {start[4:0], read_start};
-    dump <= {dump[STAGES-2:0], read_dump};
-    first <= {first[STAGES-2:0], read_first};
-    last <= {last[STAGES-2:0], read_last};
     bank <= {bank[1:0], read_bank};
     half <= {half[1:0], read_half};
   end
@@ -164,7 +168,7 @@ module acq_feeder
   assign sample_first = first[6];
   assign sample_last = last[6];
 
-  a_pass_on_half_zero: assert property (@(posedge clk) disable iff (rst)
+  a_pass_on_half_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_valid && read_start |-> !read_half);
 
 endmodule

@@ -80,7 +80,7 @@ module acq_sample_buffer (
       end
     end
 
-    a_one_user: assert property (@(posedge clk) disable iff (rst)
+    a_one_user: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(bank_write && bank_read));
   end
 

@@ -152,10 +152,10 @@ module acq_search_control
 
   // Read request and pass flags
   assign read_valid = (state == PASSES);
-  assign read_start = (cycle == 9'd0);
-  assign read_dump = (cycle[6:0] == 7'(SEGMENT_CYCLES - 1));
-  assign read_first = (cycle < 9'(SEGMENT_CYCLES));
-  assign read_last = (cycle >= 9'(2 * SEGMENT_CYCLES));
+  assign read_start = read_valid & (cycle == 9'd0);
+  assign read_dump = read_valid & (cycle[6:0] == 7'(SEGMENT_CYCLES - 1));
+  assign read_first = read_valid & (cycle < 9'(SEGMENT_CYCLES));
+  assign read_last = read_valid & (cycle >= 9'(2 * SEGMENT_CYCLES));
 
   // Collector start
   logic [5:0] collect_count;
@@ -184,13 +184,13 @@ module acq_search_control
   end
 
   // Invariants
-  a_aligned_read: assert property (@(posedge clk) disable iff (rst)
-    read_valid && read_start |-> read_quad[0] == 1'b0);
+  a_aligned_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    read_start |-> read_quad[0] == 1'b0);
 
-  a_last_read: assert property (@(posedge clk) disable iff (rst)
+  a_last_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pass_end |-> read_quad == 9'(((12'(offset) + 12'(PASS_PHASES)) >> 4) + 12'(PASS_CYCLES - 1)));
 
-  a_collect_gap: assert property (@(posedge clk) disable iff (rst)
+  a_collect_gap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pass_end |-> collect_count == 6'd0);
 
 endmodule

@@ -120,6 +120,9 @@ module acq_top_unit_tb;
     end
   endfunction
 
+  // Cycles since reset was released
+  int released = 0;
+
   // Read addresses on the SRAM pins
   int read_cycles [$];
   int last_reads [$];
@@ -131,7 +134,7 @@ module acq_top_unit_tb;
       logic       write;
       enable = bank == 0 ? dut.u_sample_buffer.g_bank[0].pin_enable : dut.u_sample_buffer.g_bank[1].pin_enable;
       write = bank == 0 ? dut.u_sample_buffer.g_bank[0].pin_write : dut.u_sample_buffer.g_bank[1].pin_write;
-      if (enable != 8'h00 && !write) begin
+      if (released > 1 && enable != 8'h00 && !write) begin
         read_cycles.push_back(cycle);
         read_count++;
         if (read_count % 384 == 0) begin
@@ -145,7 +148,7 @@ module acq_top_unit_tb;
   int collects = 0;
 
   always @(posedge clk) begin
-    if (dut.collect_start) begin
+    if (released > 1 && dut.collect_start) begin
       collects++;
       if (last_reads.size() == 0) begin
         fail("collect_start without a finished pass");
@@ -164,7 +167,7 @@ module acq_top_unit_tb;
   int feed_burst = 0;
 
   always @(posedge clk) begin
-    if (dut.tile_valid != 8'h00) begin
+    if (released > 1 && dut.tile_valid != 8'h00) begin
       int pass;
       int offset;
       int step;
@@ -231,6 +234,22 @@ module acq_top_unit_tb;
       if (feed_count == burst_bins[feed_burst] * GROUPS * 384) begin
         feed_count = 0;
         feed_burst++;
+      end
+    end
+  end
+
+  // No unknown control signal once reset has acted
+
+  always @(posedge clk) begin
+    released <= rst_n ? released + 1 : 0;
+    if (released > 4) begin
+      if ($isunknown({hof_valid, dut.tile_valid, dut.tile_dump, dut.read_valid, dut.take, dut.release_bank,
+                      dut.write_valid, dut.drop_valid, dut.collect_start, dut.res_read, dut.preload_busy,
+                      dut.u_sample_buffer.g_bank[0].pin_enable, dut.u_sample_buffer.g_bank[1].pin_enable})) begin
+        fail($sformatf("unknown control signal after reset: %b %b %b %b %b %b %b %b %b %b %b %b %b",
+                       hof_valid, dut.tile_valid, dut.tile_dump, dut.read_valid, dut.take, dut.release_bank,
+                       dut.write_valid, dut.drop_valid, dut.collect_start, dut.res_read, dut.preload_busy,
+                       dut.u_sample_buffer.g_bank[0].pin_enable, dut.u_sample_buffer.g_bank[1].pin_enable));
       end
     end
   end
