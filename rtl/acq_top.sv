@@ -31,11 +31,11 @@ module acq_top
   end
 
   // Tile reset pipeline
-  // Three more stages, one register, then one per tile column and one per
-  // tile, so the reset tree to the tiles is built in short steps.
-  (* keep *) logic             tile_reset_n_1;
-  (* keep *) logic [TILES/2-1:0] tile_reset_n_2;
-  (* keep *) logic [TILES-1:0] tile_reset_n_3;
+  // One register, then one per tile column and one per tile, so the reset
+  // crosses the spine in short steps.
+  (* keep *) logic                 tile_reset_n_1;
+  (* keep *) logic [TILES/2-1:0]   tile_reset_n_2;
+  (* keep *) logic [TILES-1:0]     tile_reset_n_3;
 
   always_ff @(posedge clk) begin
     tile_reset_n_1 <= ~rst;
