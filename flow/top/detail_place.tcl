@@ -1,0 +1,40 @@
+# Top port buffers, electrical repair and legal placement
+
+source flow/load.tcl
+read_def $::env(IN)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7
+
+# Cells kept out of repair
+# The weak xp and x1p sizes slew badly on long wires. Scan flops and clock
+# gates are placed by the scan swap and the RTL only.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Port buffers
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# Electrical repair, then setup repair with ideal clocks
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Reports
+# Timing is read with scan_en held at 0 as in the functional mode.
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+    > $::env(REPORTS)/detail_setup.txt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS)/detail_electrical.txt
+report_design_area
+
+write_def $::env(OUT)
