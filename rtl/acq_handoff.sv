@@ -149,13 +149,13 @@ module acq_handoff (
   end
 
   // Invariants
-  a_queue_underflow: assert property (@(posedge clk) disable iff (rst)
+  a_queue_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     queue_pop |-> queue_count != 3'd0);
 
-  a_skid_overwrite: assert property (@(posedge clk) disable iff (rst)
+  a_skid_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     skid_valid |-> ~forward_valid);
 
-  a_output_held: assert property (@(posedge clk) disable iff (rst)
+  a_output_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     hof_valid & ~hof_ready |=> hof_valid & $stable(hof_data));
 
 endmodule

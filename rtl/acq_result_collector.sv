@@ -147,13 +147,13 @@ module acq_result_collector #(
   end
 
   // Invariants
-  a_read_done: assert property (@(posedge clk) disable iff (rst)
+  a_read_done: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     collect_start |-> ~read_active);
 
-  a_one_tile: assert property (@(posedge clk) disable iff (rst)
+  a_one_tile: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(bus_valid));
 
-  a_pass_size: assert property (@(posedge clk) disable iff (rst)
+  a_pass_size: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     result_valid |-> result_count < 9'(PASS_RESULTS));
 
 endmodule

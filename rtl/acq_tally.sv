@@ -176,7 +176,7 @@ module acq_tally (
       end
     end
 
-    a_one_access: assert property (@(posedge clk) disable iff (rst)
+    a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       late_write[index] |-> ~early_read & ~early_write);
   end
 
@@ -192,10 +192,10 @@ module acq_tally (
   assign scan_data_energy = selected_word[23:0];
 
   // Invariants
-  a_scan_alone: assert property (@(posedge clk) disable iff (rst)
+  a_scan_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     scan_read |-> ~upd_valid);
 
-  a_scan_after_updates: assert property (@(posedge clk) disable iff (rst)
+  a_scan_after_updates: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     scan_read |-> ~stage1_update & ~stage2_update & ~stage3_update & ~stage4_update);
 
 endmodule

@@ -440,19 +440,19 @@ module acq_threshold (
   end
 
   // Invariants
-  a_peaks_apart: assert property (@(posedge clk) disable iff (rst)
+  a_peaks_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     candidate_valid |-> ~peak);
 
-  a_stream_unbroken: assert property (@(posedge clk) disable iff (rst)
+  a_stream_unbroken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     current_valid & ~current_last |-> scan_data_valid);
 
-  a_start_idle: assert property (@(posedge clk) disable iff (rst)
+  a_start_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     scan_start |-> state == IDLE);
 
-  a_best_kept: assert property (@(posedge clk) disable iff (rst)
+  a_best_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     state == JUDGE |-> slot_valid[0]);
 
-  a_record_once: assert property (@(posedge clk) disable iff (rst)
+  a_record_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     state == SEND |-> rec_valid);
 
 endmodule
