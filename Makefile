@@ -94,7 +94,7 @@ build/%/5_pdn.def: build/%/4_scan.def FORCE
 # Global placement, then the scan chains stitched by location
 build/%/6_global.def: build/%/5_pdn.def FORCE
 	@$(call layout_env,$*) IN=$< OUT=$@ \
-	$(call pnr_stage,$*,$< $(FLOW_$*)/global_place.tcl $(FLOW_$*)/scan_stitch.tcl,$(FLOW_$*)/global_place.tcl)
+	$(call pnr_stage,$*,$< $(FLOW_$*)/global_place.tcl $(wildcard $(FLOW_$*)/scan_stitch.tcl),$(FLOW_$*)/global_place.tcl)
 
 # Port buffers, electrical repair and legal placement
 build/%/7_detail.def: build/%/6_global.def FORCE
