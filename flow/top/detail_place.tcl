@@ -17,11 +17,18 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
 # Electrical repair, then setup repair with ideal clocks
+# Setup repair runs again once the cells are legal, because legalizing moves
+# the long control nets of the result collector by tens of microns.
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
+detailed_placement
 
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement

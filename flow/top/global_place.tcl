@@ -36,14 +36,14 @@ set spine_middle [expr {($south_top + $north_bottom) / 2}]
 set spine_west [[[dict get $tiles 0] getBBox] xMin]
 
 # Broadcast registers
-# Stage A of column k is u_broadcast.g_column[k].stage_a_*, stage B of tile
-# 2k + m is u_broadcast.g_column[k].g_tile[m].stage_b_*.
+# Stage A of column k is u_broadcast.g_column[k].stage_a_*, and stage B of
+# tile T is u_broadcast.g_tile[T].stage_b_*.
 set stage_a {}
 set stage_b {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {u_broadcast[./]g_column\\?\[(\d+)\\?\][./]g_tile\\?\[(\d+)\\?\][./]stage_b_} $name -> column member]} {
-        dict lappend stage_b [expr {2 * $column + $member}] $inst
+    if {[regexp {u_broadcast[./]g_tile\\?\[(\d+)\\?\][./]stage_b_} $name -> tile]} {
+        dict lappend stage_b $tile $inst
     } elseif {[regexp {u_broadcast[./]g_column\\?\[(\d+)\\?\][./]stage_a_} $name]} {
         lappend stage_a $inst
     }
@@ -71,18 +71,27 @@ proc hold_in_region {block name box insts} {
     }
 }
 
-# Stage B takes the half of the spine beside its tile's pins, across the
-# tile's width.
+# Stage B of a tile takes a band of the spine along the tile's pin edge,
+# across the tile's width and as deep as half density needs. The placer keeps
+# other cells out of a region, so the rest of the spine stays open for the
+# result path and for repair buffers.
+set halo [expr {round(1.08 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
 dict for {tile insts} $stage_b {
     set box [[dict get $tiles $tile] getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set depth [expr {$halo + $row_height * int(ceil(2 * [cell_area $insts] / $width / $row_height))}]
     if {$tile % 2 == 0} {
-        set region [list [$box xMin] $spine_middle [$box xMax] $north_bottom]
+        set region [list [$box xMin] [expr {$north_bottom - $depth}] [$box xMax] $north_bottom]
     } else {
-        set region [list [$box xMin] $south_top [$box xMax] $spine_middle]
+        set region [list [$box xMin] $south_top [$box xMax] [expr {$south_top + $depth}]]
+    }
+    if {$depth > ($north_bottom - $south_top) / 2} {
+        error "global place: stage B of tile $tile needs more than half the spine"
     }
     hold_in_region $block broadcast_stage_b_$tile $region $insts
-    set fill [expr {[cell_area $insts] / (double([lindex $region 2] - [lindex $region 0]) * ([lindex $region 3] - [lindex $region 1]))}]
-    puts [format "stage B of tile %d: %d registers, %.0f%% of its region" $tile [llength $insts] [expr {100 * $fill}]]
+    puts [format "stage B of tile %d: %d registers, %.2f um of the spine" $tile [llength $insts] \
+        [expr {double($depth) / $dbu}]]
 }
 
 # Stage A sits in the feeder strip at the west end of the spine, 15 um wide
