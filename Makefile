@@ -127,3 +127,6 @@ $(1)-early: build/$(1)/7_detail.def
 	signoff run signoff/$(1).toml -j $(THREADS) --early $$< --out build/signoff/$(1).early
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
+
+# Top reports
+include flow/top.mk
