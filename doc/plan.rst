@@ -375,8 +375,9 @@ south, with their pin edges facing shared logic channels. The tally SRAMs sit
 south-west near the threshold and hand-off logic, so the 345 ps output budget
 leaves the hof registers close to their pins. The feeder is a strip between
 the SRAMs and the tiles, level with the spine. The eight tiles stand in two
-rows of four with 10 um channels, the north row mirrored (MX) so that both
-rows' pins face the spine between them. The broadcast and result buses run
+rows of four with 10 um channels. The tile's pins are on its south edge, so
+the north row stands unturned (R0) and the south row is mirrored (MX), which
+turns both rows' pins to the spine between them. The broadcast and result buses run
 east and west on M6 over the tile rows, which the tiles leave free, and drop
 on M7 into the spine, whose 10 um hold only the stage B copies and the drops
 to each tile's pins.
