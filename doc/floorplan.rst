@@ -74,10 +74,8 @@ Tiles and spine
 Tile ``T`` stands in column ``T / 2``, with even tiles in the north row. The
 tile's pins are on its south edge, so the north row stands unturned (R0) and
 the south row is mirrored about the x axis (MX), which turns both rows' pins
-to the spine. Note that the specification (section "Levels and floorplan")
-mirrors the north row, which holds only for a tile with its pins on the north
-edge. The floorplan stage reads the pin edge from the tile's LEF and mirrors
-whichever row would face away from the spine.
+to the spine. The floorplan stage reads the pin edge from the tile's LEF and
+mirrors whichever row would face away from the spine.
 
 The channels between tiles carry only wires and hold no rows. The spine holds
 28 rows. Stage B of each tile is held in a region along the tile's pin edge,
