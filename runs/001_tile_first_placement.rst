@@ -56,7 +56,7 @@ The worst paths are the accumulator adds and the reset input::
 
 rst_n is not registered at the tile's port. It reaches the clock gate enables
 and the synchronous resets of the squarer and the noncoherent sums straight
-from the pin, through up to nine cells after its 250 ps budget. It holds
+from the pin, through about a dozen cells after its 250 ps budget. It holds
 timing now, but it is the only input that does not meet the plan's rule that
 the tile registers every input, and it will be the first port path to suffer
 once clock latency is counted.
