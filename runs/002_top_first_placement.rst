@@ -56,8 +56,9 @@ Not checked
 The top was run stage by stage with the Makefile's settings, not through
 make, since make would have rebuilt the tile while it was being changed. Its
 scan chains are not stitched yet (8,070 scan inputs without a driver in the
-early sign-off run below). Hold, the clock tree, global routing and
-congestion were not run.
+early sign-off run below). Hold was read only at the slow corner with ideal
+clocks (+10.6 ps, at the tally SRAMs' write data). The clock tree, the fast
+corner, global routing and congestion were not run.
 
 The early sign-off run on this placement (``signoff run signoff/acq_top.toml
 --early build/acq_top/7_detail.def``) stops before the constraint checks::

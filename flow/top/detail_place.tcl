@@ -39,6 +39,7 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
     > $::env(REPORTS)/detail_setup.txt
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS)/detail_electrical.txt
