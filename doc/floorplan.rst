@@ -91,8 +91,8 @@ Pins
 The pin order is described in "Pin order of acq_top". The sample bus sits in
 the north half of the west edge and the hand-off port in the south half, each
 bus centred in its half with its pins 1.08 um apart. clk and rst_n sit on the
-spine's centre line. The scan ports are on the south edge under the feeder
-strip.
+spine's centre line. On the south edge the scan outputs and scan_en sit under
+the feeder strip and each chain's input under the tile column it enters.
 
 Power grid
 ----------

@@ -122,8 +122,10 @@ def main():
     if set(listed) != ports:
         raise SystemExit(f"pin-order files and netlist differ: missing {sorted(ports - set(listed))}, "
                          f"unknown {sorted(set(listed) - ports)}")
-    if set(west) != {"north", "middle", "south"} or set(south) != {"feeder"}:
-        raise SystemExit("expected bands north, middle and south on the west edge, feeder on the south edge")
+    columns = [f"column {index}" for index in range(4)]
+    if set(west) != {"north", "middle", "south"} or set(south) != {"feeder", *columns}:
+        raise SystemExit("expected bands north, middle and south on the west edge, "
+                         "feeder and column 0 to column 3 on the south edge")
 
     # Spine and feeder strip from the placed macros
     tiles = [(x, y, sizes[TILE]) for master, x, y, _ in macros if master == TILE]
@@ -148,10 +150,18 @@ def main():
     for band, centres in (("north", north_band), ("middle", middle_band), ("south", south_band)):
         for name, y in zip(west[band], centres):
             places.append((name, WEST_LAYER, die[0] + PIN_LENGTH / 2, y, PIN_LENGTH, PIN_WIDTH))
-    feeder_step = (feeder_east - feeder_west - 2 * EDGE_KEEPOUT) / len(south["feeder"])
-    feeder_band = pin_band(south["feeder"], (feeder_west + feeder_east) / 2, feeder_step,
-                       feeder_west, feeder_east, south_offset, south_pitch)
-    for name, x in zip(south["feeder"], feeder_band):
+    feeder_band = pin_band(south["feeder"], (feeder_west + feeder_east) / 2, PIN_PITCH,
+                           feeder_west + EDGE_KEEPOUT, feeder_east - EDGE_KEEPOUT, south_offset, south_pitch)
+    south_places = list(zip(south["feeder"], feeder_band))
+
+    # A column band sits under the middle of its tile column, and its wires
+    # pass over the south tile on M6 and M7 to the pins at the spine.
+    column_x = sorted({x for x, _, _ in tiles})
+    tile_width = sizes[TILE][0]
+    for band, x in zip(columns, column_x):
+        centres = pin_band(south[band], x + tile_width / 2, PIN_PITCH, x, x + tile_width, south_offset, south_pitch)
+        south_places += list(zip(south[band], centres))
+    for name, x in south_places:
         places.append((name, SOUTH_LAYER, x, die[1] + PIN_LENGTH / 2, PIN_WIDTH, PIN_LENGTH))
 
     with open(args.out, "w") as out:
