@@ -143,7 +143,8 @@ total               247      353 mA at 0.7 V
 =================== ======== ===================================================
 
 With these loads on the placed top, the drop estimate (``make acq_top-ir``)
-reads 1.06% on VDD and 1.16% on VSS. The same grid fed from a 60 um array
+reads 1.22% on VDD and 1.26% on VSS. It moves by about 0.2 points from one
+placement to the next, with the density of the feeder logic. The same grid fed from a 60 um array
 read 2.19%, over the share, so 40 um is about the widest pitch that fits with
 room for a higher tile power. The first grid, a 10.8 um mesh with two cut rows
 in every stack, read 3.08% at 40 um, and still 2.5% at 20 um. That showed the

@@ -2,3 +2,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 001,acq_tile,detailed placement,25.5,0.0,-0.1,,,4878,223dea1
 002,acq_top,detailed placement,-78.3,-412.0,,,,6911,0e8a1d4
 003,acq_top,detailed placement,12.5,0.0,10.6,,,6851,e0fd460
+004,acq_top,detailed placement,22.8,0.0,10.8,,,6884,62e6f39
