@@ -10,33 +10,31 @@ set_routing_layers -signal M2-M7
 # The weak xp and x1p sizes slew badly on long wires. Scan flops and clock
 # gates are placed by the scan swap and the RTL only.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Port buffers and electrical repair
+# scan_en is left free here, so that its net gets a buffer tree like any
+# other.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-
-# Port buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-
-# Electrical repair, then setup repair with ideal clocks
-# Setup repair runs again once the cells are legal, because legalizing moves
-# the long control nets of the result collector by tens of microns.
 repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
-unset_case_analysis [get_ports scan_en]
-detailed_placement
 
-estimate_parasitics -placement
+# Setup repair with ideal clocks
+# scan_en is held at 0 as in functional mode, so that its budget to 8,000
+# scan enables does not steer the repair. Repair runs again once the cells
+# are legal, because legalizing moves the long control nets of the result
+# collector by tens of microns.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-unset_case_analysis [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement
 
 # Reports
-# Timing is read with scan_en held at 0 as in the functional mode.
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
