@@ -1,6 +1,7 @@
 {
   "top": "acq_tile",
   "files": [
+    "rtl/acq_pkg.sv",
     "rtl/acq_clock_gate.sv",
     "rtl/acq_correlator.sv",
     "rtl/acq_squarer.sv",
@@ -24,7 +25,6 @@
     "top": "acq_tb",
     "instance": "dut.u_tile_0",
     "files": [
-      "rtl/acq_pkg.sv",
       "rtl/acq_synchronizer.sv",
       "rtl/acq_config.sv",
       "rtl/acq_capture.sv",

@@ -161,6 +161,6 @@ Throughput
 
 A burst searched with B bins, with the engine idle when its capture ends and
 hof_ready held high, sends its last record about ``B * G * 384 + 2,400`` cycles
-after its last word, where ``G = ceil(2048 / 8N)``. At N = 32 and 64 bins that
-is about 199,000 cycles, within one preamble time of 524,288 cycles, so the
-engine keeps pace with back-to-back bursts.
+after its last word, where ``G = ceil(2048 / 8N)``. At N = 40 (the design's
+size) and 64 bins that is about 174,500 cycles, within one preamble time of
+524,288 cycles, so the engine keeps pace with back-to-back bursts.

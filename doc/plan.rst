@@ -34,12 +34,17 @@ start is searched over 1,024 chips) and a Doppler bin ``b``. The correlator for
 2,048 samples (1,024 chips) and adds the three energies.
 
 ``N`` is the number of correlators per tile (``CORRELATORS`` in ``acq_pkg``,
-32, legal only at even values from 16 to 40). One pass tests ``8N`` adjacent
+40, legal only at even values from 16 to 40). One pass tests ``8N`` adjacent
 phases at one bin and lasts 6,144 / 16 = 384 cycles. A search runs
 ``G = ceil(2048 / 8N)`` groups for each of ``B`` bins, bins outside and groups
 inside, so it takes ``B * G * 384`` cycles of passes. At N = 32 and B = 64 that
-is 196,608 cycles (137 us) against 524,288 cycles for one preamble. At N = 16
-it is 393,216 cycles and still keeps pace with back-to-back bursts.
+is 196,608 cycles (137 us) against 524,288 cycles for one preamble, and at
+N = 40 (G = 7) it is 172,032 cycles (119 us). At N = 16 it is 393,216 cycles
+and still keeps pace with back-to-back bursts.
+
+N sets the size. The first synthesis of the tile gave 28,876 cells at N = 32,
+34,009 at N = 38 and 35,758 at N = 40, against the estimate of 35,000 cells
+per tile, so N is 40.
 
 Group ``g`` covers phases ``S = min(8N * g, 2048 - 8N)`` to ``S + 8N - 1``.
 The last group is pulled back where ``8N`` does not divide 2,048, so it
@@ -217,7 +222,9 @@ phases fall in different SRAMs, so each SRAM sees at most one read and one
 write in any eight cycles. The repeated phases of a pulled-back last group
 get a second, different result, because its segments and derotation phase start
 elsewhere. In bin 0 the later pass's result stays, and in later bins both are
-compared under the same rule. At N = 32 no group is pulled back.
+compared under the same rule. At N = 40 the last group starts at 1,728
+and repeats phases 1,728 to 1,919 of group 5. At N = 32 no group is pulled
+back.
 
 Threshold and hand-off records
 ------------------------------
@@ -296,7 +303,7 @@ scanned. A burst that waits meanwhile stays in its bank.
 The search time, from the cycle its bank becomes full and the engine is idle
 to the acceptance of its last record with hof_ready held high, is
 ``B * G * 384`` plus about ``N/2 + 9N + 2,100`` cycles of preload, read-out,
-tally pipeline and scan, about 199,000 cycles at N = 32 and B = 64. The
+tally pipeline and scan, about 174,500 cycles at N = 40 and B = 64. The
 specification's limit is one preamble time, 524,288 cycles.
 
 Reset
@@ -365,7 +372,8 @@ M1 to M5 with its supply pins on M5, at 68% starting utilization and an aspect
 of about 1:2 (taller than wide), with its pins on the south edge. Its outline
 is derived from the synthesized cell area. The estimate of 35,000 cells at
 about 0.13 um2 each is 4,550 um2 of cells, so at 68% the core is about 58 um
-wide and 116 um tall. The figure from the first synthesis replaces it.
+wide and 116 um tall. The floorplan stage replaces it with the figure from
+each synthesis and records the outline in its run.
 
 The top routes signals on M1 to M7 and carries power on M8 and M9. The wide
 interfaces sit on the west edge in the channelizer's and the tracking block's

@@ -1,9 +1,8 @@
 // Sizes shared by the units of the top
 package acq_pkg;
 
-  // Correlators per tile. The tile is hardened with its own default of the
-  // same value, so a change here must be made there too.
-  localparam int CORRELATORS = 32;
+  // Correlators per tile, for the tile too
+  localparam int CORRELATORS = 40;
 
   localparam int TILES = 8;
   localparam int LANES = 16;

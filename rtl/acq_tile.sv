@@ -5,7 +5,7 @@
 // ends cycle c + 3, and after each dump the squarer walks the correlators in
 // order while the next segment accumulates.
 module acq_tile #(
-  parameter int CORRELATORS = 32
+  parameter int CORRELATORS = acq_pkg::CORRELATORS
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
