@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import re
 import sys
 import tempfile
 from dataclasses import dataclass
@@ -15,9 +16,33 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import acq_model as model  # noqa: E402
 
-CORRELATORS = 40
+PACKAGE = ROOT / "rtl" / "acq_pkg.sv"
 CASES_DIR = ROOT / "tests" / "cases"
 COMMAND = "python3 tests/gen_cases.py"
+
+
+# Design size
+
+def package_correlators(path=PACKAGE):
+    """CORRELATORS as the RTL package sets it, so the cases follow the design's size."""
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise SystemExit(f"gen_cases.py: cannot read {path}: {error.strerror}")
+    found = re.findall(r"^\s*localparam\s+int\s+CORRELATORS\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise SystemExit(f"gen_cases.py: expected one 'localparam int CORRELATORS = <number>;' in {path}, "
+                         f"found {len(found)}")
+    correlators = int(found[0])
+    try:
+        model.check_correlators(correlators)
+    except ValueError as error:
+        raise SystemExit(f"gen_cases.py: {path}: {error}")
+    return correlators
+
+
+CORRELATORS = package_correlators()
+
 
 # Each case must give the same records and decisions under every timing variant.
 VARIANTS = [
