@@ -185,26 +185,29 @@ def direct_search(words, tag, seed_a, seed_b, start, step, bins, threshold=0x080
 
 def workload_case():
     stimulus = Stimulus()
+    reset_config = model.Config()
+    reset_start, reset_step = reset_config.doppler_start, reset_config.doppler_step
     seed_a, seed_b = 0x0ACE, 0x1357
-    start, step = 0xFE_0000, 0x00_1000
+    start, step = 0xFD_8000, 0x00_1400
+    threshold = 0x0600
 
-    first = burst_words(seed_a, seed_b, [
-        Arrival(1234, model.bin_increment(start, step, 40), 55.0),
-        Arrival(300, model.bin_increment(start, step, 12), 20.0, carrier=2.0),
+    # The first burst is searched with the reset values of every register.
+    first = burst_words(reset_config.seed_a, reset_config.seed_b, [
+        Arrival(1234, model.bin_increment(reset_start, reset_step, 40), 55.0),
+        Arrival(300, model.bin_increment(reset_start, reset_step, 12), 20.0, carrier=2.0),
     ], noise=24.0, seed=101)
     second = burst_words(seed_a, seed_b, [
         Arrival(2000, model.bin_increment(start, step, 63), 50.0, carrier=1.2),
         Arrival(512, model.bin_increment(start, step, 0), 22.0, carrier=-0.7),
     ], noise=24.0, seed=102)
-    first_records = len(direct_search(first, 0x01, seed_a, seed_b, start, step, 64))
+    first_records = len(model.search(first, reset_config.snapshot(0x01), CORRELATORS))
 
     stimulus.reset()
     stimulus.ready(model.READY_HIGH)
-    configure(stimulus, config_values(seed_a, seed_b, start, step, 64))
     stimulus.start(0x01)
     stimulus.words(first)
     stimulus.mark(0x01)
-    stimulus.write(model.REG_DOPPLER, model.doppler_value(start, step, 100))
+    configure(stimulus, config_values(seed_a, seed_b, start, step, 100, threshold))
     stimulus.start(0x02)
     stimulus.words(second)
     stimulus.wait_records(first_records)
@@ -212,12 +215,19 @@ def workload_case():
     stimulus.end()
 
     def checks(engine):
+        release = engine.events[0][0] + 8
+        starts = [(cycle, details) for cycle, kind, details in engine.events if kind == "start"]
+        expect(starts[0][0] == release + 3 and starts[0][1]["outcome"].startswith("accepted"),
+               "tag 01 must be accepted at E0 + 3")
         expect_detections(engine, 0x01, [(1234, 40), (300, 12)])
         expect_detections(engine, 0x02, [(2000, 63), (512, 0)])
-        expect(events_of(engine, "search")[1]["bins"] == 64, "BINS = 100 must search 64 bins")
+        searches = events_of(engine, "search")
+        expect([search["bins"] for search in searches] == [64, 64], "both searches must run 64 bins")
 
-    return Case("workload", "Two full searches back to back (BINS 64, then 100 clamped to 64) with "
-                "hof_ready high. MARK entries start the search-time measurement of tags 01 and 02.",
+    return Case("workload", "A START at E0 + 3 after the first reset, searched with the reset values of "
+                "every register (64 bins), then a search with new seeds, Doppler, threshold and BINS 100 "
+                "(clamped to 64), back to back with hof_ready high. MARK entries start the search-time "
+                "measurement of tags 01 and 02.",
                 stimulus, [checks])
 
 
@@ -445,12 +455,13 @@ def reset_case():
     old_seeds = (0x0ABC, 0x1DEF)
     old_doppler = (0x12_0000, 0x00_3000, 1)
     reset_config = model.Config()
+    reset_start, reset_step = reset_config.doppler_start, reset_config.doppler_step
+    final_doppler = (model.bin_increment(reset_start, reset_step, 1), reset_step, 1)
     lost = burst_words(*old_seeds, [Arrival(444, old_doppler[0], 50.0)], noise=24.0, seed=701)
     middle = burst_words(reset_config.seed_a, reset_config.seed_b, [], noise=24.0, seed=702)
     final = burst_words(reset_config.seed_a, reset_config.seed_b, [
-        Arrival(1357, model.bin_increment(reset_config.doppler_start, reset_config.doppler_step, 40), 55.0),
-        Arrival(99, model.bin_increment(reset_config.doppler_start, reset_config.doppler_step, 5), 25.0,
-                carrier=1.9),
+        Arrival(1357, final_doppler[0], 55.0),
+        Arrival(99, final_doppler[0], 25.0, carrier=1.9),
     ], noise=24.0, seed=703)
 
     stimulus.reset()
@@ -477,8 +488,10 @@ def reset_case():
     stimulus.words(middle[50:])
     stimulus.idle(10000)
 
+    # The WRITE at E0 + 3 moves bin 0 onto the arrivals' frequency and cuts the search to one bin.
     stimulus.reset()
     stimulus.start(0x7F, gap=1)
+    stimulus.write(model.REG_DOPPLER, model.doppler_value(*final_doppler))
     stimulus.start(0x75)
     stimulus.words(final)
     stimulus.end()
@@ -487,17 +500,24 @@ def reset_case():
         resets = [event["during"] for event in events_of(engine, "reset")]
         expect(resets == ["idle", "hand-off", "capture", "search"], f"resets landed in {resets}")
         expect(len(events_of(engine, "ignored")) == 3, "the words at E0 + 2 must be ignored")
+        last_reset = [cycle for cycle, kind, _ in engine.events if kind == "reset"][-1]
+        writes = [cycle for cycle, kind, _ in engine.events if kind == "write"]
+        expect(writes[-1] == last_reset + 8 + 4, "the last WRITE's header must be taken at E0 + 3")
         for tag in (0x70, 0x71, 0x73, 0x7E, 0x7F):
             expect(not records_of(engine, tag) and not records_of(engine, tag, True), f"tag {tag:#04x} must be lost")
         for tag in (0x72, 0x74):
             expect(records_of(engine, tag, dropped=True) == [model.dropped_record(tag, 1)],
                    f"tag {tag:#04x} must show that the START at E0 + 3 was taken")
-        expect_detections(engine, 0x75, [(1357, 40), (99, 5)])
+        expect(events_of(engine, "search")[-1]["bins"] == 1, "the last burst must search one bin")
+        expect_detections(engine, 0x75, [(1357, 0), (99, 0)])
+        # Without the WRITE the same burst would be searched in 64 bins and report bin 1.
+        unchanged = model.search(final, reset_config.snapshot(0x75), CORRELATORS)
+        expect(unchanged[0].bin == 1, "a search with the reset values must report another bin")
 
     return Case("reset", "Resets in mid-hand-off (records waiting with hof_ready low), in mid-capture and "
-                "in mid-search. After each, a word at E0 + 2 is ignored and a START at E0 + 3 is taken with "
-                "the reset values (64 bins). A START during each capture shows it was taken, and the last "
-                "burst is searched in full.",
+                "in mid-search. After each, a word at E0 + 2 is ignored, and the word at E0 + 3 is taken: a "
+                "START after the second and third reset (shown by a START dropped during its capture), and "
+                "after the last a WRITE that sets DOPPLER to one bin on the arrivals' frequency.",
                 stimulus, [checks])
 
 
