@@ -43,7 +43,10 @@ module acq_tb;
   int edge_count = 0;
 
   // Design under test
-  logic        rst_n = 1'b1;
+  // rst_n is low from time zero, as at power-up, so no flop runs from an unknown state before the
+  // first reset. That reset counts its cycles from the first clock edge.
+  logic        rst_n = 1'b0;
+  bit          powered_up = 1'b0;
   logic [63:0] smp_data = 64'h0;
   logic        smp_valid = 1'b0;
   logic        hof_ready = 1'b1;
@@ -210,7 +213,7 @@ module acq_tb;
     endcase
 
     @(negedge clk);
-    rst_n = reset_n;
+    rst_n = reset_n & powered_up;
     smp_valid = valid;
     smp_data = data;
     hof_ready = ready;
@@ -230,8 +233,11 @@ module acq_tb;
   task automatic pulse_reset(input int cycles);
     if (cycles < MIN_RESET_CYCLES)
       fail($sformatf("stimulus asks for a reset of %0d cycles", cycles));
-    repeat (cycles)
+
+    // The first edge already saw the power-up reset.
+    repeat (powered_up ? cycles : cycles - 1)
       drive(1'b0, 1'b0, junk_word());
+    powered_up = 1'b1;
     drive(1'b1, 1'b0, junk_word());
   endtask
 
@@ -280,6 +286,11 @@ module acq_tb;
       command = entry[95:88];
       gap = int'(entry[87:72]);
       argument = entry[63:0];
+
+      if (index == 0 && command != CMD_RESET) begin
+        fail("stimulus does not begin with RESET");
+        finish_run();
+      end
 
       case (command)
         CMD_WORD: begin
