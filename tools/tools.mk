@@ -11,3 +11,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 # The router runs the OpenROAD Tcl scripts of flow/ as they stand.
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# Simulation
+# tools/simulate.sh runs a file list in four states: simulate.sh FILELIST TOP.
+SIM := tools/simulate.sh
