@@ -130,3 +130,6 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 # Top reports
 include flow/top.mk
+
+# Own checks of the targets that sign-off does not measure
+include flow/checks.mk
