@@ -12,10 +12,26 @@ CHECK_SYNTH_acq_tile ?= build/acq_tile/1_synth.v
 CHECK_SYNTH_acq_top ?= build/acq_top/1_synth.v
 CHECK_TILE_LEF ?= build/acq_tile/views/acq_tile.lef
 
+# Routed netlists and parasitics for flat timing and the whole-hierarchy
+# clock figures
+CHECK_ROUTED_acq_tile ?= build/acq_tile/final.v
+CHECK_ROUTED_acq_top ?= build/acq_top/final.v
+CHECK_SPEF_acq_tile ?= build/acq_tile/final.spef
+CHECK_SPEF_acq_top ?= build/acq_top/final.spef
+
+# Clock targets
+# Skew at most 5% of the 694.4 ps period, and insertion at most half of it,
+# because each picosecond of clock path that launch and capture do not share
+# carries 5% of derate into the slack.
+CLOCK_MAX_SKEW_PS ?= 35
+CLOCK_MAX_LATENCY_PS ?= 347
+
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 check_lefs = $(CELL_LEFS) $(if $(filter acq_top,$(1)),$(SRAM_LEFS) $(CHECK_TILE_LEF))
+check_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" REPORTS=$(CHECKS)/$(1)/reports PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: checks check-placed check-floorplan check-pin-order check-slvt
+.PHONY: checks check-placed check-floorplan check-pin-order check-slvt check-clock check-flat-timing
 
 # Floorplan and scan targets, in CI on each placed level
 check-placed:
@@ -33,7 +49,37 @@ check-pin-order:
 check-slvt:
 	python3 flow/checks/slvt_share.py --tile $(CHECK_DEF_acq_tile) --top $(CHECK_DEF_acq_top)
 
+# Clock insertion and skew, of the tile alone or of the whole hierarchy
+check-clock:
+	@mkdir -p $(CHECKS)/clock
+ifeq ($(LEVEL),acq_tile)
+	@$(call check_env,acq_tile) MACRO_LEFS="" LIBS="$(SS_LIBS)" IN=$(CHECK_DEF_acq_tile) SPEF=$(CHECK_SPEF_acq_tile) \
+	    SDC=constraints/acq_tile.func.sdc MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) MAX_LATENCY_PS=$(CLOCK_MAX_LATENCY_PS) \
+	    $(PNR) flow/checks/clock_tree.tcl > $(CHECKS)/clock/$(LEVEL).log 2>&1; \
+	    status=$$?; grep -v "^\[\|^read \|^generated-by" $(CHECKS)/clock/$(LEVEL).log; exit $$status
+else
+	@$(call check_env,hierarchy) MACRO_LEFS="$(SRAM_LEFS)" LIBS="$(SS_LIBS) $(SRAM_LIBS)" \
+	    TOP_NETLIST=$(CHECK_ROUTED_acq_top) TILE_NETLIST=$(CHECK_ROUTED_acq_tile) \
+	    TOP_SPEF=$(CHECK_SPEF_acq_top) TILE_SPEF=$(CHECK_SPEF_acq_tile) \
+	    SDC=constraints/acq_top.func.sdc MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) MAX_LATENCY_PS=$(CLOCK_MAX_LATENCY_PS) \
+	    $(PNR) flow/checks/clock_tree.tcl > $(CHECKS)/clock/$(LEVEL).log 2>&1; \
+	    status=$$?; grep -v "^\[\|^read \|^generated-by" $(CHECKS)/clock/$(LEVEL).log; exit $$status
+endif
+
+# Flat timing in both modes at both corners, one session each
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat; status=0; for mode in func shift; do for corner in ss ff; do \
+	    libs="$(SS_LIBS)"; [ $$corner = ff ] && libs="$(FF_LIBS)"; \
+	    $(call check_env,hierarchy) MACRO_LEFS="$(SRAM_LEFS)" LIBS="$$libs $(SRAM_LIBS)" \
+	    TOP_NETLIST=$(CHECK_ROUTED_acq_top) TILE_NETLIST=$(CHECK_ROUTED_acq_tile) \
+	    TOP_SPEF=$(CHECK_SPEF_acq_top) TILE_SPEF=$(CHECK_SPEF_acq_tile) \
+	    SDC=constraints/acq_top.$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    $(PNR) flow/checks/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$${corner}.log 2>&1 || status=1; \
+	    grep -h "^flat \|^FAIL" $(CHECKS)/flat/$${mode}_$${corner}.log || { echo "FAIL: $$mode $$corner gave no result"; status=1; }; \
+	done; done; exit $$status
+
 # Every check, each run even when an earlier one fails
 checks:
-	@status=0; for target in "check-floorplan LEVEL=acq_tile" "check-floorplan LEVEL=acq_top" check-slvt; do \
+	@status=0; for target in "check-floorplan LEVEL=acq_tile" "check-floorplan LEVEL=acq_top" check-slvt \
+	    "check-clock LEVEL=acq_tile" "check-clock LEVEL=acq_top" check-flat-timing; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || status=1; done; exit $$status

@@ -1,0 +1,56 @@
+# Flat timing of the whole hierarchy in one mode and corner: the top's
+# netlist with every tile's netlist, each with its own parasitics
+
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF SDC MODE CORNER} {
+    if {![info exists ::env($name)]} { fail "$name is not set" }
+}
+foreach path [list $::env(TOP_NETLIST) $::env(TILE_NETLIST) $::env(TOP_SPEF) $::env(TILE_SPEF) $::env(SDC)] {
+    if {![file exists $path]} { fail "$path is missing (flat timing needs the routed netlists and their SPEF)" }
+}
+
+source flow/load.tcl
+
+# Design, with the tile as a module rather than a Liberty cell
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier acq_top
+
+# Each tile is found by its instance prefix.
+set tiles {}
+foreach inst [get_cells u_tile_*] {
+    if {[regexp {^(u_tile_\d+)/} [get_full_name $inst] -> tile]} { dict set tiles $tile 1 }
+}
+set tiles [dict keys $tiles]
+if {[llength $tiles] != 8} { fail "[llength $tiles] tiles linked, expected 8" }
+
+# Constraints after the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Parasitics, each tile's at its own instance
+read_spef $::env(TOP_SPEF)
+foreach tile $tiles {
+    read_spef -path $tile $::env(TILE_SPEF)
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} { fail "no parasitic annotation report" }
+puts "drivers without parasitics: $unannotated"
+
+# Worst slacks
+with_output_to_variable setup { report_worst_slack -max -digits 1 }
+with_output_to_variable hold { report_worst_slack -min -digits 1 }
+if {![regexp {(-?[\d.]+)} $setup -> setup_slack] || ![regexp {(-?[\d.]+)} $hold -> hold_slack]} {
+    fail "no slack reported: $setup $hold"
+}
+set verdict [expr {$setup_slack >= 0 && $hold_slack >= 0 && $unannotated == 0 ? "pass" : "MISS"}]
+puts [format "flat %-5s %-2s worst setup %7.1f ps, worst hold %7.1f ps  %s" \
+    $::env(MODE) $::env(CORNER) $setup_slack $hold_slack $verdict]
+report_checks -path_delay max -group_path_count 5 -digits 1 -format end
+report_checks -path_delay min -group_path_count 5 -digits 1 -format end
+exit [expr {$verdict eq "pass" ? 0 : 1}]
