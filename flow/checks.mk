@@ -12,6 +12,11 @@ CHECK_SYNTH_acq_tile ?= build/acq_tile/1_synth.v
 CHECK_SYNTH_acq_top ?= build/acq_top/1_synth.v
 CHECK_TILE_LEF ?= build/acq_tile/views/acq_tile.lef
 
+# Netlists for the simulations, written from each level's layout until
+# the flow writes its own
+CHECK_NETLIST_acq_tile ?= $(CHECKS)/acq_tile/layout.v
+CHECK_NETLIST_acq_top ?= $(CHECKS)/acq_top/layout.v
+
 # Routed netlists and parasitics for flat timing and the whole-hierarchy
 # clock figures
 CHECK_ROUTED_acq_tile ?= build/acq_tile/final.v
@@ -26,12 +31,25 @@ CHECK_SPEF_acq_top ?= build/acq_top/final.spef
 CLOCK_MAX_SKEW_PS ?= 35
 CLOCK_MAX_LATENCY_PS ?= 347
 
+SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 check_lefs = $(CELL_LEFS) $(if $(filter acq_top,$(1)),$(SRAM_LEFS) $(CHECK_TILE_LEF))
 check_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" REPORTS=$(CHECKS)/$(1)/reports PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: checks check-placed check-floorplan check-pin-order check-slvt check-clock check-flat-timing
+.PHONY: checks check-placed check-floorplan check-pin-order check-slvt check-clock check-flat-timing check-scan check-reset-x check-latency
+
+# Run-time copies of the kit's cell models, one set per flavour
+$(CELL_MODELS): flow/checks/cell_models.py
+	python3 flow/checks/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+# Verilog of a level's layout
+$(CHECKS)/%/layout.v: FORCE
+	@mkdir -p $(@D)
+	@$(call check_env,$*) MACRO_LEFS="$(filter-out $(CELL_LEFS),$(call check_lefs,$*))" LIBS="" \
+	    IN=$(CHECK_DEF_$*) OUT=$@ $(PNR) flow/checks/def_netlist.tcl > $(@D)/layout.log 2>&1 \
+	    || { echo "FAIL: no netlist from $(CHECK_DEF_$*), see $(@D)/layout.log"; exit 1; }
 
 # Floorplan and scan targets, in CI on each placed level
 check-placed:
@@ -78,8 +96,25 @@ check-flat-timing:
 	    grep -h "^flat \|^FAIL" $(CHECKS)/flat/$${mode}_$${corner}.log || { echo "FAIL: $$mode $$corner gave no result"; status=1; }; \
 	done; done; exit $$status
 
+# Scan shift through every chain
+check-scan: $(CELL_MODELS) $(CHECK_NETLIST_$(LEVEL)) $(if $(filter acq_top,$(LEVEL)),$(CHECK_NETLIST_acq_tile))
+	python3 flow/checks/scan_shift.py --top $(LEVEL) --lef $(CELL_LEFS) \
+	    --netlist $(CHECK_NETLIST_$(LEVEL)) $(if $(filter acq_top,$(LEVEL)),$(CHECK_NETLIST_acq_tile)) \
+	    --models $(CELL_MODELS) $(SRAM_MODELS) --out $(CHECKS)/$(LEVEL)/scan --simulator "$(SIM)"
+
+# Four-state run from an unknown state through the shortest reset
+check-reset-x: $(CELL_MODELS) $(CHECK_NETLIST_acq_top) $(CHECK_NETLIST_acq_tile)
+	python3 flow/checks/reset_x.py --netlist $(CHECK_NETLIST_acq_top) $(CHECK_NETLIST_acq_tile) \
+	    --models $(CELL_MODELS) $(SRAM_MODELS) --out $(CHECKS)/reset_x --simulator "$(SIM)"
+
+# Read address to accumulator update in every tile
+check-latency: $(CELL_MODELS) $(CHECK_NETLIST_acq_top) $(CHECK_NETLIST_acq_tile)
+	python3 flow/checks/latency.py --netlist $(CHECK_NETLIST_acq_top) $(CHECK_NETLIST_acq_tile) \
+	    --models $(CELL_MODELS) $(SRAM_MODELS) --out $(CHECKS)/latency --simulator "$(SIM)"
+
 # Every check, each run even when an earlier one fails
 checks:
 	@status=0; for target in "check-floorplan LEVEL=acq_tile" "check-floorplan LEVEL=acq_top" check-slvt \
-	    "check-clock LEVEL=acq_tile" "check-clock LEVEL=acq_top" check-flat-timing; do \
+	    "check-clock LEVEL=acq_tile" "check-clock LEVEL=acq_top" check-flat-timing \
+	    "check-scan LEVEL=acq_tile" "check-scan LEVEL=acq_top" check-reset-x check-latency; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
