@@ -3,3 +3,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 002,acq_top,detailed placement,-78.3,-412.0,,,,6911,0e8a1d4
 003,acq_top,detailed placement,12.5,0.0,10.6,,,6851,e0fd460
 004,acq_top,detailed placement,22.8,0.0,10.8,,,6884,62e6f39
+005,acq_tile,own checks on detailed placement,,,,,,,ecb5ef7
+005,acq_top,own checks on detailed placement,,,,,,,ecb5ef7
