@@ -133,3 +133,4 @@ include flow/top.mk
 
 # Own checks of the targets that sign-off does not measure
 include flow/checks.mk
+include flow/ci.mk
