@@ -45,12 +45,20 @@ module acq_sample_buffer (
     end
 
     always_ff @(posedge clk) begin
-      if (bank_write) begin
+      if (rst) begin
+        pin_write <= 1'b0;
+      end else if (bank_write) begin
         pin_write <= 1'b1;
+      end else if (bank_read) begin
+        pin_write <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (bank_write) begin
         pin_row <= write_row;
         pin_data <= write_data;
       end else if (bank_read) begin
-        pin_write <= 1'b0;
         pin_row <= read_quad[8:1];
       end
     end
