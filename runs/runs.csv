@@ -5,3 +5,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 004,acq_top,detailed placement,22.8,0.0,10.8,,,6884,62e6f39
 005,acq_tile,own checks on detailed placement,,,,,,,ecb5ef7
 005,acq_top,own checks on detailed placement,,,,,,,ecb5ef7
+006,acq_tile,detailed placement,31.7,0.0,,,,6078,182071f
