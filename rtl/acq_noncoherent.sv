@@ -8,6 +8,7 @@ module acq_noncoherent #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_active,
   input  logic        scan_en,
   input  logic        energy_valid,
   input  logic        energy_first,
@@ -30,7 +31,7 @@ module acq_noncoherent #(
 
   acq_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (energy_valid | ~rst_n),
+    .enable      (energy_valid | reset_active),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -69,7 +70,7 @@ module acq_noncoherent #(
 
   acq_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_load | ~rst_n),
+    .enable      (result_load | reset_active),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

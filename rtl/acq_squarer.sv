@@ -8,6 +8,7 @@ module acq_squarer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_active,
   input  logic        scan_en,
   input  logic        start,
   input  logic        start_first,
@@ -78,7 +79,7 @@ module acq_squarer #(
 
   acq_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (walking | ~rst_n),
+    .enable      (walking | reset_active),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -108,7 +109,7 @@ module acq_squarer #(
 
   acq_clock_gate u_energy_gate (
     .clk         (clk),
-    .enable      (product_valid | ~rst_n),
+    .enable      (product_valid | reset_active),
     .test_enable (scan_en),
     .gated_clk   (energy_clk)
   );

@@ -7,20 +7,20 @@
 module acq_tile #(
   parameter int CORRELATORS = acq_pkg::CORRELATORS
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic [127:0]           bc_sample,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [127:0]          bc_sample,
   input  logic [CORRELATORS+14:0] bc_code,
-  input  logic                   bc_valid,
-  input  logic                   bc_dump,
-  input  logic                   bc_first,
-  input  logic                   bc_last,
-  input  logic                   res_read,
-  output logic [23:0]            res_energy,
-  output logic                   res_valid,
-  input  logic                   scan_en,
-  input  logic [1:0]             scan_in,
-  output logic [1:0]             scan_out
+  input  logic                  bc_valid,
+  input  logic                  bc_dump,
+  input  logic                  bc_first,
+  input  logic                  bc_last,
+  input  logic                  res_read,
+  output logic [23:0]           res_energy,
+  output logic                  res_valid,
+  input  logic                  scan_en,
+  input  logic [1:0]            scan_in,
+  output logic [1:0]            scan_out
 );
 
   // Size check
@@ -59,6 +59,16 @@ module acq_tile #(
     in_last <= bc_last;
   end
 
+  // Reset register
+  // Only the edge-9 flags above take rst_n from the port. Everything behind
+  // them takes this copy, which is in step with the data that they pass on,
+  // so a sample or read in the first cycle after reset is still taken.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Despread stage control (edge 10)
   logic despread_valid;
   logic despread_dump;
@@ -66,7 +76,7 @@ module acq_tile #(
   logic despread_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       despread_valid <= 1'b0;
       despread_dump <= 1'b0;
     end else begin
@@ -87,7 +97,7 @@ module acq_tile #(
   logic tree_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       tree_valid <= 1'b0;
       tree_dump <= 1'b0;
     end else begin
@@ -102,19 +112,23 @@ module acq_tile #(
   end
 
   // Gate enables
-  // Reset holds every gate open, so the accumulators see their restart.
+  // Reset holds every gate open, so the accumulators see their restart. The
+  // port's rst_n opens them at once and reset_n keeps them open for the
+  // cycle in which the stages behind edge 9 are reset.
   logic walking;
   logic despread_enable;
   logic tree_enable;
   logic accumulate_enable;
   logic dump_enable;
   logic dump_next;
+  logic reset_active;
 
-  assign despread_enable = in_valid | ~rst_n;
-  assign tree_enable = despread_valid | ~rst_n;
-  assign accumulate_enable = tree_valid | ~rst_n;
-  assign dump_enable = tree_dump | walking | ~rst_n;
-  assign dump_next = despread_dump | ~rst_n;
+  assign reset_active = ~rst_n | ~reset_n;
+  assign despread_enable = in_valid | reset_active;
+  assign tree_enable = despread_valid | reset_active;
+  assign accumulate_enable = tree_valid | reset_active;
+  assign dump_enable = tree_dump | walking | reset_active;
+  assign dump_next = despread_dump | ~reset_n;
 
   // Correlator groups
   (* keep *) logic [127:0] bc_sample_clone [GROUPS];
@@ -129,8 +143,8 @@ module acq_tile #(
     localparam int SIZE = CORRELATORS - FIRST < GROUP_SIZE ? CORRELATORS - FIRST : GROUP_SIZE;
     localparam int CODE_LOW = CORRELATORS - FIRST - SIZE;
 
-    // Correlator i of the group uses code bits CORRELATORS - 1 - i + lane,
-    // so the group needs SIZE + 15 bits of the window.
+    // Correlator i uses code bits CORRELATORS - 1 - i + lane, so the group
+    // needs SIZE + 15 bits of the window.
     (* keep *) logic [SIZE+14:0] bc_code_clone;
 
     always_ff @(posedge clk) begin
@@ -203,7 +217,8 @@ module acq_tile #(
     .CORRELATORS (CORRELATORS)
   ) u_squarer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
+    .reset_active (reset_active),
     .scan_en      (scan_en),
     .start        (tree_dump),
     .start_first  (tree_first),
@@ -222,7 +237,8 @@ module acq_tile #(
     .CORRELATORS (CORRELATORS)
   ) u_noncoherent (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
+    .reset_active (reset_active),
     .scan_en      (scan_en),
     .energy_valid (energy_valid),
     .energy_first (energy_first),
