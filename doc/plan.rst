@@ -198,7 +198,10 @@ ports, and stay unchanged until at least ``384 + N + 4`` cycles after it.
 ``res_read`` in cycle ``r`` gives ``res_valid`` in cycles ``r + 2`` to
 ``r + N + 1``, with the results of correlators 0 to N - 1 in order on
 ``res_energy``. Both outputs are zero in every other cycle, so the top can OR
-the eight tiles' result buses. A ``res_read`` during a read-out is ignored.
+the eight tiles' result buses. A ``res_read`` in cycles ``r + 1`` to
+``r + N - 1`` is ignored, and one in cycle ``r + N`` or later starts the next
+read-out. Dumps must come at least N cycles apart, because the squarer needs
+N cycles for one dump. The top's dumps come every 128 cycles.
 
 Result collection and tally
 ---------------------------
