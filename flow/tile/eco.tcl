@@ -1,0 +1,62 @@
+# Tile ECO on the routed layout: repair of what the extracted wires still
+# miss, then an incremental route of the nets it touched
+
+source flow/top/load_scenes.tcl
+read_def $::env(IN)
+set ::clock_tree_built 1
+read_modes
+define_scenes
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+unset_dont_use {HB*_ASAP7_75t_L}
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Hold is kept 8 ps clear of zero, as in the clock tree stage, for the
+# top's flat timing.
+set hold_margin 8
+
+proc worst_slack {side} {
+    with_output_to_variable text [list report_worst_slack -$side -digits 1]
+    lindex $text end
+}
+
+proc report_scenes {label} {
+    puts [format "%s: setup %s ps, hold %s ps" $label [worst_slack max] [worst_slack min]]
+    foreach scene {func_ss func_ff shift_ss shift_ff} {
+        puts "$label, $scene:"
+        report_checks -path_delay min_max -scenes $scene -format end -group_path_count 3 -digits 1
+    }
+}
+
+# Timing on the extracted wires
+extract_parasitics -for_timing -ext_model_file $rules
+report_scenes "routed"
+report_checks -path_delay min_max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+    > $::env(REPORTS)/eco_before.txt
+
+# Repair
+# Only new and resized cells move, and only the nets they touch are routed
+# again.
+set setup [worst_slack max]
+set hold [worst_slack min]
+if {$setup < 0 || $hold < $hold_margin} {
+    global_route -start_incremental
+    if {$setup < 0} {
+        repair_timing -setup -skip_pin_swap
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+    write_def $::env(OUT)
+    extract_parasitics -for_timing -ext_model_file $rules
+    report_scenes "after the ECO"
+} else {
+    puts "eco: nothing to repair"
+    write_def $::env(OUT)
+}
+
+report_checks -path_delay min_max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+    > $::env(REPORTS)/eco_after.txt
