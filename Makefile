@@ -104,6 +104,7 @@ build/%/7_detail.def: build/%/6_global.def FORCE
 # Views of the tile for the top: an abstract LEF and one Liberty file per
 # corner, each corner in its own session, from the latest tile layout
 TILE_LATEST := build/acq_tile/7_detail.def
+include flow/tile.mk
 
 build/acq_tile/views/acq_tile.lef: $(TILE_LATEST) FORCE
 	@mkdir -p $(@D)
