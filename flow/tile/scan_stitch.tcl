@@ -5,7 +5,10 @@
 # south in turn from the slice's edge away from the chain's scan_out pin, so
 # the chain ends near that pin. In the tile, chain 0 takes the west half and
 # chain 1 the east half, and both walk from the outer edge to the middle of
-# the south edge. SDFH has only QN, so every stage inverts the shifted data.
+# the south edge. A level whose flops reach far from its scan_out pins can
+# give each chain two slices, one from each end of the die, so that no chain
+# has to end far away. SDFH has only QN, so every stage inverts the shifted
+# data.
 
 set block [ord::get_db_block]
 
@@ -24,6 +27,10 @@ if {![info exists scan_extra_order]} {
     for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
         lappend scan_extra_order $chain
     }
+}
+# Slices per chain, one or two
+if {![info exists scan_pieces]} {
+    set scan_pieces 1
 }
 # A chain never ends on a flop whose name matches one of these.
 if {![info exists scan_no_end]} {
@@ -44,6 +51,30 @@ set chain_count [llength $scan_chains]
 set lengths [lrepeat $chain_count [expr {[llength $flops] / $chain_count}]]
 foreach chain [lrange $scan_extra_order 0 [expr {[llength $flops] % $chain_count - 1}]] {
     lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+}
+
+# Slices
+# With two slices a chain, chain c takes slice c from the west and slice c
+# from the east, so the westmost chain also takes the eastmost slice.
+set slice_owners {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend slice_owners [list $chain 0]
+}
+if {$scan_pieces == 2} {
+    for {set chain [expr {$chain_count - 1}]} {$chain >= 0} {incr chain -1} {
+        lappend slice_owners [list $chain 1]
+    }
+} elseif {$scan_pieces != 1} {
+    error "scan stitch: scan_pieces is 1 or 2"
+}
+set slices [lrepeat $chain_count {}]
+set first 0
+foreach owner $slice_owners {
+    lassign $owner chain piece
+    set length [lindex $lengths $chain]
+    set size [expr {$piece == 0 ? ($length + $scan_pieces - 1) / $scan_pieces : $length / $scan_pieces}]
+    lset slices $chain [concat [lindex $slices $chain] [list [lrange $flops $first [expr {$first + $size - 1}]]]]
+    incr first $size
 }
 
 proc port_net {block name} {
@@ -99,35 +130,42 @@ proc may_end {inst patterns} {
 }
 
 set report [open $::env(REPORTS)/scan_chains.txt w]
-set first 0
 set chain 0
-foreach chain_ends $scan_chains length $lengths {
+foreach chain_ends $scan_chains pieces $slices {
     lassign $chain_ends feed tail
-    set members [lrange $flops $first [expr {$first + $length - 1}]]
-    incr first $length
-
-    # Walk towards the scan_out pin
     set tail_port [$block findBTerm $tail]
     if {$tail_port eq "NULL"} {
         error "scan stitch: no port $tail"
     }
     set tail_box [$tail_port getBBox]
     set tail_x [expr {([$tail_box xMin] + [$tail_box xMax]) / 2}]
-    set middle_x [lindex $members [expr {$length / 2}] 1]
-    if {$tail_x < $middle_x} {
-        set members [lreverse $members]
-    }
 
-    # Serpentine order
+    # The slice farther from the scan_out pin comes first.
+    set ranked {}
+    foreach members $pieces {
+        set middle_x [lindex $members [expr {[llength $members] / 2}] 1]
+        lappend ranked [list [expr {abs($tail_x - $middle_x)}] $middle_x $members]
+    }
     set order {}
-    for {set column 0} {$column < $scan_columns} {incr column} {
-        set column_first [expr {$column * $length / $scan_columns}]
-        set column_last [expr {($column + 1) * $length / $scan_columns - 1}]
-        set cells [lsort -integer -index 2 [lrange $members $column_first $column_last]]
-        if {$column % 2} {
-            set cells [lreverse $cells]
+    foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+        lassign $entry distance middle_x members
+        set length [llength $members]
+
+        # Walk towards the scan_out pin
+        if {$tail_x < $middle_x} {
+            set members [lreverse $members]
         }
-        lappend order {*}[lmap cell $cells { lindex $cell 0 }]
+
+        # Serpentine order
+        for {set column 0} {$column < $scan_columns} {incr column} {
+            set column_first [expr {$column * $length / $scan_columns}]
+            set column_last [expr {($column + 1) * $length / $scan_columns - 1}]
+            set cells [lsort -integer -index 2 [lrange $members $column_first $column_last]]
+            if {$column % 2} {
+                set cells [lreverse $cells]
+            }
+            lappend order {*}[lmap cell $cells { lindex $cell 0 }]
+        }
     }
 
     # Last flop
