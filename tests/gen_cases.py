@@ -181,6 +181,58 @@ def direct_search(words, tag, seed_a, seed_b, start, step, bins, threshold=0x080
     return model.search(words, config.snapshot(tag), CORRELATORS)
 
 
+# Correlator targets
+# A fault inside one correlator changes only the energies of the phases it tests, and a search reports
+# no more than four of them. So arrivals sit on planned correlators, given as (tile, local index).
+# Target k of the plan is local correlator k mod N of tile (k + k / 8) mod 8, so the plan reaches every
+# local index and spreads them over the tiles. A few more targets name single correlators.
+
+def planned(first, count):
+    return [((k + k // 8) % 8, k % CORRELATORS) for k in range(first, first + count)]
+
+
+def target_phase(target, group):
+    tile, local = target
+    return model.group_offsets(CORRELATORS)[group] + tile * CORRELATORS + local
+
+
+def target_phases(targets):
+    """One phase per target, in successive groups short of the last two, whose phases may overlap."""
+    groups = model.group_count(CORRELATORS) - 2
+    return [target_phase(target, index % groups) for index, target in enumerate(targets)]
+
+
+def partial_sums(words, snapshot, phase, bin_index):
+    """Noncoherent sum after each segment, for the one correlator that tests this phase in this bin."""
+    (tile, local), = tested_by(phase)
+    correlator = tile * CORRELATORS + local
+    offset = phase - correlator
+    sample_i, sample_q = model.unpack_samples(words)
+    index = offset + 8 * CORRELATORS + np.arange(model.PASS_SAMPLES)
+    increment = model.bin_increment(snapshot.doppler_start, snapshot.doppler_step, bin_index)
+    rotated_i, rotated_q = model.derotate(sample_i[index], sample_q[index],
+                                          (increment * np.arange(model.PASS_SAMPLES)) & model.PHASE_MASK)
+    code = model.code_matrix(snapshot.seed_a, snapshot.seed_b, CORRELATORS)[correlator]
+
+    sums = []
+    for segment in range(model.SEGMENTS):
+        window = slice(segment * model.SEGMENT_SAMPLES, (segment + 1) * model.SEGMENT_SAMPLES)
+        dump_i = int(np.dot(code[window], rotated_i[window]))
+        dump_q = int(np.dot(code[window], rotated_q[window]))
+        energy = (dump_i >> model.DUMP_SHIFT) ** 2 + (dump_q >> model.DUMP_SHIFT) ** 2
+        sums.append(min(sums[-1] + energy, model.ENERGY_MAX) if sums else energy)
+    return sums
+
+
+def tested_by(phase):
+    """(tile, local index) of every correlator whose pass tests this phase."""
+    testers = []
+    for offset in model.group_offsets(CORRELATORS):
+        if offset <= phase < offset + 8 * CORRELATORS:
+            testers.append(divmod(phase - offset, CORRELATORS))
+    return testers
+
+
 # Cases
 
 def workload_case():
@@ -190,15 +242,22 @@ def workload_case():
     seed_a, seed_b = 0x0ACE, 0x1357
     start, step = 0xFD_8000, 0x00_1400
     threshold = 0x0600
+    first_phases = target_phases(planned(31, 4))
+    first_bins = [40, 12, 63, 0]
+    second_phases = target_phases(planned(35, 4))
+    second_bins = [63, 0, 21, 47]
 
-    # The first burst is searched with the reset values of every register.
+    # The first burst is searched with the reset values of every register. Its strongest arrival
+    # takes the noncoherent sums past 65,536 after two segments.
     first = burst_words(reset_config.seed_a, reset_config.seed_b, [
-        Arrival(1234, model.bin_increment(reset_start, reset_step, 40), 55.0),
-        Arrival(300, model.bin_increment(reset_start, reset_step, 12), 20.0, carrier=2.0),
+        Arrival(phase, model.bin_increment(reset_start, reset_step, bin_index), amplitude, carrier)
+        for phase, bin_index, amplitude, carrier in zip(first_phases, first_bins, (110.0, 40.0, 34.0, 28.0),
+                                                         (0.5, 2.0, -1.1, 0.4))
     ], noise=24.0, seed=101)
     second = burst_words(seed_a, seed_b, [
-        Arrival(2000, model.bin_increment(start, step, 63), 50.0, carrier=1.2),
-        Arrival(512, model.bin_increment(start, step, 0), 22.0, carrier=-0.7),
+        Arrival(phase, model.bin_increment(start, step, bin_index), amplitude, carrier)
+        for phase, bin_index, amplitude, carrier in zip(second_phases, second_bins, (50.0, 36.0, 30.0, 22.0),
+                                                         (1.2, -0.7, 2.6, 0.1))
     ], noise=24.0, seed=102)
     first_records = len(model.search(first, reset_config.snapshot(0x01), CORRELATORS))
 
@@ -219,14 +278,18 @@ def workload_case():
         starts = [(cycle, details) for cycle, kind, details in engine.events if kind == "start"]
         expect(starts[0][0] == release + 3 and starts[0][1]["outcome"].startswith("accepted"),
                "tag 01 must be accepted at E0 + 3")
-        expect_detections(engine, 0x01, [(1234, 40), (300, 12)])
-        expect_detections(engine, 0x02, [(2000, 63), (512, 0)])
+        expect_detections(engine, 0x01, list(zip(first_phases, first_bins)))
+        expect_detections(engine, 0x02, list(zip(second_phases, second_bins)))
         searches = events_of(engine, "search")
         expect([search["bins"] for search in searches] == [64, 64], "both searches must run 64 bins")
+        sums = partial_sums(first, reset_config.snapshot(0x01), first_phases[0], first_bins[0])
+        expect(sums[-1] == records_of(engine, 0x01)[0].energy, f"partial sums {sums} do not end in the record")
+        expect(sums[1] >> 16 & 1, f"the strong arrival's sum after two segments is {sums[1]}, bit 16 clear")
 
     return Case("workload", "A START at E0 + 3 after the first reset, searched with the reset values of "
                 "every register (64 bins), then a search with new seeds, Doppler, threshold and BINS 100 "
-                "(clamped to 64), back to back with hof_ready high. MARK entries start the search-time "
+                "(clamped to 64), back to back with hof_ready high. Four detections each, in bins 0 to 63, "
+                "the strongest with bit 16 of its noncoherent sum set. MARK entries start the search-time "
                 "measurement of tags 01 and 02.",
                 stimulus, [checks])
 
@@ -235,9 +298,10 @@ def detect_case():
     stimulus = Stimulus()
     seed_a, seed_b = 0x1B2D, 0x0F0F
     start, step = 0x00_3000, 0x00_2000
-    strong = Arrival(777, model.bin_increment(start, step, 2), 60.0)
-    weaker = [Arrival(1500, model.bin_increment(start, step, 1), 18.0, carrier=2.5),
-              Arrival(200, model.bin_increment(start, step, 3), 16.0, carrier=-1.0)]
+    strong_phase, *weaker_phases = target_phases(planned(28, 3))
+    strong = Arrival(strong_phase, model.bin_increment(start, step, 2), 60.0)
+    weaker = [Arrival(weaker_phases[0], model.bin_increment(start, step, 1), 18.0, carrier=2.5),
+              Arrival(weaker_phases[1], model.bin_increment(start, step, 3), 16.0, carrier=-1.0)]
     words = burst_words(seed_a, seed_b, [strong] + weaker, noise=24.0, seed=201)
 
     stimulus.reset()
@@ -248,17 +312,18 @@ def detect_case():
     stimulus.end()
 
     def checks(engine):
-        expect_detections(engine, 0x10, [(777, 2), (1500, 1), (200, 3)])
+        expect_detections(engine, 0x10, [(strong_phase, 2), (weaker_phases[0], 1), (weaker_phases[1], 3)])
 
         # The strong peak's neighbours must outrank the weaker arrivals, or the case tests nothing.
         snapshot = model.Config(seed_a, seed_b, start, step, 4).snapshot(0x10)
         sample_i, sample_q = model.unpack_samples(words)
         energies = model.pass_energies(sample_i, sample_q, snapshot, CORRELATORS)
         best, _ = model.tally(energies, CORRELATORS)
-        expect(min(best[776], best[778]) > max(best[1500], best[200]), "neighbours do not outrank the weaker arrivals")
+        expect(min(best[strong_phase - 1], best[strong_phase + 1]) > max(best[phase] for phase in weaker_phases),
+               "neighbours do not outrank the weaker arrivals")
 
-    return Case("detect", "One strong arrival at phase 777 and bin 2 and two weaker ones whose energies "
-                "lie below the strong one's half-chip neighbours. Three detections, 4 bins.",
+    return Case("detect", f"One strong arrival at phase {strong_phase} and bin 2 and two weaker ones whose "
+                "energies lie below the strong one's half-chip neighbours. Three detections, 4 bins.",
                 stimulus, [checks])
 
 
@@ -358,9 +423,16 @@ def drops_case():
     stimulus = Stimulus()
     seed_a, seed_b = 0x1111, 0x0222
     start, step = 0xFF_8000, 0x00_2000
-    first = burst_words(seed_a, seed_b, [Arrival(1600, model.bin_increment(start, step, 1), 50.0)],
+    first_phase = target_phase((2, 22), 4)
+
+    # This carrier leaves two of the first arrival's I segment totals a few counts from a multiple of 64,
+    # so a negation carry that is off by one in its correlator changes the reported energy.
+    second_phase = target_phase(planned(39, 1)[0], 0)
+    first = burst_words(seed_a, seed_b, [Arrival(first_phase, model.bin_increment(start, step, 1), 50.0,
+                                                 carrier=2.5)],
                         noise=24.0, seed=501)
-    second = burst_words(seed_a, seed_b, [Arrival(90, model.bin_increment(start, step, 0), 50.0, carrier=-0.4)],
+    second = burst_words(seed_a, seed_b, [Arrival(second_phase, model.bin_increment(start, step, 0), 50.0,
+                                                  carrier=-0.4)],
                          noise=24.0, seed=502)
 
     stimulus.reset()
@@ -377,8 +449,8 @@ def drops_case():
     stimulus.end()
 
     def checks(engine):
-        expect_detections(engine, 0x40, [(1600, 1)])
-        expect_detections(engine, 0x42, [(90, 0)])
+        expect_detections(engine, 0x40, [(first_phase, 1)])
+        expect_detections(engine, 0x42, [(second_phase, 0)])
         for tag in (0x41, 0x43):
             expect(records_of(engine, tag, dropped=True) == [model.dropped_record(tag, 1)],
                    f"tag {tag:#04x} must be dropped alone")
@@ -401,13 +473,8 @@ def stall_case():
     stimulus = Stimulus()
     seed_a, seed_b = 0x0F35, 0x16C9
     start, step = 0x00_2000, 0x00_1000
-    bursts = {
-        0x50: (100, 600, 1100, 1600),
-        0x51: (150, 650, 1150, 1650),
-        0x52: (200, 700, 1200, 1700),
-        0x53: (250, 750, 1250, 1750),
-        0x80: (333, 999, 1444, 1888),
-    }
+    bursts = {tag: target_phases(planned(4 * index, 4))
+              for index, tag in enumerate((0x50, 0x51, 0x52, 0x53, 0x80))}
     words = {tag: four_arrivals(seed_a, seed_b, start, phases, 600 + tag) for tag, phases in bursts.items()}
     storm = 300
 
@@ -459,9 +526,10 @@ def reset_case():
     final_doppler = (model.bin_increment(reset_start, reset_step, 1), reset_step, 1)
     lost = burst_words(*old_seeds, [Arrival(444, old_doppler[0], 50.0)], noise=24.0, seed=701)
     middle = burst_words(reset_config.seed_a, reset_config.seed_b, [], noise=24.0, seed=702)
+    final_phases = target_phases([(7, 1), (6, 1)])
     final = burst_words(reset_config.seed_a, reset_config.seed_b, [
-        Arrival(1357, final_doppler[0], 55.0),
-        Arrival(99, final_doppler[0], 25.0, carrier=1.9),
+        Arrival(final_phases[0], final_doppler[0], 55.0),
+        Arrival(final_phases[1], final_doppler[0], 25.0, carrier=1.9),
     ], noise=24.0, seed=703)
 
     stimulus.reset()
@@ -509,7 +577,7 @@ def reset_case():
             expect(records_of(engine, tag, dropped=True) == [model.dropped_record(tag, 1)],
                    f"tag {tag:#04x} must show that the START at E0 + 3 was taken")
         expect(events_of(engine, "search")[-1]["bins"] == 1, "the last burst must search one bin")
-        expect_detections(engine, 0x75, [(1357, 0), (99, 0)])
+        expect_detections(engine, 0x75, [(phase, 0) for phase in final_phases])
         # Without the WRITE the same burst would be searched in 64 bins and report bin 1.
         unchanged = model.search(final, reset_config.snapshot(0x75), CORRELATORS)
         expect(unchanged[0].bin == 1, "a search with the reset values must report another bin")
@@ -527,11 +595,18 @@ def small_case():
     start, step = 0xFF_A000, 0x00_2000
     bin0 = model.bin_increment(start, step, 0)
     bin1 = model.bin_increment(start, step, 1)
+
+    # The first group boundary, and the start of the last group, which is pulled back over the one before
+    boundary = model.group_offsets(CORRELATORS)[1]
+    last_start = model.group_offsets(CORRELATORS)[-1]
+
     edges = burst_words(seed_a, seed_b, [Arrival(0, bin0, 50.0), Arrival(2047, bin0, 35.0, carrier=-1.3)],
                         noise=24.0, seed=801)
-    lower = burst_words(seed_a, seed_b, [Arrival(255, bin1, 50.0), Arrival(1792, bin0, 30.0, carrier=2.4)],
+    lower = burst_words(seed_a, seed_b, [Arrival(boundary - 1, bin1, 50.0),
+                                         Arrival(last_start, bin0, 30.0, carrier=2.4)],
                         noise=24.0, seed=802)
-    upper = burst_words(seed_a, seed_b, [Arrival(256, bin0, 50.0), Arrival(1791, bin1, 35.0, carrier=0.2)],
+    upper = burst_words(seed_a, seed_b, [Arrival(boundary, bin0, 50.0),
+                                         Arrival(last_start - 1, bin1, 35.0, carrier=0.2)],
                         noise=24.0, seed=803)
 
     stimulus.reset()
@@ -549,11 +624,12 @@ def small_case():
 
     def checks(engine):
         expect_detections(engine, 0x90, [(0, 0), (2047, 0)])
-        expect_detections(engine, 0x91, [(255, 1), (1792, 0)])
-        expect_detections(engine, 0x92, [(256, 0), (1791, 1)])
+        expect_detections(engine, 0x91, [(boundary - 1, 1), (last_start, 0)])
+        expect_detections(engine, 0x92, [(boundary, 0), (last_start - 1, 1)])
 
-    return Case("small", "Short searches (BINS 1 and 2) with detections at phases 0 and 2,047 and on "
-                "both sides of the group boundaries 255/256 and 1,791/1,792, in bins 0 and 1.",
+    return Case("small", "Short searches (BINS 1 and 2) with detections at phases 0 and 2,047, on both "
+                f"sides of the first group boundary ({boundary - 1}/{boundary}) and of the start of the "
+                f"pulled-back last group ({last_start - 1}/{last_start}), in bins 0 and 1.",
                 stimulus, [checks])
 
 
@@ -561,8 +637,10 @@ def random_case():
     stimulus = Stimulus()
     seed_a, seed_b = 0x1ACE, 0x0B55
     start, step = 0x00_0800, 0x00_1000
-    first = four_arrivals(seed_a, seed_b, start, (10, 520, 1030, 1540), 901)
-    second = four_arrivals(seed_a, seed_b, start, (2040, 1290, 780, 270), 902)
+    first_phases = target_phases(planned(20, 4))
+    second_phases = target_phases(planned(24, 4))[::-1]
+    first = four_arrivals(seed_a, seed_b, start, first_phases, 901)
+    second = four_arrivals(seed_a, seed_b, start, second_phases, 902)
 
     stimulus.reset()
     stimulus.ready(model.READY_RANDOM, seed=0x5EED)
@@ -576,12 +654,12 @@ def random_case():
     stimulus.end()
 
     def checks(engine):
-        expect_detections(engine, 0xA0, [(10, 0), (520, 0), (1030, 0), (1540, 0)])
-        expect_detections(engine, 0xA1, [(2040, 0), (1290, 0), (780, 0), (270, 0)])
+        expect_detections(engine, 0xA0, [(phase, 0) for phase in first_phases])
+        expect_detections(engine, 0xA1, [(phase, 0) for phase in second_phases])
         expect(records_of(engine, 0xA2, dropped=True) == [model.dropped_record(0xA2, 1)], "tag A2 must be dropped")
 
-    return Case("random", "Two bursts of four detections each and one drop, with hof_ready pseudo-random "
-                "(seed 5EED).", stimulus, [checks])
+    return Case("random", "Two bursts of four detections each (the second strongest at the highest phase) "
+                "and one drop, with hof_ready pseudo-random (seed 5EED).", stimulus, [checks])
 
 
 CASE_BUILDERS = [workload_case, detect_case, nodetect_case, config_case, drops_case, stall_case, reset_case,
@@ -622,7 +700,24 @@ def write_case(directory, case, engine):
             stream.write(f"{record.value:016x}\n")
 
 
-def readme_text(rows):
+def reported_correlators(engines):
+    """(tile, local index) of every correlator whose phase a detection reports, outside the overlap."""
+    reported = set()
+    for engine in engines:
+        for _, record in engine.delivered:
+            testers = tested_by(record.phase)
+            if record.detection and len(testers) == 1:
+                reported.add(testers[0])
+    return reported
+
+
+def check_reach(reported):
+    missing = sorted(set(range(CORRELATORS)) - {local for _, local in reported})
+    if missing:
+        raise AssertionError(f"no detection falls on local correlators {missing}")
+
+
+def readme_text(rows, reported):
     lines = [
         "Testbench cases",
         "===============",
@@ -643,6 +738,11 @@ def readme_text(rows):
         "search figure is the model's estimate of the longest MARK-to-last-record",
         "interval, where the case has MARK entries.",
         "",
+        "A fault inside one correlator shows only where a reported record comes",
+        "from that correlator. The detections fall on every local index of the",
+        f"tile and on {len(reported)} of the {8 * CORRELATORS} correlators, and the generator fails",
+        "if a local index is left out.",
+        "",
         ".. list-table::",
         "   :header-rows: 1",
         "   :widths: 10 60 8 10 10",
@@ -662,16 +762,21 @@ def readme_text(rows):
 def generate(output):
     cache = {}
     rows = []
+    engines = []
     for builder in CASE_BUILDERS:
         case = builder()
         engine = run_case(case, cache)
+        engines.append(engine)
         write_case(output / case.name, case, engine)
         figures = engine.search_figure()
         rows.append((case.name, case.summary, len(engine.delivered), engine.now,
                      max(figures.values()) if figures else None))
         print(f"{case.name:10s} {len(case.stimulus.entries):6d} entries {len(engine.delivered):3d} records"
               f" {engine.now:8d} cycles")
-    (output / "README.rst").write_text(readme_text(rows))
+    reported = reported_correlators(engines)
+    check_reach(reported)
+    print(f"detections on {len(reported)} correlators")
+    (output / "README.rst").write_text(readme_text(rows, reported))
 
 
 def compare(generated, committed):
