@@ -1,10 +1,72 @@
-# Top reports beyond the placement stages: drop estimate and layout picture
+# Top stages after placement: scan chains, clock tree, routing, ECO and GDS,
+# with the drop estimate and the layout pictures
 
 # Each tile at the plan's 2 W/mm2 over its 59 x 117 um, until the tile's own
 # power figure replaces it
 TILE_POWER_W := 0.014
 
-.PHONY: acq_top-ir acq_top-picture
+.PHONY: acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing
+
+# Stages from the clock tree on time both modes at both corners
+MACRO_LIBS_FF_acq_top := $(LIB_DIR)/fakeram_256x64.lib \
+                         $(LIB_DIR)/fakeram7_256x32.lib \
+                         build/acq_tile/views/acq_tile_ff.lib
+top_env = $(call layout_env,acq_top) LIBS_FF="$(FF_LIBS) $(MACRO_LIBS_FF_acq_top)" SDC_SHIFT=constraints/acq_top.shift.sdc
+top_stage = $(call stage,acq_top) --in $(1) $(call layout_inputs,acq_top) flow/top/load_scenes.tcl \
+    constraints/acq_top.shift.sdc $(MACRO_LIBS_FF_acq_top) --env LIBS LIBS_FF PNR_VERSION -- $(2)
+
+# The router gets eight threads, the other stages the flow's count.
+ROUTE_THREADS := 8
+PNR_ROUTE := $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR))
+
+# Global placement, then the sixteen scan chains by the tile's stitch script
+build/acq_top/6_global.def: build/acq_top/5_pdn.def FORCE
+	@$(call layout_env,acq_top) IN=$< OUT=$@ \
+	$(call pnr_stage,acq_top,$< flow/top/global_place.tcl flow/tile/scan_stitch.tcl,flow/top/global_place.tcl)
+
+# Clock tree, then setup and hold repair
+build/acq_top/8_cts.def: build/acq_top/7_detail.def FORCE
+	@$(top_env) IN=$< OUT=$@ $(call top_stage,$< flow/top/cts.tcl,$(PNR) flow/top/cts.tcl)
+
+# Global route, which also writes the guides for the detailed route
+build/acq_top/9_groute.def: build/acq_top/8_cts.def FORCE
+	@$(top_env) IN=$< OUT=$@ GUIDES=build/acq_top/9_groute.guide \
+	$(call top_stage,$< flow/top/global_route.tcl,$(PNR_ROUTE) flow/top/global_route.tcl)
+
+# Detailed route
+build/acq_top/10_route.def: build/acq_top/9_groute.def FORCE
+	@$(top_env) IN=$< OUT=$@ GUIDES=build/acq_top/9_groute.guide \
+	$(call top_stage,$< build/acq_top/9_groute.guide flow/top/detail_route.tcl,$(PNR_ROUTE) flow/top/detail_route.tcl)
+
+# ECO on the routed layout: repair of what the extracted wires still miss,
+# and an incremental route of the nets it touched
+build/acq_top/11_eco.def: build/acq_top/10_route.def FORCE
+	@$(top_env) IN=$< OUT=$@ \
+	$(call top_stage,$< flow/top/eco.tcl,$(PNR_ROUTE) flow/top/eco.tcl)
+
+# Fill cells, then the final layout and its netlist
+build/acq_top/final.def: build/acq_top/11_eco.def FORCE
+	@$(top_env) IN=$< OUT=$@ NETLIST=build/acq_top/final.v \
+	$(call top_stage,$< flow/top/final.tcl,$(PNR) flow/top/final.tcl)
+
+# GDS from the kit's cells and the tile's own GDS once the tile has one.
+# The SRAMs have no layout in the kit and stay empty cells, which sign-off
+# takes as black boxes. Until the tile has its GDS, its cells stay empty too.
+TILE_GDS := $(wildcard build/acq_tile/final.gds)
+build/acq_top/final.gds: build/acq_top/final.def flow/top/gds.py FORCE
+	@$(call stage,acq_top) --in $< flow/top/gds.py $(TILE_GDS) $(MACRO_LEFS_acq_top) -- \
+	    python3 flow/top/gds.py --def $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS_acq_top) \
+	    --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(TILE_GDS) \
+	    --allow-empty fakeram_256x64 fakeram7_256x32 $(if $(TILE_GDS),,acq_tile) --out $@
+
+acq_top-cts: build/acq_top/8_cts.def
+acq_top-route: build/acq_top/10_route.def
+acq_top-final: build/acq_top/final.gds
+
+# Sign-off of slack, limits and the tree between layouts
+acq_top-timing: build/acq_top/final.def
+	signoff run signoff/acq_top.toml --only slack,electrical,clocks -j $(THREADS) --out build/so_top_timing
 
 # Static drop from the bump array, on the placed top
 build/acq_top/reports/ir_VDD.csv: build/acq_top/7_detail.def FORCE

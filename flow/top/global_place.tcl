@@ -44,11 +44,11 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {u_broadcast[./]g_tile\\?\[(\d+)\\?\][./]stage_b_} $name -> tile]} {
         dict lappend stage_b $tile $inst
-    } elseif {[regexp {u_broadcast[./]g_column\\?\[(\d+)\\?\][./]stage_a_} $name]} {
-        lappend stage_a $inst
+    } elseif {[regexp {u_broadcast[./]g_column\\?\[(\d+)\\?\][./]stage_a_} $name -> column]} {
+        dict lappend stage_a $column $inst
     }
 }
-if {[llength $stage_a] == 0 || [dict size $stage_b] != 8} {
+if {[dict size $stage_a] != 4 || [dict size $stage_b] != 8} {
     error "global place: broadcast registers not found by name"
 }
 
@@ -94,17 +94,50 @@ dict for {tile insts} $stage_b {
         [expr {double($depth) / $dbu}]]
 }
 
-# Stage A sits in the feeder strip at the west end of the spine, 15 um wide
-# and as tall as half density needs.
+# Stage A sits in the feeder strip at the west end of the spine, one box
+# per tile column, each 15 um wide and as tall as half density needs. The
+# boxes are stacked north to south as columns 3, 1, 0 and 2, with column 0
+# on the spine. The buses of columns 1 to 3 then leave stage A level with
+# the tile rows and run east on M6 over the tiles, rather than through the
+# mouth of the spine, which column 0's stage B and the result path fill.
 set width [expr {round(15.0 * $dbu)}]
-set height [expr {round(2 * [cell_area $stage_a] / $width)}]
-set region [list [expr {$spine_west - $width}] [expr {$spine_middle - $height / 2}] \
-    $spine_west [expr {$spine_middle + $height / 2}]]
-hold_in_region $block broadcast_stage_a $region $stage_a
-puts [format "stage A: %d registers in %.1f x %.1f um" [llength $stage_a] \
-    [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+set heights {}
+dict for {column insts} $stage_a {
+    dict set heights $column [expr {round(2 * [cell_area $insts] / $width)}]
+}
+set north [expr {$spine_middle + [dict get $heights 0] / 2}]
+set south [expr {$spine_middle - [dict get $heights 0] / 2}]
+dict set bottoms 0 $south
+foreach column {1 3} {
+    dict set bottoms $column $north
+    incr north [dict get $heights $column]
+}
+dict set bottoms 2 [expr {$south - [dict get $heights 2]}]
+dict for {column insts} $stage_a {
+    set bottom [dict get $bottoms $column]
+    set top [expr {$bottom + [dict get $heights $column]}]
+    hold_in_region $block broadcast_stage_a_$column [list [expr {$spine_west - $width}] $bottom $spine_west $top] $insts
+    puts [format "stage A of column %d: %d registers from y %.1f to %.1f um" $column [llength $insts] \
+        [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+}
 
 # Placement
 global_placement -timing_driven -routability_driven -density 0.65
+
+# Scan chains
+# Chain c leaves tile c / 2 by that tile's chain c mod 2 and goes through
+# two slices of top flops, one from each end of the block, so that it ends
+# near its scan_out pin. The tile gives its chain 0 the odd flop, so the
+# top's odd chains take the leftover flops first, which keeps all sixteen
+# within one flop of each other. Neither synchronizer stage may end a chain.
+set scan_chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set tile [expr {$chain / 2}]
+    lappend scan_chains [list "u_tile_$tile/scan_out\[[expr {$chain % 2}]\]" "scan_out\[$chain\]"]
+}
+set scan_extra_order {1 3 5 7 9 11 13 15 0 2 4 6 8 10 12 14}
+set scan_no_end {u_reset_sync.*}
+set scan_pieces 2
+source flow/tile/scan_stitch.tcl
 
 write_def $::env(OUT)
