@@ -1,5 +1,6 @@
 # Acquisition engine top level
-include = "signoff/acq_top.limits.toml"
+# The bump feed points come from the top's grid stage.
+include = ["signoff/acq_top.limits.toml", "build/acq_top/reports/power_sources.toml"]
 design = "designs/acq_top.json"
 
 [files]
@@ -34,7 +35,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "acq_tile"
 lef = "build/acq_tile/views/acq_tile.lef"
 gds = "build/acq_tile/final.gds"
-lib = { slow = "build/acq_tile/views/acq_tile_ss.lib", fast = "build/acq_tile/views/acq_tile_ff.lib" }
+lib = { slow = "build/acq_tile/views/acq_tile_ss.lib", fast = "build/acq_tile/views/acq_tile_ff.lib", typical = "build/acq_tile/views/acq_tile_tt.lib" }
 
 # The reset pin is asynchronous and meets only acq_synchronizer's first stage
 [[crossing]]
