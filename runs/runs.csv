@@ -7,3 +7,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 005,acq_top,own checks on detailed placement,,,,,,,ecb5ef7
 006,acq_tile,detailed placement,31.7,0.0,,,,6078,182071f
 007,acq_tile,detailed placement,23.4,0.0,,,,6148,703ea54
+008,acq_tile,RTL bench coverage and mutants,,,,,,,c454ad5
+008,acq_top,RTL bench coverage and mutants,,,,,,,c454ad5
