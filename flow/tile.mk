@@ -42,9 +42,9 @@ $(TILE)/final.def: $(TILE)/11_eco.def FORCE
 	$(call tile_stage,$< flow/tile/final.tcl,$(PNR) flow/tile/final.tcl)
 
 # GDS from the kit's cell layouts
-$(TILE)/final.gds: $(TILE)/final.def flow/top/gds.py FORCE
-	@python3 flow/stage.py --out $@ --log $(TILE)/logs/final_gds.log --in $< flow/top/gds.py -- \
-	    python3 flow/top/gds.py --def $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
+$(TILE)/final.gds: $(TILE)/final.def flow/tile/gds.py FORCE
+	@python3 flow/stage.py --out $@ --log $(TILE)/logs/final_gds.log --in $< flow/tile/gds.py -- \
+	    python3 flow/tile/gds.py --def $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
 	    --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds --out $@
 
