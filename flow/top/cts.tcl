@@ -11,6 +11,9 @@ set_routing_layers -signal M2-M7 -clock M4-M5
 # gates are placed by the scan swap and the RTL only.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
+# The stage A bus inverters keep their long nets, as global placement left them.
+set_dont_touch [get_nets u_broadcast.g_column*.stage_a_*]
+
 # Clock wires
 # The trunks run on M4 and M5 through the feeder strip, the SRAM channels
 # and the spine, away from the M6 tracks of the buses, and the estimate
@@ -36,13 +39,15 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# LVT buffers only. The skew bound keeps the port registers near the mean
-# arrival that their budgets count from. The tiles' clk pins carry their own
-# insertion delay in the tile's Liberty, and the tree arrives there that much
-# earlier.
+# LVT buffers only. The tiles' clk pins carry their own insertion delay in
+# the tile's Liberty (about 240 ps at the slow corner), and the tree arrives
+# there that much earlier, so every top register sits near 500 ps of
+# latency. Up to 35 ps of skew, 5% of the period, may be spent on the
+# derotator's multiply paths, and the bound also keeps the port registers
+# near the mean arrival that their budgets count from.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew 25 -max_slew 55
+    -max_skew 35 -useful_skew 35 -max_slew 55
 
 # SRAMs onto the register tree
 # Each SRAM takes the leaf net that clocks most of the registers within two

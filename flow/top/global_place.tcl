@@ -95,31 +95,59 @@ dict for {tile insts} $stage_b {
 }
 
 # Stage A sits in the feeder strip at the west end of the spine, one box
-# per tile column, each 15 um wide and as tall as half density needs. The
-# boxes are stacked north to south as columns 3, 1, 0 and 2, with column 0
-# on the spine. The buses of columns 1 to 3 then leave stage A level with
-# the tile rows and run east on M6 over the tiles, rather than through the
-# mouth of the spine, which column 0's stage B and the result path fill.
+# per tile column, each 15 um wide and as tall as half density needs.
+# Column 0's box is on the spine, beside its own stage B. The others stand
+# level with the tile rows (column 1 at 0.35 and column 3 at 0.7 of the
+# tile height above the spine, column 2 at 0.35 below it), so that their
+# buses leave stage A over a tile row and run east on M6 there, where the
+# tiles leave every track free, and drop on M7 into the spine at their own
+# column. In one stacked region they all took the mouth of the spine, which
+# overflowed.
 set width [expr {round(15.0 * $dbu)}]
-set heights {}
+set tile_height [expr {[[[dict get $tiles 0] getBBox] yMax] - $north_bottom}]
+set offsets {0 0.0 1 0.35 2 -0.35 3 0.7}
 dict for {column insts} $stage_a {
-    dict set heights $column [expr {round(2 * [cell_area $insts] / $width)}]
-}
-set north [expr {$spine_middle + [dict get $heights 0] / 2}]
-set south [expr {$spine_middle - [dict get $heights 0] / 2}]
-dict set bottoms 0 $south
-foreach column {1 3} {
-    dict set bottoms $column $north
-    incr north [dict get $heights $column]
-}
-dict set bottoms 2 [expr {$south - [dict get $heights 2]}]
-dict for {column insts} $stage_a {
-    set bottom [dict get $bottoms $column]
-    set top [expr {$bottom + [dict get $heights $column]}]
-    hold_in_region $block broadcast_stage_a_$column [list [expr {$spine_west - $width}] $bottom $spine_west $top] $insts
+    set height [expr {round(2 * [cell_area $insts] / $width)}]
+    set middle [expr {$spine_middle + round([dict get $offsets $column] * $tile_height)}]
+    set bottom [expr {$middle - $height / 2}]
+    set top [expr {$bottom + $height}]
+    set box [list [expr {$spine_west - $width}] $bottom $spine_west $top]
+    hold_in_region $block broadcast_stage_a_$column $box $insts
+    dict set stage_a_boxes $column $box
     puts [format "stage A of column %d: %d registers from y %.1f to %.1f um" $column [llength $insts] \
         [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
 }
+
+# Broadcast drivers
+# Each stage A register drives its column's stage B registers through one
+# inverter (SDFH has only QN), over up to 250 um of M6 with no cell rows
+# under it. That inverter is held in the stage A box, made strong, and its
+# net to stage B is kept as it is (later stages keep it too). Otherwise the
+# repair puts buffers on these nets into the spine, the only rows on the
+# way, and pulls the buses into the spine's mouth, which overflowed.
+set db [ord::get_db]
+set drive_master [$db findMaster INVx8_ASAP7_75t_L]
+set drivers {}
+dict for {column insts} $stage_a {
+    set group [$block findGroup broadcast_stage_a_$column]
+    lassign [dict get $stage_a_boxes $column] x0 y0 x1 y1
+    foreach inst $insts {
+        set loads [lsearch -all -inline -not -exact [[[$inst findITerm QN] getNet] getITerms] [$inst findITerm QN]]
+        set driver [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![string match INV* [[$driver getMaster] getName]]} {
+            error "global place: [$inst getName] does not drive stage B through one inverter"
+        }
+        $driver swapMaster $drive_master
+        $driver setLocation [expr {$x1 - [$drive_master getWidth]}] [expr {($y0 + $y1) / 2}]
+        $driver setPlacementStatus PLACED
+        $group addInst $driver
+        lappend drivers [[$driver findITerm Y] getNet]
+    }
+}
+foreach net $drivers {
+    $net setDoNotTouch 1
+}
+puts "stage A: [llength $drivers] bus drivers"
 
 # Placement
 global_placement -timing_driven -routability_driven -density 0.65

@@ -20,6 +20,52 @@ set_global_routing_layer_adjustment M4-M7 0.2
 
 global_route -guide_file $::env(GUIDES) -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
 
+# Congestion map
+# One pixel a gcell, from the router's own demand and capacity, the fuller
+# of the horizontal and the vertical layers: dark blue is empty, then green,
+# yellow and red up to full, and white is over capacity.
+set block [ord::get_db_block]
+set grid [$block getGCellGrid]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set layers {}
+foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend layers $layer [$layer getDirection]
+}
+set map [open $::env(REPORTS)/groute_congestion.ppm wb]
+puts -nonewline $map "P6\n$columns $rows\n255\n"
+for {set y [expr {$rows - 1}]} {$y >= 0} {incr y -1} {
+    set line ""
+    for {set x 0} {$x < $columns} {incr x} {
+        set use(HORIZONTAL) 0.0
+        set use(VERTICAL) 0.0
+        set room(HORIZONTAL) 0.0
+        set room(VERTICAL) 0.0
+        foreach {layer direction} $layers {
+            set use($direction) [expr {$use($direction) + [$grid getUsage $layer $x $y]}]
+            set room($direction) [expr {$room($direction) + [$grid getCapacity $layer $x $y]}]
+        }
+        set fill 0.0
+        foreach direction {HORIZONTAL VERTICAL} {
+            if {$room($direction) > 0} {
+                set fill [expr {max($fill, $use($direction) / $room($direction))}]
+            } elseif {$use($direction) > 0} {
+                set fill 2.0
+            }
+        }
+        if {$fill > 1.0} {
+            append line [binary format c3 {-1 -1 -1}]
+        } elseif {$fill < 0.5} {
+            append line [binary format c3 [list 0 [expr {int(400 * $fill)}] [expr {int(120 * (1 - 2 * $fill))}]]]
+        } else {
+            append line [binary format c3 [list [expr {int(255 * min(1.0, 4 * ($fill - 0.5)))}] [expr {int(400 * (1 - $fill))}] 0]]
+        }
+    }
+    puts -nonewline $map $line
+}
+close $map
+
 # Timing on the routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
