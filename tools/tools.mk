@@ -15,3 +15,10 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 # Simulation
 # tools/simulate.sh runs a file list in four states: simulate.sh FILELIST TOP.
 SIM := tools/simulate.sh
+
+# Equivalence
+# tools/equiv.sh takes its settings from the EQUIV_* variables of
+# flow/equiv.mk. A level of about 40,000 cells takes under a minute, so the
+# budget leaves room without holding CI for long.
+EQUIV := tools/equiv.sh
+EQUIV_WALL_S := 600
