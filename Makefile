@@ -134,4 +134,5 @@ include flow/top.mk
 
 # Own checks of the targets that sign-off does not measure
 include flow/checks.mk
+include flow/equiv.mk
 include flow/ci.mk
