@@ -20,11 +20,13 @@ ci-function: ci-model $(foreach level,$(LEVELS),ci-function-$(level))
 $(foreach level,$(LEVELS),ci-function-$(level)): ci-function-%: ci-model
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/$*.function
 
-# Both levels at full size through placement, their constraints and taps,
-# and the floorplan and scan targets
+# Both levels at full size through placement, each netlist against its RTL,
+# their constraints and taps, and the floorplan and scan targets
 ci-layout:
 	$(MAKE) --no-print-directory acq_tile-place
+	$(MAKE) --no-print-directory acq_tile-equiv
 	$(MAKE) --no-print-directory acq_tile-early
 	$(MAKE) --no-print-directory acq_top-place
+	$(MAKE) --no-print-directory acq_top-equiv
 	$(MAKE) --no-print-directory acq_top-early
 	$(MAKE) --no-print-directory check-placed
