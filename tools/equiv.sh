@@ -95,7 +95,7 @@ done
         echo "hints: ['$hints']"
     fi
     echo "report_json: 'report.json'"
-    echo "log_file: 'eqcheck.log'"
+    echo "log_file: 'checker.log'"
     echo "threads: ${THREADS:-4}"
     echo "budget_wall_s: $EQUIV_WALL_S"
 } > "$out/job.yaml"
@@ -105,13 +105,13 @@ done
 cd "$out"
 start=$(date +%s)
 status=0
-eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+eqcheck --config job.yaml > checker.out 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
-grep "Verdict:" eqcheck.out | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || true
+grep "Verdict:" checker.out | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || true
 case $status in
     0) echo "PASS: $EQUIV_TOP equals its RTL ($seconds s)" ;;
-    1) echo "FAIL: $EQUIV_TOP differs from its RTL ($seconds s), see $out/eqcheck.out" ;;
-    2) echo "FAIL: $EQUIV_TOP gave no answer ($seconds s), see $out/eqcheck.out" ;;
-    *) echo "FAIL: $EQUIV_TOP was not checked (exit $status), see $out/eqcheck.out" ;;
+    1) echo "FAIL: $EQUIV_TOP differs from its RTL ($seconds s), see $out/checker.out" ;;
+    2) echo "FAIL: $EQUIV_TOP gave no answer ($seconds s), see $out/checker.out" ;;
+    *) echo "FAIL: $EQUIV_TOP was not checked (exit $status), see $out/checker.out" ;;
 esac
 exit $status
