@@ -77,6 +77,6 @@ acq_tile-timing: $(TILE)/final.gds
 doc/acq_tile_routed.png: $(TILE)/final.def flow/tile/picture.tcl
 	$(call layout_env,acq_tile) IN=$< OUT=$(abspath $(TILE)/reports/routed.png) WIDTH=800 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/tile/picture.tcl > $(TILE)/logs/picture.log 2>&1
-	magick $(TILE)/reports/routed.png -resize 300x -colors 64 $@
+	magick $(TILE)/reports/routed.png -resize 240x -colors 32 $@
 
 acq_tile-picture: doc/acq_tile_routed.png
