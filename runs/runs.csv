@@ -9,3 +9,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 007,acq_tile,detailed placement,23.4,0.0,,,,6148,703ea54
 008,acq_tile,RTL bench coverage and mutants,,,,,,,c454ad5
 008,acq_top,RTL bench coverage and mutants,,,,,,,c454ad5
+009,acq_top,global route,-140.1,-3196.7,-10.5,7,,6905,11e7e22
