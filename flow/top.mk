@@ -54,7 +54,8 @@ build/acq_top/final.def: build/acq_top/11_eco.def FORCE
 # takes as black boxes. Until the tile has its GDS, its cells stay empty too.
 TILE_GDS := $(wildcard build/acq_tile/final.gds)
 build/acq_top/final.gds: build/acq_top/final.def flow/top/gds.py FORCE
-	@$(call stage,acq_top) --in $< flow/top/gds.py $(TILE_GDS) $(MACRO_LEFS_acq_top) -- \
+	@python3 flow/stage.py --out $@ --log build/acq_top/logs/final_gds.log \
+	    --in $< flow/top/gds.py $(TILE_GDS) $(MACRO_LEFS_acq_top) -- \
 	    python3 flow/top/gds.py --def $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS_acq_top) \
 	    --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(TILE_GDS) \

@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with the cells' and blocks' own layouts."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -26,7 +27,9 @@ def main():
     technology.load(args.layer_map)
     options = technology.load_layout_options
     lefdef = options.lefdef_config
-    lefdef.lef_files = [args.tech_lef] + args.lef
+    # The reader finds LEF files from the DEF's folder, so every path is
+    # made absolute.
+    lefdef.lef_files = [os.path.abspath(path) for path in [args.tech_lef] + args.lef]
     lefdef.read_lef_with_def = False
     lefdef.macro_resolution_mode = 1
     layout = db.Layout()
