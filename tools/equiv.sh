@@ -32,7 +32,7 @@ gatesyn ref --top "$EQUIV_TOP" $lib_options $box_options $port_options \
 golden_x=free
 if grep -q "^\(x\|undriven\|full_case\|parallel_case\) " "$out/in/ref.findings"; then
     golden_x=dont_care
-    grep "^\(x\|undriven\|full_case\|parallel_case\) " "$out/in/ref.findings" | sed 's/^/x in the RTL: /'
+    grep "^\(x\|undriven\|full_case\|parallel_case\) " "$out/in/ref.findings" | sed 's/^/reference finding: /'
 fi
 
 # Hints
