@@ -47,6 +47,16 @@ module acq_tb;
   // first reset. That reset counts its cycles from the first clock edge.
   logic        rst_n = 1'b0;
   bit          powered_up = 1'b0;
+
+  // Design assertions off until the first reset has ended
+  // From a random or all-ones start the synchronized reset is itself random
+  // for the first edges, so the design's assertions would judge state that
+  // no reset has touched yet.
+  initial begin
+    $assertoff;
+    wait (powered_up);
+    $asserton;
+  end
   logic [63:0] smp_data = 64'h0;
   logic        smp_valid = 1'b0;
   logic        hof_ready = 1'b1;
