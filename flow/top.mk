@@ -1,9 +1,9 @@
 # Top stages after placement: scan chains, clock tree, routing, ECO and GDS,
 # with the drop estimate and the layout pictures
 
-# Each tile at the plan's 2 W/mm2 over its 59 x 117 um, until the tile's own
-# power figure replaces it
-TILE_POWER_W := 0.014
+# Each tile at the plan's 2 W/mm2 over its 66.1 x 130.1 um, until the tile's
+# own power figure replaces it
+TILE_POWER_W := 0.017
 
 .PHONY: acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing
 
@@ -69,8 +69,8 @@ acq_top-final: build/acq_top/final.gds
 acq_top-timing: build/acq_top/final.def
 	signoff run signoff/acq_top.toml --only slack,electrical,clocks -j $(THREADS) --out build/so_top_timing
 
-# Static drop from the bump array, on the placed top
-build/acq_top/reports/ir_VDD.csv: build/acq_top/7_detail.def FORCE
+# Static drop from the bump array, on the final top
+build/acq_top/reports/ir_VDD.csv: build/acq_top/final.def FORCE
 	@$(call layout_env,acq_top) IN=$< TILE_POWER_W=$(TILE_POWER_W) \
 	$(call stage,acq_top) --in $< flow/top/ir.tcl build/acq_top/reports/bumps_VDD.vsrc \
 	    build/acq_top/reports/bumps_VSS.vsrc $(call layout_inputs,acq_top) --env LIBS PNR_VERSION TILE_POWER_W \
@@ -85,4 +85,10 @@ doc/acq_top_placed.png: build/acq_top/7_detail.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/top/picture.tcl > build/acq_top/logs/picture.log 2>&1
 	magick build/acq_top/reports/placed.png -resize 900x -colors 32 $@
 
-acq_top-picture: doc/acq_top_placed.png
+# The routed picture is drawn at 0.27 um a pixel and kept small.
+doc/acq_top_routed.png: build/acq_top/final.def flow/top/picture_routed.tcl
+	$(call layout_env,acq_top) IN=$< OUT=$(abspath build/acq_top/reports/routed.png) WIDTH=1600 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/top/picture_routed.tcl > build/acq_top/logs/picture_routed.log 2>&1
+	magick build/acq_top/reports/routed.png -resize 480x -colors 64 $@
+
+acq_top-picture: doc/acq_top_placed.png doc/acq_top_routed.png
