@@ -26,6 +26,7 @@ ci-layout:
 	$(MAKE) --no-print-directory acq_tile-place
 	$(MAKE) --no-print-directory acq_tile-equiv
 	$(MAKE) --no-print-directory acq_tile-early
+	$(MAKE) --no-print-directory acq_tile-views
 	$(MAKE) --no-print-directory acq_top-place
 	$(MAKE) --no-print-directory acq_top-equiv
 	$(MAKE) --no-print-directory acq_top-early
