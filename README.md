@@ -24,7 +24,7 @@ names the run in runs/ and the commit that made it.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | search of 2,048 phases x 64 bins, burst to last record | 524,288 cycles | 174,531 cycles | 008, c454ad5 |
-| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile (32-correlator layout) | 005, ecb5ef7 |
+| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile (placed netlists) | 012, ab8e3ed |
 | tile cells (estimate 35,000) | 70,000 | 36,536 synthesized | 007, 703ea54 |
 | top cells, own logic (estimate 35,000) | 70,000 | 34,248 synthesized | 009, 11e7e22 |
 | tile setup and hold, routed, SS and FF, both modes | 0 ps | +29.0 ps setup, +7.3 ps hold | 011, 03fd2b6 |
