@@ -45,7 +45,7 @@ covers it. A run marked "first full pass" has not been made yet.
      - serious
      - A START right after reset, or with a bin count of 0, scans tally words never written. A count of 100 stores bin 64 as bin 0 and overruns the burst time.
      - Reset values for every register, the bin count clamped to 1 to 64, clock gates enabled in reset.
-     - test=reset (START at E0 + 3), test=nodetect (counts 0 and 1), test=workload (64 and 100), and the four-state run with no unknown control output.
+     - test=workload (a START at E0 + 3 searched with every reset value, and counts 64 and 100), test=reset (a WRITE at E0 + 3), test=nodetect (counts 0 and 1), and the four-state run with no unknown control output.
    * - R7
      - moderate
      - The SRAM field draws 5.7 W/mm2 and the tiles half the power, which the top's drop must include.
