@@ -85,8 +85,22 @@ power, static drop           none yet              38.4 mW, 0.48% (1% limit)
 The SLVT share fell because the first setup repair after the tree changed
 the flavour of 3,151 cells where the paths had room.
 
-The tile's whole sign-off run gave these lines (hold is the worst of all
-modes and corners, at FF)::
+Sign-off runs
+-------------
+
+We ran the tile's whole sign-off three times on this layout. The first run
+failed DRC and LVS on the GDS described above, and gatesim on the synthesized
+and the routed netlist alike. Every test stopped at 2,000 ns from the random
+and all-ones start states on the result collector's a_one_tile assertion,
+which was judged before the bench's first reset had acted. We listed it as
+pending, and the bench then turned its assertions on only after that reset
+(3fbaeb5). The second run, with the new GDS and that bench, passed gatesim
+too, and failed only because the pending row no longer covered a miss. It
+wrote the figures to runs/signoff.csv (``--record``). We removed the row and
+started the third run on the same layout for the top's levels check.
+
+The second run gave these lines (hold is the worst of all modes and corners,
+at FF)::
 
     PASS  slack        30 of 30 items passed
     PASS  clocks       10 of 10 items passed
@@ -94,6 +108,9 @@ modes and corners, at FF)::
     PASS  ir           2 of 2 items passed
     PASS  lvs          7 of 7 items passed
     PASS  drc          3 of 3 items passed
+    PASS  bench        12 of 12 items passed
+    FAIL  gatesim      18 of 19 items passed
+            fail pending/*: nothing fails under the pending row acq_tile:gatesim: remove the row
     figures: setup_slack_ns=0.028999 hold_slack_ns=0.007325 clock_skew_ns=0.01484 port_skew_ns=0.00321
 
 Open points

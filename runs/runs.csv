@@ -12,4 +12,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 009,acq_top,global route,-140.1,-3196.7,-10.5,7,,6905,11e7e22
 010,acq_tile,routed netlist proved equal to the RTL,,,,,,,a1001c6
 010,acq_top,routed netlist proved equal to the RTL,,,,,,,a1001c6
+011,acq_tile,sign-off on the routed layout,29.0,0.0,7.3,1,0,6400,03fd2b6
 012,acq_top,latency on the placed netlists,,,,,,,ab8e3ed

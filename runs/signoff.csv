@@ -1,0 +1,16 @@
+name,figure,value
+acq_tile,bench_search_cycles,174531
+acq_tile,bench_search_end_ns,243817
+acq_tile,bench_search_start_ns,1430
+acq_tile,cell_area_um2,6400.39
+acq_tile,core_area_um2,8182.53
+acq_tile,die_area_um2,8601.73
+acq_tile,excepted_endpoints,0
+acq_tile,exceptions,2
+acq_tile,hold_slack_ns,0.007325
+acq_tile,period_ns,0.6944
+acq_tile,power_mw,38.3564
+acq_tile,setup_slack_ns,0.028999
+acq_tile,synth_cells,36536
+acq_tile,timed_endpoints,31426
+acq_tile,wire_length_um,163396
