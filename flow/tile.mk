@@ -61,9 +61,15 @@ $(TILE_LIBS): $(TILE)/views/acq_tile_%.lib: $(TILE)/final.def FORCE
 	@mkdir -p $(@D)
 	@$(call layout_env,acq_tile) LIBS="$(call corner_liberty,$*)" CORNER=$* IN=$< SPEF=$(TILE)/final.spef OUT=$@ \
 	$(call pnr_stage,acq_tile,$< $(TILE)/final.spef flow/tile/timing_view.tcl,flow/tile/timing_view.tcl)
+else
+# Before routing, the typical view comes from the placement like the others.
+$(TILE)/views/acq_tile_tt.lib: $(TILE_LATEST) FORCE
+	@mkdir -p $(@D)
+	@$(call layout_env,acq_tile) LIBS="$(TT_LIBS)" CORNER=tt IN=$< OUT=$@ \
+	$(call pnr_stage,acq_tile,$< flow/timing_view.tcl,flow/timing_view.tcl)
+endif
 
 acq_tile-views: $(TILE)/views/acq_tile_tt.lib
-endif
 
 acq_tile-cts: $(TILE)/8_cts.def
 acq_tile-route: $(TILE)/10_route.def

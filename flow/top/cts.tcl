@@ -11,8 +11,7 @@ set_routing_layers -signal M2-M7 -clock M4-M5
 # gates are placed by the scan swap and the RTL only.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# The stage A bus inverters keep their long nets, as global placement left them.
-set_dont_touch [get_nets u_broadcast.g_column*.stage_a_*]
+source flow/top/kept_nets.tcl
 
 # Clock wires
 # The trunks run on M4 and M5 through the feeder strip, the SRAM channels

@@ -10,9 +10,7 @@ set_routing_layers -signal M2-M7
 # The weak xp and x1p sizes slew badly on long wires. Scan flops and clock
 # gates are placed by the scan swap and the RTL only.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-
-# The stage A bus inverters keep their long nets, as global placement left them.
-set_dont_touch [get_nets u_broadcast.g_column*.stage_a_*]
+source flow/top/kept_nets.tcl
 
 # Port buffers and electrical repair
 # scan_en is left free here, so that its net gets a buffer tree like any

@@ -10,8 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# The stage A bus inverters keep their long nets, as global placement left them.
-set_dont_touch [get_nets u_broadcast.g_column*.stage_a_*]
+source flow/top/kept_nets.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 proc worst_slack {side} {

@@ -1,0 +1,6 @@
+# Nets that repair must leave as they are, from detailed placement on
+
+# Broadcast buses
+# The inverter after each stage A register drives its bus from the stage A
+# box over a tile row (see global placement).
+set_dont_touch [get_nets u_broadcast.g_column*.stage_a_*]
