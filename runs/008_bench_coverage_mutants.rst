@@ -97,7 +97,7 @@ These stay uncovered or uncaught, and no input reaches them:
 * Tile mutant 101, ``despread_dump`` ignoring ``in_valid``. It shows only for
   bc_dump without bc_valid, which the top never drives.
 
-Each stands in tb/pending with its figure. We wrote no coverage exclusions,
+Each stands in signoff/pending with its figure. We wrote no coverage exclusions,
 because both levels pass without them and the exclusions belong in the
 sign-off configurations.
 
@@ -114,7 +114,7 @@ f2a08a0 gives 32 s for the old set, which was an estimate). Under sign-off
 they took 30.6 s in a bench-only run at 835d029 (the earlier figure of 44 s
 was not remeasured), 34.9 s in the top's second run, and 39.8 s in the tile's
 second run while another full sign-off was running. The last figure is close
-to the 40 s budget, so it is listed in tb/pending.
+to the 40 s budget, so it is listed in signoff/pending.
 
 The bench now holds rst_n low from time zero and releases the first reset
 after exactly eight edges. Before that, four-state runs fired

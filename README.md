@@ -54,7 +54,7 @@ mutants at both levels, the constraints of both levels and modes, both levels
 through placement at full size, the tile routed to GDS with its views, and
 equivalence of both levels' netlists with the RTL.
 
-Open, with their figures in tb/pending:
+Open, with their figures in signoff/pending:
 
 - The tile's gate-level runs fail from random and all-ones start states, on
   the synthesized and on the routed netlist alike. The cause is not found.
