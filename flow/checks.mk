@@ -4,18 +4,21 @@ CHECKS := build/checks
 LEVEL ?= acq_tile
 
 # Inputs
-# Each check reads these, so it runs unchanged once they point at the
-# routed results.
-CHECK_DEF_acq_tile ?= build/acq_tile/7_detail.def
-CHECK_DEF_acq_top ?= build/acq_top/7_detail.def
+# Each level's routed layout where it has one, else its placement. CI
+# names the placed layouts itself (check-placed).
+latest_def = $(if $(wildcard build/$(1)/final.def),build/$(1)/final.def,build/$(1)/7_detail.def)
+CHECK_DEF_acq_tile ?= $(call latest_def,acq_tile)
+CHECK_DEF_acq_top ?= $(call latest_def,acq_top)
 CHECK_SYNTH_acq_tile ?= build/acq_tile/1_synth.v
 CHECK_SYNTH_acq_top ?= build/acq_top/1_synth.v
 CHECK_TILE_LEF ?= build/acq_tile/views/acq_tile.lef
+CHECK_TILE_LIB ?= build/acq_tile/views/acq_tile_ss.lib
 
-# Netlists for the simulations, written from each level's layout until
-# the flow writes its own
-CHECK_NETLIST_acq_tile ?= $(CHECKS)/acq_tile/layout.v
-CHECK_NETLIST_acq_top ?= $(CHECKS)/acq_top/layout.v
+# Netlists for the simulations: the flow's own beside a routed layout, or
+# one written from the placed layout
+routed = $(filter build/$(1)/final.def,$(CHECK_DEF_$(1)))
+CHECK_NETLIST_acq_tile ?= $(if $(call routed,acq_tile),build/acq_tile/final.v,$(CHECKS)/acq_tile/layout.v)
+CHECK_NETLIST_acq_top ?= $(if $(call routed,acq_top),build/acq_top/final.v,$(CHECKS)/acq_top/layout.v)
 
 # Routed netlists and parasitics for flat timing and the whole-hierarchy
 # clock figures
@@ -52,9 +55,11 @@ $(CHECKS)/%/layout.v: FORCE
 	    || { echo "FAIL: no netlist from $(CHECK_DEF_$*), see $(@D)/layout.log"; exit 1; }
 
 # Floorplan and scan targets, in CI on each placed level
+PLACED_DEFS := CHECK_DEF_acq_tile=build/acq_tile/7_detail.def CHECK_DEF_acq_top=build/acq_top/7_detail.def
+
 check-placed:
-	$(MAKE) --no-print-directory check-floorplan LEVEL=acq_tile
-	$(MAKE) --no-print-directory check-floorplan LEVEL=acq_top
+	$(MAKE) --no-print-directory check-floorplan LEVEL=acq_tile $(PLACED_DEFS)
+	$(MAKE) --no-print-directory check-floorplan LEVEL=acq_top $(PLACED_DEFS)
 
 check-floorplan: $(if $(filter acq_top,$(LEVEL)),check-pin-order)
 	python3 flow/checks/floorplan.py --def $(CHECK_DEF_$(LEVEL)) --lef $(call check_lefs,$(LEVEL)) \
@@ -71,7 +76,8 @@ check-slvt:
 check-clock:
 	@mkdir -p $(CHECKS)/clock
 ifeq ($(LEVEL),acq_tile)
-	@$(call check_env,acq_tile) MACRO_LEFS="" LIBS="$(SS_LIBS)" IN=$(CHECK_DEF_acq_tile) SPEF=$(CHECK_SPEF_acq_tile) \
+	@$(call check_env,acq_tile) MACRO_LEFS="" LIBS="$(SS_LIBS)" IN=$(CHECK_DEF_acq_tile) \
+	    $(if $(call routed,acq_tile),SPEF=$(CHECK_SPEF_acq_tile)) \
 	    SDC=constraints/acq_tile.func.sdc MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) MAX_LATENCY_PS=$(CLOCK_MAX_LATENCY_PS) \
 	    $(PNR) flow/checks/clock_tree.tcl > $(CHECKS)/clock/$(LEVEL).log 2>&1; \
 	    status=$$?; grep -v "^\[\|^read \|^generated-by" $(CHECKS)/clock/$(LEVEL).log; exit $$status

@@ -11,6 +11,7 @@ foreach name {SDC MAX_SKEW_PS MAX_LATENCY_PS} {
 }
 set flat [info exists ::env(TOP_NETLIST)]
 set inputs [expr {$flat ? [list $::env(TOP_NETLIST) $::env(TILE_NETLIST) $::env(TOP_SPEF) $::env(TILE_SPEF)] : [list $::env(IN)]}]
+if {!$flat && [info exists ::env(SPEF)]} { lappend inputs $::env(SPEF) }
 foreach path $inputs {
     if {![file exists $path]} { fail "$path is missing" }
 }
@@ -73,7 +74,7 @@ if {$flat} {
     foreach tile [dict keys $tiles] {
         read_spef -path $tile $::env(TILE_SPEF)
     }
-} elseif {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
+} elseif {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
     estimate_parasitics -placement

@@ -60,6 +60,7 @@ class Layout(Design):
         self.pins = {}            # port -> (layer, x, y) centre in um
         self.supply_layers = set()
         self.supply_pin_layers = set()
+        self.wire_layers = set()   # layers of the signal and clock routes
 
 
 def read_def(path):
@@ -136,6 +137,9 @@ def read_def_statement(layout, section, words):
             if instance != "PIN":
                 layout.connect(unescape(instance), pin, name)
             index += 4
+        for at, word in enumerate(words[index:-1], index):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                layout.wire_layers.add(words[at + 1])
     elif section == "SPECIALNETS":
         for at, word in enumerate(words[:-1]):
             if word in ("ROUTED", "NEW", "FIXED", "COVER"):

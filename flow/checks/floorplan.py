@@ -111,6 +111,11 @@ def layout_layers(layout, level):
         raise CheckError(f"{layout.name}: no supply wires")
     figure("supply wire layers", f"M{min(supply)} to M{max(supply)}", f"up to M{max(SUPPLY_LAYERS[level])}",
            max(supply) == max(SUPPLY_LAYERS[level]) and SUPPLY_LAYERS[level] <= supply)
+    # Routes, where the DEF has them
+    if layout.wire_layers:
+        wires = {layer_number(layer) for layer in layout.wire_layers}
+        figure("routed signal layers", f"M{min(wires)} to M{max(wires)}", f"M{SIGNAL_TOP[level]} at most",
+               max(wires) <= SIGNAL_TOP[level])
     pins = {layer_number(layer) for layer in layout.supply_pin_layers}
     figure("block supply pin layers", " ".join(f"M{layer}" for layer in sorted(pins)) or "none",
            f"M{SUPPLY_PIN_LAYER[level]}", pins == {SUPPLY_PIN_LAYER[level]})
