@@ -41,7 +41,8 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 check_lefs = $(CELL_LEFS) $(if $(filter acq_top,$(1)),$(SRAM_LEFS) $(CHECK_TILE_LEF))
 check_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" REPORTS=$(CHECKS)/$(1)/reports PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: checks check-placed check-floorplan check-pin-order check-slvt check-clock check-flat-timing check-scan check-reset-x check-latency
+.PHONY: checks check-placed check-floorplan check-pin-order check-slvt check-clock check-flat-timing check-scan check-reset-x check-latency \
+    check-clones
 
 # Run-time copies of the kit's cell models, one set per flavour
 $(CELL_MODELS): flow/checks/cell_models.py
@@ -118,9 +119,25 @@ check-latency: $(CELL_MODELS) $(CHECK_NETLIST_acq_top) $(CHECK_NETLIST_acq_tile)
 	python3 flow/checks/latency.py --netlist $(CHECK_NETLIST_acq_top) $(CHECK_NETLIST_acq_tile) \
 	    --models $(CELL_MODELS) $(SRAM_MODELS) --out $(CHECKS)/latency --simulator "$(SIM)"
 
+# Worst setup slack through each group of cloned registers, as built and
+# merged into one register, at SS in functional mode, one session a group
+CLONE_GROUPS_acq_tile := sample code dump
+CLONE_GROUPS_acq_top := a_sample a_code a_flags b_sample b_code b_flags
+CLONE_LIBS_acq_top := $(SRAM_LIBS) $(CHECK_TILE_LIB)
+
+check-clones:
+	@mkdir -p $(CHECKS)/clones; status=0; for group in $(CLONE_GROUPS_$(LEVEL)); do \
+	    $(call check_env,$(LEVEL)) MACRO_LEFS="$(filter-out $(CELL_LEFS),$(call check_lefs,$(LEVEL)))" \
+	    LIBS="$(SS_LIBS) $(CLONE_LIBS_$(LEVEL))" IN=$(CHECK_DEF_$(LEVEL)) \
+	    $(if $(call routed,$(LEVEL)),SPEF=$(CHECK_SPEF_$(LEVEL))) SDC=constraints/$(LEVEL).func.sdc GROUP=$$group \
+	    $(PNR) flow/checks/clone_slack.tcl > $(CHECKS)/clones/$(LEVEL)_$$group.log 2>&1 || status=1; \
+	    grep -h "^clones \|^FAIL" $(CHECKS)/clones/$(LEVEL)_$$group.log || { echo "FAIL: $$group gave no result"; status=1; }; \
+	done; exit $$status
+
 # Every check, each run even when an earlier one fails
 checks:
 	@status=0; for target in "check-floorplan LEVEL=acq_tile" "check-floorplan LEVEL=acq_top" check-slvt \
 	    "check-clock LEVEL=acq_tile" "check-clock LEVEL=acq_top" check-flat-timing \
-	    "check-scan LEVEL=acq_tile" "check-scan LEVEL=acq_top" check-reset-x check-latency; do \
+	    "check-scan LEVEL=acq_tile" "check-scan LEVEL=acq_top" check-reset-x check-latency \
+	    "check-clones LEVEL=acq_tile" "check-clones LEVEL=acq_top"; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
