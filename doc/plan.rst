@@ -151,9 +151,9 @@ edge stage                                                        place
 1    SRAM takes the address                                       sample buffer
 2    read data register                                           beside each SRAM
 3    lane select (SRAMs 0 to 3 or 4 to 7 into 16 lanes)           feeder
-4    partial products of the complex multiply                     feeder
-5    sums and rounding                                            feeder
-6    saturation, feeder output register                           feeder east edge
+4    eight short products (sample halves times c and s)           feeder
+5    the two sums, cut to the bits that rounding needs            feeder
+6    rounding, saturation, feeder output register                 feeder east edge
 7    broadcast stage A, one copy per tile column                  top, west end of the spine
 8    broadcast stage B, one copy per tile                         top, spine beside each tile
 9    tile input register, one copy per correlator group           tile

@@ -22,7 +22,7 @@ PNR_ROUTE := $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR))
 # Global placement, then the sixteen scan chains by the tile's stitch script
 build/acq_top/6_global.def: build/acq_top/5_pdn.def FORCE
 	@$(call layout_env,acq_top) IN=$< OUT=$@ \
-	$(call pnr_stage,acq_top,$< flow/top/global_place.tcl flow/tile/scan_stitch.tcl,flow/top/global_place.tcl)
+	$(call pnr_stage,acq_top,$< flow/top/global_place.tcl flow/top/scan_stitch.tcl,flow/top/global_place.tcl)
 
 # Port buffers, repair and legal placement, with the nets that repair keeps
 build/acq_top/7_detail.def: build/acq_top/6_global.def FORCE

@@ -106,8 +106,12 @@ dict for {tile insts} $stage_b {
 set width [expr {round(15.0 * $dbu)}]
 set tile_height [expr {[[[dict get $tiles 0] getBBox] yMax] - $north_bottom}]
 set offsets {0 0.0 1 0.35 2 -0.35 3 0.7}
+set driver_master [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
+set driver_area [expr {double([$driver_master getWidth]) * [$driver_master getHeight]}]
 dict for {column insts} $stage_a {
-    set height [expr {round(2 * [cell_area $insts] / $width)}]
+    # The box is sized with the INVx8 bus drivers that join it below.
+    set area [expr {[cell_area $insts] + [llength $insts] * $driver_area}]
+    set height [expr {round(2 * $area / $width)}]
     set middle [expr {$spine_middle + round([dict get $offsets $column] * $tile_height)}]
     set bottom [expr {$middle - $height / 2}]
     set top [expr {$bottom + $height}]
@@ -153,19 +157,6 @@ puts "stage A: [llength $drivers] bus drivers"
 global_placement -timing_driven -routability_driven -density 0.65
 
 # Scan chains
-# Chain c leaves tile c / 2 by that tile's chain c mod 2 and goes through
-# two slices of top flops, one from each end of the block, so that it ends
-# near its scan_out pin. The tile gives its chain 0 the odd flop, so the
-# top's odd chains take the leftover flops first, which keeps all sixteen
-# within one flop of each other. Neither synchronizer stage may end a chain.
-set scan_chains {}
-for {set chain 0} {$chain < 16} {incr chain} {
-    set tile [expr {$chain / 2}]
-    lappend scan_chains [list "u_tile_$tile/scan_out\[[expr {$chain % 2}]\]" "scan_out\[$chain\]"]
-}
-set scan_extra_order {1 3 5 7 9 11 13 15 0 2 4 6 8 10 12 14}
-set scan_no_end {u_reset_sync.*}
-set scan_pieces 2
-source flow/tile/scan_stitch.tcl
+source flow/top/scan_stitch.tcl
 
 write_def $::env(OUT)

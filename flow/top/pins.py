@@ -122,10 +122,9 @@ def main():
     if set(listed) != ports:
         raise SystemExit(f"pin-order files and netlist differ: missing {sorted(ports - set(listed))}, "
                          f"unknown {sorted(set(listed) - ports)}")
-    columns = [f"column {index}" for index in range(4)]
-    if set(west) != {"north", "middle", "south"} or set(south) != {"feeder", *columns}:
+    if set(west) != {"north", "middle", "south"} or set(south) != {"scan"}:
         raise SystemExit("expected bands north, middle and south on the west edge, "
-                         "feeder and column 0 to column 3 on the south edge")
+                         "and one band scan on the south edge")
 
     # Spine and feeder strip from the placed macros
     tiles = [(x, y, sizes[TILE]) for master, x, y, _ in macros if master == TILE]
@@ -150,17 +149,11 @@ def main():
     for band, centres in (("north", north_band), ("middle", middle_band), ("south", south_band)):
         for name, y in zip(west[band], centres):
             places.append((name, WEST_LAYER, die[0] + PIN_LENGTH / 2, y, PIN_LENGTH, PIN_WIDTH))
-    feeder_band = pin_band(south["feeder"], (feeder_west + feeder_east) / 2, PIN_PITCH,
-                           feeder_west + EDGE_KEEPOUT, feeder_east - EDGE_KEEPOUT, south_offset, south_pitch)
-    south_places = list(zip(south["feeder"], feeder_band))
-
-    # A column band sits under the middle of its tile column, and its wires
-    # pass over the south tile on M6 and M7 to the pins at the spine.
-    column_x = sorted({x for x, _, _ in tiles})
-    tile_width = sizes[TILE][0]
-    for band, x in zip(columns, column_x):
-        centres = pin_band(south[band], x + tile_width / 2, PIN_PITCH, x, x + tile_width, south_offset, south_pitch)
-        south_places += list(zip(south[band], centres))
+    # The scan band is centred on the east edge of the SRAM field, where the
+    # top's chains start and end.
+    scan_band = pin_band(south["scan"], feeder_west, PIN_PITCH,
+                         die[0] + EDGE_KEEPOUT, feeder_east - EDGE_KEEPOUT, south_offset, south_pitch)
+    south_places = list(zip(south["scan"], scan_band))
     for name, x in south_places:
         places.append((name, SOUTH_LAYER, x, die[1] + PIN_LENGTH / 2, PIN_WIDTH, PIN_LENGTH))
 
