@@ -47,6 +47,13 @@ set_thread_count $::env(THREADS)
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Path derate of the estimate
+# SYNTH_DERATE lengthens the estimated paths between registers by the SDC's
+# late derate, where a level's placed paths came out short of the estimate.
+if {[info exists ::env(SYNTH_DERATE)] && $::env(SYNTH_DERATE) ne ""} {
+    set_layout_estimate -figures [list derate $::env(SYNTH_DERATE)]
+}
+
 synthesize -effort high -stages $out/stages
 report_results
 report_results > $out/reports/synth_results.txt
