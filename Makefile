@@ -58,10 +58,16 @@ build/%/1_synth.v: FORCE
 	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS_$*)" SYNTH_BLACKBOX="$(BLACKBOX_$*)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
 	SYNTH_OUT=$(@D)/synth SYNTH_NETLIST=$@ SYNTH_VERSION="$(SYNTH_VERSION)" THREADS=$(THREADS) \
+	SYNTH_DERATE="$(SYNTH_DERATE_$*)" \
 	$(call stage,$*) --in designs/$*.json $(RTL_$*) constraints/$*.func.sdc tools/synth.tcl $(MACRO_LIBS_$*) \
-	    --env SYNTH_LIBS SYNTH_BLACKBOX SYNTH_VERSION -- $(SYNTH)
+	    --env SYNTH_LIBS SYNTH_BLACKBOX SYNTH_VERSION SYNTH_DERATE -- $(SYNTH)
 
 build/acq_top/1_synth.v: $(TILE_VIEWS)
+
+# The feeder's arithmetic came out 20 to 40 ps short after the top's clock
+# tree, against an estimate without derates, so the top is synthesized with
+# the 5% late derate of its constraints.
+SYNTH_DERATE_acq_top := 0.05
 
 # Floorplan: the outline from the synthesized area, then rows, tracks and taps
 build/%/2_outline.tcl: build/%/1_synth.v FORCE
@@ -136,3 +142,4 @@ include flow/top.mk
 include flow/checks.mk
 include flow/equiv.mk
 include flow/ci.mk
+include flow/signoff.mk

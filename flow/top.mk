@@ -5,7 +5,7 @@
 # own power figure replaces it
 TILE_POWER_W := 0.017
 
-.PHONY: acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing
+.PHONY: acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing acq_top-views
 
 # Stages from the clock tree on time both modes at both corners
 MACRO_LIBS_FF_acq_top := $(LIB_DIR)/fakeram_256x64.lib \
@@ -66,9 +66,24 @@ build/acq_top/final.gds: build/acq_top/final.def flow/top/gds.py FORCE
 	    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(TILE_GDS) \
 	    --allow-empty fakeram_256x64 fakeram7_256x32 $(if $(TILE_GDS),,acq_tile) --out $@
 
+# Hand-off views: the abstract comes from the final stage, and each corner's
+# Liberty is written in a session of its own, with the tile's view of the
+# same corner.
+TOP_LIBS := $(foreach corner,ss tt ff,build/acq_top/views/acq_top_$(corner).lib)
+$(TOP_LIBS): build/acq_top/views/acq_top_%.lib: build/acq_top/final.def FORCE
+	@mkdir -p $(@D)
+	@$(call layout_env,acq_top) CORNER=$* IN=$< SPEF=build/acq_top/final.spef OUT=$@ \
+	LIBS="$(call corner_liberty,$*) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib build/acq_tile/views/acq_tile_$*.lib" \
+	$(call pnr_stage,acq_top,$< build/acq_top/final.spef build/acq_tile/views/acq_tile_$*.lib flow/tile/timing_view.tcl,flow/tile/timing_view.tcl)
+
+build/acq_top/views/acq_top.lef: build/acq_top/final.def
+	@mkdir -p $(@D)
+	cp build/acq_top/final.lef $@
+
 acq_top-cts: build/acq_top/8_cts.def
 acq_top-route: build/acq_top/10_route.def
 acq_top-final: build/acq_top/final.gds
+acq_top-views: $(TOP_LIBS) build/acq_top/views/acq_top.lef
 
 # Sign-off of slack, limits and the tree between layouts
 acq_top-timing: build/acq_top/final.def

@@ -157,9 +157,13 @@ report_clock_skew -digits 1
 
 # Timing repair
 # Every scene is repaired at once: setup in functional mode, hold in both
-# modes and at both corners.
+# modes and at both corners. Hold may take setup slack, and the last setup
+# pass wins it back where it can. Without that, a hold pass whose setup
+# could not be won back was taken back whole, and the sample inputs, the
+# tally SRAMs' address pins and the reset synchronizer in shift mode kept
+# up to 73 ps of hold misses.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 repair_timing -setup
 detailed_placement
 check_placement
