@@ -14,3 +14,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 010,acq_top,routed netlist proved equal to the RTL,,,,,,,a1001c6
 011,acq_tile,sign-off on the routed layout,29.0,0.0,7.3,1,0,6400,03fd2b6
 012,acq_top,latency on the placed netlists,,,,,,,ab8e3ed
+016,acq_top,detailed placement,-2.6,,17.2,,,,d944893
+016,acq_top,global route,-6.4,,-7.4,39,,,d944893
