@@ -1,0 +1,33 @@
+# Sign-off of every level, outside CI
+
+.PHONY: signoff signoff-build signoff-checks
+
+# Both levels to GDS
+# The tile's routed views need a make call that starts after its final
+# layout exists (flow/tile.mk), and the top needs those views.
+signoff-build:
+	$(MAKE) --no-print-directory acq_tile-final
+	$(MAKE) --no-print-directory acq_tile-views
+	$(MAKE) --no-print-directory acq_top-final
+
+# Own checks on the routed layouts, netlists and parasitics
+# check-placed holds the floorplan check to the placed layouts, so the
+# floorplan check is called here for each level with the routed ones.
+ROUTED_INPUTS := CHECK_DEF_acq_tile=build/acq_tile/final.def CHECK_DEF_acq_top=build/acq_top/final.def \
+    CHECK_NETLIST_acq_tile=build/acq_tile/final.v CHECK_NETLIST_acq_top=build/acq_top/final.v
+
+signoff-checks:
+	@status=0; for target in "check-floorplan LEVEL=acq_tile" "check-floorplan LEVEL=acq_top" check-slvt \
+	    "check-clock LEVEL=acq_tile" "check-clock LEVEL=acq_top" check-flat-timing \
+	    "check-scan LEVEL=acq_tile" "check-scan LEVEL=acq_top" check-reset-x check-latency; do \
+	    echo "== $$target"; $(MAKE) --no-print-directory $$target $(ROUTED_INPUTS) || status=1; done; exit $$status
+
+# Whole sign-off of each level, one at a time and the tile first, because
+# the top's levels check needs the tile's own run. A failure is reported and
+# the remaining runs and checks still go ahead.
+signoff: signoff-build
+	@status=0; for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; done; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	if [ $$status = 0 ]; then echo "make signoff: every level and check passed"; \
+	else echo "make signoff: FAIL, see the lines above"; fi; exit $$status
