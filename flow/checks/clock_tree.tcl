@@ -22,7 +22,7 @@ source flow/load.tcl
 if {$flat} {
     read_verilog $::env(TILE_NETLIST)
     read_verilog $::env(TOP_NETLIST)
-    link_design acq_top
+    link_design -hier acq_top
 } else {
     read_def $::env(IN)
 }
@@ -79,6 +79,12 @@ if {$flat} {
 } else {
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
+}
+if {$flat || [info exists ::env(SPEF)]} {
+    source flow/checks/annotation.tcl
+    set missing [drivers_without_parasitics]
+    puts "drivers with loads but no parasitics: [llength $missing]"
+    if {[llength $missing]} { fail "no parasitics for [lrange $missing 0 9]" }
 }
 
 # Arrivals of the rising edge at every register, by group

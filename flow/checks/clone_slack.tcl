@@ -150,6 +150,9 @@ proc worst_through {insts} {
 set figures {}
 if {$spef ne ""} {
     read_spef $spef
+    source flow/checks/annotation.tcl
+    set missing [drivers_without_parasitics]
+    if {[llength $missing]} { fail "no parasitics for [llength $missing] drivers, such as [lrange $missing 0 4]" }
     lappend figures "extracted" [worst_through $flops]
 }
 estimate_parasitics -placement

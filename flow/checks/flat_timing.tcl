@@ -38,9 +38,11 @@ read_spef $::env(TOP_SPEF)
 foreach tile $tiles {
     read_spef -path $tile $::env(TILE_SPEF)
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} { fail "no parasitic annotation report" }
-puts "drivers without parasitics: $unannotated"
+source flow/checks/annotation.tcl
+set missing [drivers_without_parasitics]
+set unannotated [llength $missing]
+puts "drivers with loads but no parasitics: $unannotated"
+if {$unannotated} { puts "  such as [lrange $missing 0 9]" }
 
 # Worst slacks
 with_output_to_variable setup { report_worst_slack -max -digits 1 }

@@ -7,7 +7,10 @@ import sys
 from design_data import CheckError
 from top_bench import MINIMUM_RESET, load, path, run, stimulus, top_ports
 
-CYCLES = 2600
+# The run lasts into the second bin, where the tally reads a stored word and
+# compares it before it writes, because an unknown read word or phase there
+# could reach the enables.
+CYCLES = 6000
 # hof_valid is 0 from edge F0 + 3, where F0 (edge 1 here) is the first edge
 # that samples rst_n low. Every other output is judged from the first edge
 # that samples it high.
