@@ -16,3 +16,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 012,acq_top,latency on the placed netlists,,,,,,,ab8e3ed
 016,acq_top,detailed placement,-2.6,,17.2,,,,d944893
 016,acq_top,global route,-6.4,,-7.4,39,,,d944893
+014,acq_tile,own checks on the routed layout,,,,,,,563215b
+014,acq_top,own checks on the routed layout with flat timing of the hierarchy,-6.0,,-0.4,,,,563215b
+015,acq_tile,cloned fanouts on the routed layout (slack through the copies as built),22.9,,,,,,563215b
+015,acq_top,cloned fanouts on the routed layout (slack through the copies as built),80.1,,,,,,563215b
