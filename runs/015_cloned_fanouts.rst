@@ -69,6 +69,20 @@ The estimate and the SPEF part most on the top's flags (+5.5 against
 +80.1 ps), on that reset path. We did not analyse the difference, and the
 merged figures rest on the same estimate.
 
+The check seen to fail
+----------------------
+
+The check was run on bad inputs in build/checks/scratch, none of them kept:
+
+======================================== ==================================================================
+bad input                                what it printed
+======================================== ==================================================================
+the tile's constraints at 600 ps         tile input sample ... extracted -61.0 ps, estimated -70.4 ps ... MISS
+the tile with its dump copies renamed    FAIL: no register of dump enable (...) in acq_tile
+a SPEF path that does not exist          FAIL: ... missing.spef is missing
+a group that the level does not have     FAIL: no clone group window in acq_tile
+======================================== ==================================================================
+
 Not checked
 -----------
 
