@@ -1,7 +1,7 @@
 # Drivers that the SPEF leaves without parasitics
-# A driver whose net has no load has no wire to extract, so only drivers
-# with a load count. Returns them by name.
 
+# A driver whose net has no load has no wire to extract, so only drivers
+# with a load are returned.
 proc drivers_without_parasitics {} {
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated} $text]} {
