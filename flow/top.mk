@@ -1,9 +1,9 @@
 # Top stages after placement: scan chains, clock tree, routing, ECO and GDS,
 # with the drop estimate and the layout pictures
 
-# Each tile at the plan's 2 W/mm2 over its 66.1 x 130.1 um, until the tile's
-# own power figure replaces it
-TILE_POWER_W := 0.017
+# Each tile at its own sign-off power, 38.4 mW with the workload's activity
+# at the typical corner (run 011)
+TILE_POWER_W := 0.0384
 
 .PHONY: acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing acq_top-views
 

@@ -17,10 +17,10 @@ name = "shift"
 sdc = ["constraints/acq_top.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement; the layout feeds each tile's scan inputs from the top's own chain segment, not from the scan_in ports as the RTL does, and the tile reads them only with scan_en high"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -43,9 +43,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by two stages inside"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer stages are scan flops whose SI muxes join the chain"

@@ -36,16 +36,33 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
-    # Cell and block layouts fill the empty cells that the DEF left. A cell
-    # that is already drawn keeps its first layout, so the kit's cells inside
-    # a block's GDS are not added twice.
+    # Cell and block layouts
+    # The DEF reader draws each cell and block from its LEF pins and
+    # obstructions, so every one that a GDS holds is cleared and left for
+    # that GDS to fill. The vias stay as the reader drew them. The first GDS
+    # to hold a cell fills it, so the kit's cells inside the tile's GDS are
+    # not added twice.
+    drawn = set()
+    for path in args.gds:
+        library = db.Layout()
+        library.read(path)
+        drawn.update(cell.name for cell in library.each_cell())
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and cell.is_empty():
+        if cell.cell_index() == top.cell_index():
+            continue
+        if cell.name in drawn or cell.is_empty():
+            cell.clear()
             cell.ghost_cell = True
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
         layout.read(path, merge)
+
+    # Only the design's own tree stays. The kit's unused cells would
+    # otherwise stand as extra top cells.
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            layout.prune_cell(cell.cell_index(), -1)
     empty = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell() or
                    (cell.is_empty() and cell.cell_index() != top.cell_index()))
     missing = [name for name in empty if name not in args.allow_empty]
