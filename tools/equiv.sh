@@ -27,6 +27,19 @@ gatesyn ref --top "$EQUIV_TOP" $lib_options $box_options $port_options \
     -o "$out/in/ref.v" --findings "$out/in/ref.findings" $EQUIV_RTL > "$out/ref.log" 2>&1 \
     || { cat "$out/ref.log"; echo "FAIL: no reference for $EQUIV_TOP"; exit 1; }
 
+# Box pins held low
+# EQUIV_TIED_PINS names box inputs (MODULE/PIN) that the layout feeds from
+# other sources than the RTL and that the box reads only in a mode that the
+# constants hold off. They are tied to 0 in both designs.
+for tied in $EQUIV_TIED_PINS; do
+    for design in ref net; do
+        python3 "${EQUIV_TIE_SCRIPT:?}" --netlist "$out/in/$design.v" --stub "$out/in/ref.v.boxes" \
+            --pin "$tied" --out "$out/in/$design.tied.v" \
+            || { echo "FAIL: $tied not tied in the $design netlist"; exit 1; }
+        mv "$out/in/$design.tied.v" "$out/in/$design.v"
+    done
+done
+
 # An x in the RTL (a read past the end of an array, say) can only be
 # matched as a don't-care. Keep golden_x free wherever the findings allow.
 golden_x=free
