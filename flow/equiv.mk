@@ -22,6 +22,11 @@ EQUIV_REMOVE_PORTS := scan_out
 EQUIV_RESET := rst_n=0
 EQUIV_RESET_CYCLES := 8
 
+# The layout feeds each tile's scan inputs from the top's own chain segment,
+# where the RTL takes them from the scan_in ports. The tile reads them only
+# with scan_en high, so they are tied low on both sides.
+EQUIV_TIED_PINS_acq_top := acq_tile/scan_in
+
 .PHONY: $(foreach level,$(LEVELS),$(level)-equiv)
 
 # Verilog of a level's placement, with the same macro views as the flow
@@ -45,6 +50,7 @@ $(1)-equiv: $(filter $(EQUIV_DIR)/%,$(EQUIV_NETLIST_$(1)))
 	    EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
 	    EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" EQUIV_RESET="$(EQUIV_RESET)" \
 	    EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) EQUIV_HINTS=build/$(1)/synth/stages \
+	    EQUIV_TIED_PINS="$(EQUIV_TIED_PINS_$(1))" EQUIV_TIE_SCRIPT=flow/checks/tie_pins.py \
 	    EQUIV_WALL_S=$(EQUIV_WALL_S) THREADS=$(THREADS) $(EQUIV)
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
