@@ -29,6 +29,10 @@ PORT_STRIP = 15.12
 BANK_ROW_GAP = 1.08
 MIN_FEEDER = 30.0
 MIN_LOGIC_CHANNEL = 14.04
+# Repeater window for column 3's buses: its height, and its middle above the
+# spine's centre line as a share of the tile height (stage A's own level)
+REPEATER_WINDOW = 36.0
+REPEATER_HEIGHT_SHARE = 0.7
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[\w.$\[\]]+)\s*\(")
 
@@ -230,11 +234,20 @@ def main():
     # Rowless areas
     # The channels between the tiles of a row carry only wires, and so does a
     # strip under the tiles too thin to hold logic.
+    # The north channel between columns 1 and 2 keeps rows in a window level
+    # with column 3's stage A, where that column's buses get their repeaters
+    # half way to their tiles.
     rowless_boxes = []
+    window_middle = (spine_y0 + spine_y1) / 2 + REPEATER_HEIGHT_SHARE * tile_height
+    window = (snap_down(window_middle - REPEATER_WINDOW / 2, Y_STEP), snap_up(window_middle + REPEATER_WINDOW / 2, Y_STEP))
     for column in range(3):
         x = tile_x0 + column * column_pitch + tile_width
         rowless_boxes.append(box(x, south_y, x + column_pitch - tile_width, spine_y0))
-        rowless_boxes.append(box(x, spine_y1, x + column_pitch - tile_width, top))
+        if column == 1:
+            rowless_boxes.append(box(x, spine_y1, x + column_pitch - tile_width, window[0]))
+            rowless_boxes.append(box(x, window[1], x + column_pitch - tile_width, top))
+        else:
+            rowless_boxes.append(box(x, spine_y1, x + column_pitch - tile_width, top))
     if 0 < south_y - y0 < MIN_LOGIC_CHANNEL:
         rowless_boxes.append(box(tile_x0, y0, x0 + core_width, south_y))
 

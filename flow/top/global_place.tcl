@@ -153,6 +153,59 @@ foreach net $drivers {
 }
 puts "stage A: [llength $drivers] bus drivers"
 
+# Column 3 repeaters
+# Column 3's buses run about 350 um from their drivers, and without a
+# repeater they reached 571 ps of slew at stage B against the limit of 320
+# (run 017). Each gets a buffer in the rows that the floorplan leaves in the
+# north channel between tile columns 1 and 2, half way along, and the net
+# beyond it is kept from repair like the bus itself.
+set channel_west [[[dict get $tiles 2] getBBox] xMax]
+set channel_east [[[dict get $tiles 4] getBBox] xMin]
+set window {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_west && [$box xMax] <= $channel_east && [$box yMin] >= $north_bottom} {
+        if {$window eq {}} {
+            set window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $window x0 y0 x1 y1
+            set window [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+}
+if {$window eq {}} {
+    error "global place: no repeater rows between tile columns 1 and 2"
+}
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set region [odb::dbRegion_create $block column_3_repeaters]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$window
+set group [odb::dbGroup_create $region column_3_repeaters]
+lassign $window x0 y0 x1 y1
+set repeaters 0
+foreach net $drivers {
+    if {![regexp {g_column\\?\[3\\?\]} [$net getName]]} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+    set repeater [odb::dbInst_create $block $repeater_master "[$net getName]_repeater"]
+    $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $repeater setPlacementStatus PLACED
+    $group addInst $repeater
+    set far [odb::dbNet_create $block "[$net getName]_far"]
+    $net setDoNotTouch 0
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $far
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far
+    $net setDoNotTouch 1
+    $far setDoNotTouch 1
+    incr repeaters
+}
+puts [format "column 3: %d repeaters in the window from y %.1f to %.1f um" $repeaters \
+    [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+
 # Placement
 global_placement -timing_driven -routability_driven -density 0.65
 

@@ -19,22 +19,11 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 
 # Broadcast buses
-# The buses of column 3 run about 300 um over the tile rows from their stage
-# A inverters, with no repeater. At the layers' own width they reached 384 ps
-# of slew at stage B, against the limit of 320, so they route at twice the
-# width and spacing. Columns 1 and 2 are shorter. With all three at double
-# width, M6 overflowed by 817 tracks over tile column 0, which every bus
-# crosses.
-create_ndr -name broadcast_bus -width *2 -spacing *2
-set wide 0
-foreach net [get_nets u_broadcast.g_column*.stage_a_*] {
-    set name [get_full_name $net]
-    if {[regexp {g_column\\?\[3\\?\]} $name]} {
-        assign_ndr -ndr broadcast_bus -net $name
-        incr wide
-    }
-}
-puts "broadcast buses at double width: $wide"
+# The buses run at the layers' own width. A rule of twice the width and
+# spacing on column 3's buses left their extracted resistance at 16 ohm/um,
+# the same as column 2's plain ones, and stage B still saw up to 571 ps of
+# slew against the limit of 320 (run 017), while the rule took tracks over
+# the tile rows.
 
 global_route -guide_file $::env(GUIDES) -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
 

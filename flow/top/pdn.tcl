@@ -14,7 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The straps of each net are 5.4 um apart on M8 and M9, with the other net's
 # halfway between. The M9 straps are the block's supply pins. M5 straps take
 # the rails up under the mesh. The cut pitches are the deck's: 0.078 um for
-# V6 and V7, 0.114 um for V8.
+# V6 and V7, 0.114 um for V8. Under a 1.6 um M8 strap a whole via array
+# left M6 landings 1.6 um tall, over the deck's 0.64 um limit for M6, so the
+# stacks from M5 to M8 are split into single cuts on M6 and M7, each with a
+# landing of its own. At a 0.08 um pitch those landings stood 26 nm apart on
+# M6 and 10 nm on M7, under the deck's 32 and 40 nm, so they are 0.16 um
+# apart, which leaves 106 and 90 nm.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -23,7 +28,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.16 M7 0.16}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
@@ -34,7 +39,7 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x32} -volta
     -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.16 M7 0.16}
 
 # Tiles
 # The tile's M5 straps are its supply pins, joined straight from M8. Over the
