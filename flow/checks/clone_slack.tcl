@@ -65,8 +65,10 @@ proc register {inst} {
 }
 
 # Every register of the level that belongs to a group
+# The buffers that repeat column 3's buses carry their bus's name too.
 set copies {}
 foreach inst [$block getInsts] {
+    if {![register $inst]} continue
     set name [plain $inst]
     dict for {key entry} [dict get $groups $level] {
         if {[regexp [lindex $entry 1] $name]} { dict set copies $inst $key }
