@@ -30,7 +30,7 @@ covers it. A run marked "first full pass" has not been made yet.
      - serious
      - The 10 um spine has 156 M6 tracks for about 1,360 bus wires.
      - Buses run on M6 over the tile rows and drop on M7 into the spine.
-     - Top global route without overflow, with its congestion map (first full pass).
+     - Top global route with its congestion map: 513 tracks of overflow in the spine's mouth, then 7 with the buses over the tile rows (run 009), 4 on the routed top of run 018, which routed with no violation. Not yet without overflow.
    * - R4
      - serious
      - At N = 17 group 1 starts on SRAM 2, which the lane select cannot form.
@@ -50,7 +50,7 @@ covers it. A run marked "first full pass" has not been made yet.
      - moderate
      - The SRAM field draws 5.7 W/mm2 and the tiles half the power, which the top's drop must include.
      - The grid over the SRAMs is sized for it, and the top's drop uses each tile's own power.
-     - The top's IR report (first full pass).
+     - Sign-off's drop check of the routed top (runs 017 and 018) with each tile's 38.4 mW and the SRAM estimates: 2.0% to 2.3% at the SRAMs and 2.4% on VDD beside the tally SRAMs, over the top's 2% share, and 7.4% at the tiles, where the check puts each tile's current at one point. Open.
    * - R8
      - minor
      - 4,550 um2 of cells in a 60 x 120 um tile is 63%, not 68%.

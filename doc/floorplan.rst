@@ -42,8 +42,8 @@ between them.
 The feeder strip is at least 30 um wide, enough for stage A at the west end of
 the spine and for the 16 lane pipelines next to it. The stage widens it only
 where the synthesized area at 60% would not fit the other strips and
-channels. With 34,248 cells (5,037 um2) it does not. The macros take 72% of
-the core, so the logic is sparse: the synthesized cells fill 15% of the
+channels. With 35,911 cells (5,283 um2) it does not. The macros take 72% of
+the core, so the logic is sparse: the synthesized cells fill 16% of the
 32,732 um2 left around the macros.
 
 SRAM field
@@ -79,7 +79,12 @@ the south row is mirrored about the x axis (MX), which turns both rows' pins
 to the spine. The floorplan stage reads the pin edge from the tile's LEF and
 mirrors whichever row would face away from the spine.
 
-The channels between tiles carry only wires and hold no rows. The spine holds
+The channels between tiles carry only wires and hold no rows, with one
+exception. The north channel between columns 1 and 2 keeps 36 um of rows
+level with column 3's stage A, where each of column 3's 180 bus nets gets a
+BUFx12f half way to its tiles. Those buses run about 350 um, and without the
+repeaters their far ends saw up to 571 ps of slew against the 320 ps limit
+(run 017). The spine holds
 28 rows. Stage B of each tile is held in a region along the tile's pin edge,
 as deep as half density needs for its 160 registers (2.97 um including the
 1.08 um halo), so the middle of the spine stays open for the result path and
@@ -95,7 +100,8 @@ driver. It is held in the same box, sized to INVx8, and its net to stage B is
 kept from repair, so the bus leaves the box on M6 over a tile row and drops
 on M7 into the spine at its own column. A net of up to 250 um over a tile
 has no rows under it, and repair would otherwise put its buffers into the
-spine's mouth, which then overflows (run 009).
+spine's mouth, which then overflows (run 009). Column 3's repeaters and the
+nets beyond them are kept the same way.
 
 Pins
 ----
@@ -103,8 +109,9 @@ Pins
 The pin order is described in "Pin order of acq_top". The sample bus sits in
 the north half of the west edge and the hand-off port in the south half, each
 bus centred in its half with its pins 1.08 um apart. clk and rst_n sit on the
-spine's centre line. On the south edge the scan outputs and scan_en sit under
-the feeder strip and each chain's input under the tile column it enters.
+spine's centre line. On the south edge every chain's scan_in and scan_out sit
+side by side, with scan_en in the middle, centred on the east edge of the SRAM
+field.
 
 Power grid
 ----------
@@ -124,8 +131,11 @@ M9       1.6           5.4 per net  mesh, vertical, and the block's supply pins
 
 The straps of the two nets alternate, 2.7 um apart. Stacks from M5 to M8 use
 a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, which the deck's via
-spacing needs. Over the logic and the SRAMs the stacks take full cut arrays.
-Over a tile each stack keeps two rows of cuts, because its M6 landing pads
+spacing needs. Over the logic and the SRAMs the stacks from M5 to M8 are
+split into single cuts on M6 and M7, 0.16 um apart, each with a landing of
+its own. A whole via array under a 1.6 um M8 strap would leave an M6
+landing 1.6 um tall, and the deck allows 0.64 um (run 017). Over a tile each
+stack keeps two rows of cuts, because its M6 landing pads
 close the M6 tracks they touch and the broadcast and result buses run on M6
 over the tiles. On the first tile the grid touched 153 of the 1,822 M6 tracks
 over a tile, and the taller tile keeps that share.
@@ -143,51 +153,59 @@ points on M9 in sign-off's form (``power_sources.toml``, 128 points for VDD
 and 124 for VSS) into the top's reports, which the top's sign-off
 configuration includes.
 
-The top's share of the static drop is 2% of the supply, 14 mV at 0.7 V. Our
-estimate counts the following loads, all of them estimates:
+The top's share of the static drop is 2% of the supply, 14 mV at 0.7 V.
+Sign-off's drop check (run 018) takes the workload's power, 534 mW in all,
+with these loads:
 
 =================== ======== ===================================================
 load                mW       basis
 =================== ======== ===================================================
-16 sample SRAMs     64       4 mW each, the specification's estimate
-8 tally SRAMs       16       2 mW each, the specification's estimate
-8 tiles             136      2 W/mm2 over 66.1 x 130.1 um, until the tile's power
-top logic           143      default activity, slow-corner Liberty, routed top
-total               359      513 mA at 0.7 V
+24 SRAMs            177      their Liberty's own 97 mW, and the specification's
+                             estimates (4 mW a 256x64, 2 mW a 256x32) added
+8 tiles             307      38.4 mW each, the tile's own sign-off run
+top logic           50       the workload's activity on the routed top
 =================== ======== ===================================================
 
-With these loads on the routed top, the drop estimate (``make acq_top-ir``)
-reads 2.74% on VDD and 3.03% on VSS, over the share. The worst points lie in
-the SRAM field and the feeder strip (2.0% to 2.7% in every 40 um square west
-of the tiles), while the tile block stays near 0.5%. On the placed 32-correlator
-top, before the clock tree and its repairs, the top's own logic drew 55 mW at
-the same default activity and the drop read 1.22%. The logic figure has grown
-2.6 times with the tree, the hold buffers and the wider code bus, and it rests
-on a default activity rather than the workload's, so sign-off's drop check,
-with the workload's activity, decides whether the grid over the west third
-must be made denser. On the 32-correlator placement a 60 um array read 2.19%,
-so 40 um is the widest pitch that can fit. The first grid, a 10.8 um mesh with two cut rows
-in every stack, read 3.08% at 40 um, and still 2.5% at 20 um. That showed the
-drop was in the stacks under the dense feeder and channel logic rather than
-in the mesh, and the full cut arrays off the tiles and the 5.4 um mesh fixed
-it.
+The check uses 0.4 ohm a square on M7 to M9 and 6 to 17 ohm a cut, and it
+reads 7.4% on VDD and 8.2% on VSS, both at the tiles. It gives each tile
+its whole 55 mA as one current at the tile's centre, so the figure is the
+spreading drop around that one point of the tile's M5 straps, where the
+tile really draws its current over all twelve straps of each net. Away from
+the tiles the worst standard cells read 2.4% on VDD, beside the tally SRAMs
+at the south edge, and 2.9% on VSS in the repeater window of column 3,
+which the grid reaches through only two stacks from M5 to M8. Both are over
+the share, and the top's drop is an open item (signoff/pending).
+
+Our own estimate (``make acq_top-ir``) takes the platform's resistances,
+far lower than the check's on M8 and M9, and also puts each macro's power
+at one point. On the same layout it reads 2.39% on VDD and 5.19% on VSS,
+the worst in the repeater window again. On the 32-correlator placement a
+60 um bump array read 2.19% against 1.22% at 40 um, so 40 um is the widest
+pitch we would keep. The first grid, a 10.8 um mesh with two cut rows in
+every stack, read 3.08% at 40 um and still 2.5% at 20 um, which showed that
+the drop sat in the stacks under the dense logic rather than in the mesh.
 
 Scan chains
 -----------
 
-The sixteen chains are stitched by location after global placement, by the
-tile's stitch script with the top's settings. Chain ``c`` leaves tile
-``c / 2`` by that tile's ``scan_out[c mod 2]`` and then runs through two
-slices of top flops, cut by x, one from each end of the block: chain 0 takes
-the westmost and the eastmost slice, chain 15 the two in the middle. The
-slice farther from the chain's ``scan_out`` pin comes first, and each slice is
-walked in eight columns towards that pin, so every chain ends near its pin
-under the feeder strip. With one slice per chain the eastern chains ended
-among the stage B registers, up to 300 um from their pins, and missed the
-functional-mode output budget. The tile gives its chain 0 the odd flop, so the
-top's odd chains take the leftover flops first. On the 40-correlator top that
-is 512 or 513 top flops a chain, and every chain is 4,429 flops long within
-one. Neither stage of the reset synchronizer may end a chain.
+The sixteen chains are stitched by location after global placement
+(``flow/top/scan_stitch.tcl``). The top's scan flops are cut by x into 32
+slices, and chain ``c`` owns slice ``c`` from the west and slice ``31 - c``,
+so chain 0 takes the westmost and the eastmost slice and chain 15 the two in
+the middle. Chain ``c`` starts at its scan_in pin, walks the west half of its
+western slice, crosses its eastern slice towards tile ``c / 2``, runs through
+that tile's chain ``c mod 2``, and comes back through the east half of its
+western slice to its scan_out pin. The walks turn round at the flops nearest
+the two pins, so both port paths are short.
+
+The scan ports get half the period in functional mode. In the first layouts
+each chain entered its tile straight from a pin under the tile column, and
+the wires to the north tiles crossed a tile row with about 110 ps left, where
+no buffer can stand (-98.6 ps placed). Now every long hop runs from flop to
+flop, or between a flop and a tile pin, with a whole period. The tile gives
+its chain 0 the odd flop, so the top's odd chains take the leftover flops
+first, which keeps all sixteen within one flop of each other. Neither stage
+of the reset synchronizer may end a chain.
 
 Clock tree
 ----------
@@ -198,23 +216,17 @@ below), with the clock wires estimated on M4 and M5, the layers its trunks
 are held to, so that the trunks keep clear of the M6 tracks of the buses.
 
 The tiles' clk pins are sinks with the tile's own insertion delay from its
-Liberty view (200 to 270 ps at the slow corner and 125 to 160 ps at the fast
-one, by the clock's slew), and the tree reaches them that much earlier than
-the top's registers. This sets the top's latency:
-
-============================== ============ ============
-sinks                          slow corner  fast corner
-============================== ============ ============
-tile clk pins                  about 205 ps about 130 ps
-tile registers (with insertion) 418 ps      269 ps
-top registers and SRAMs        up to 572 ps up to 401 ps
-============================== ============ ============
-
-The figures include the 5% derates. The tree builder reports 34.4 ps of
-skew among the top's registers before routing, inside its bound of 35 ps,
-which may be spent on the derotators' multiply paths. With registers near
-500 ps of latency, the derates cost about 50 ps on every path whose clocks
-part early in the tree.
+Liberty view (about 250 ps at the slow corner), and the tree reaches them
+that much earlier than the top's registers, so that the tiles' registers and
+the top's are clocked together. On the routed layout (run 018) our clock
+check reads insertion delays of 425 to 485 ps at SS over all 71,526
+registers of the hierarchy, tiles included, and a skew of 59.5 ps. Those are
+over our own limits of 347 ps and 35 ps, which we set for one level. The
+top's own registers, as sign-off measures them, have 39 ps of skew and 399
+ps of latency, with the port registers within 17 ps of their mean, and the
+tiles' registers start about 20 ps later in columns 2 and 3 than in columns 0
+and 1. With registers near 470 ps of latency, the 5% derates cost up to
+about 45 ps on every path whose clocks part early in the tree.
 
 The 24 SRAMs are taken off the clock net before the tree is built, so that
 the tree builder does not give them a tree of their own. Each is then hung
@@ -225,8 +237,9 @@ leaf's parent net, since its 25 fF clock pin would slow a whole leaf.
 After the tree the constraints are read again, so the port budgets count from
 the tree's mean arrival, and setup and hold are repaired in four scenes:
 functional mode and scan shift, each at the slow and the fast corner. Hold in
-the shift scenes is what pads the scan paths between neighbouring flops
-(3,008 hold buffers on the 40-correlator top).
+the shift scenes is what pads the scan paths between neighbouring flops.
+Hold repair may take setup slack, and a last setup pass wins it back (run
+016).
 
 Routing and the final layout
 ----------------------------
@@ -240,15 +253,14 @@ rules), then an ECO on the extracted wires that repairs setup and the ends
 that miss hold and routes the touched nets again, then fillers of both
 flavours. The final stage writes the DEF, the netlist, the SPEF and an
 abstract LEF, and the GDS is merged from the kit's cell layouts and the tile's
-own GDS. The SRAMs have no layout in the kit and stay as their LEF's pin
-shapes, which sign-off treats as black boxes. The top's own pins are copied
+own GDS. Every cell that a GDS holds is cleared of the shapes that the DEF
+reader drew from its LEF before that GDS fills it. The SRAMs have no layout
+in the kit and stay as their LEF's shapes, which sign-off treats as black
+boxes. The top's own pins are copied
 from the pin datatype to the drawn one, where the deck looks for metal.
 
 What is not covered yet
 -----------------------
 
-The drop figures rest on the SRAMs' estimates, the tiles' planned power
-density and default activity, so they are estimates. Sign-off's own drop
-check, with each tile's power from its own run and the workload's activity,
-has not been run on the top. The routed top's timing, electrical and clock
-figures and its open items are in run 011 and in signoff/pending.
+The drop and power figures rest on the SRAMs' estimates and abstract views,
+so they are estimates. The routed top's open items are in signoff/pending.
