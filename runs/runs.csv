@@ -20,3 +20,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 014,acq_top,own checks on the routed layout with flat timing of the hierarchy,-6.0,,-0.4,,,,563215b
 015,acq_tile,cloned fanouts on the routed layout (slack through the copies as built),22.9,,,,,,563215b
 015,acq_top,cloned fanouts on the routed layout (slack through the copies as built),80.1,,,,,,563215b
+013,acq_tile,CI routed checks,29.0,0.0,7.3,,0,,258f35d
+013,acq_top,CI routed checks,6.0,0.0,0.9,,0,,258f35d
+017,acq_top,whole sign-off on the routed layout,6.0,0.0,0.9,39,2544,7212,d944893
+018,acq_top,whole sign-off on the routed layout,24.3,0.0,6.0,4,644,7326,114035e
+018,acq_top,own checks on the routed layout with flat timing of the hierarchy,0.4,,5.3,,,,2ef3ae6
