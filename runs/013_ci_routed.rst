@@ -123,6 +123,40 @@ acq_top, final.v    differs at u_tile_1.scan_in[1]   equal, 21 s
 acq_tile, final.v   equal, 23 s                      equal, 24 s
 =================== ================================ ===============
 
+make signoff
+------------
+
+We ran ``make signoff`` once in the same clone at 2ef3ae6, from an empty
+build folder, with four threads for sign-off and eight for the routers. It
+took 98 minutes and failed at the top. The build took 4.7 minutes, the
+tile's whole run 34.8, the top's 56.5, and our own checks 2.
+
+============================ ================= ====================================================
+run                          result            what failed
+============================ ================= ====================================================
+acq_tile, whole sign-off     SIGNOFF PASS      nothing (27 passed)
+acq_top, whole sign-off      SIGNOFF FAIL      ir, drc, record
+check-floorplan, both levels pass              nothing
+check-slvt                   pass              nothing (5.4% over the hierarchy)
+check-clock, acq_tile        pass              nothing
+check-clock, acq_top         MISS              insertion 425.4 to 484.9 ps, skew 59.5 ps
+check-flat-timing            pass              nothing (worst setup 0.4 ps, hold 5.3 ps)
+check-scan, both levels      pass              nothing
+check-reset-x                pass              nothing
+check-latency                pass              nothing (12 cycles in every tile)
+============================ ================= ====================================================
+
+The top's failures, which are the next work, were these::
+
+    fail drop/VDD: 7.3953 % (at most 2), 51.8 mV at u_tile_6 (396.648, 207.09)
+    fail drop/VSS: 8.1653 % (at most 2), 57.2 mV at u_tile_6 (396.456, 207.09)
+    fail rule/M4.S.2: 632 of 'Min. horizontal spacing between M4 : 40nm' at (44.54, 157.26) in acq_top, ...
+    fail rule/M4.W.5: 12 of 'Min. horizontal width of M4 : 44nm' at (74.74, 18.06) in acq_top, ...
+    error run: runs/signoff.csv has no row for acq_top: run once with --record, and commit it
+
+The top's other figures were +24.3 ps setup, +6.0 ps hold, no router
+violations and 534 mW. We did not analyse these failures here.
+
 Not checked
 -----------
 

@@ -25,3 +25,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 017,acq_top,whole sign-off on the routed layout,6.0,0.0,0.9,39,2544,7212,d944893
 018,acq_top,whole sign-off on the routed layout,24.3,0.0,6.0,4,644,7326,114035e
 018,acq_top,own checks on the routed layout with flat timing of the hierarchy,0.4,,5.3,,,,2ef3ae6
+013,acq_tile,make signoff (whole sign-off passes),29.0,0.0,7.3,,0,6400,2ef3ae6
+013,acq_top,make signoff (whole sign-off fails on drop and DRC),24.3,0.0,6.0,,644,7326,2ef3ae6
