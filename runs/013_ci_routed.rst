@@ -107,8 +107,8 @@ levels printed ``comparing build/LEVEL/final.v with the RTL``. With the
 tile's placement touched after its routing, the CI step stopped::
 
     FAIL: acq_tile equivalence would read build/equiv/acq_tile/placed.v, not build/acq_tile/final.v
- The routed
-top of 3444af4 failed::
+
+The routed top of 3444af4 failed::
 
     Found difference for PO: u_tile_1.scan_in[1] (index 0)
     Verdict: NOT-EQUIVALENT (exit 1)
