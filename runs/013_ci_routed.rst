@@ -62,23 +62,22 @@ routed layouts of 258f35d, with the CI target narrowed to the one check
 (``make -o ci-equiv-LEVEL ci-routed-LEVEL CI_ROUTED=... CI_OUT=...``). None
 of the bad inputs was committed.
 
-===================== ================ =========================================== ==============================================
-condition             check            bad input                                   what failed
-===================== ================ =========================================== ==============================================
-unconstrained         constrained      tile output delays on ``res_energy*`` only  ``output_delay/func``: res_valid, scan_out[0],
-endpoint                                                                           scan_out[1] have no set_output_delay
-constraint that       sdc, exceptions  tile false path from port ``res_ready``     ``port 'res_ready' not found``, and the
-matches nothing                                                                    exception matches no path
-illegal macro         macros           u_tile_1 moved onto u_tile_0 in the         ``overlap: u_tile_0 and u_tile_1``
-                                       top's DEF
-unconnected supply    grid             one VDD rail of the tile removed (y =       ``connected/VDD``: 475 pins and shapes cut off
-                                       64.53 um, M1, M2 and via)
-unrouted net          routing          wires of tile net ``_00001_`` removed       ``opens``: 1 of 47369 signal nets open
-router DRC violation  routing          an M4 wire of ``_00001_`` copied into       ``rules/Short/M4``, ``rules/Lef58EolKeepOut/M4``
-                                       ``_00002_``                                 and ``shorts``
-negative slack not    slack            tile output delay 550 ps instead of 350     ``output_setup/func/SS``: -98.6 ps
-in pending
-===================== ================ =========================================== ==============================================
+=========================== ================ ========================================= ================================================
+condition                   check            bad input                                 what failed
+=========================== ================ ========================================= ================================================
+unconstrained endpoint      constrained      tile output delays on ``res_energy*``     ``output_delay/func``: res_valid, scan_out[0],
+                                             only                                      scan_out[1] have no set_output_delay
+unmatched constraint        sdc, exceptions  tile false path from port ``res_ready``   ``port 'res_ready' not found``, and the
+                                                                                       exception matches no path
+illegal macro               macros           u_tile_1 moved onto u_tile_0 in the       ``overlap: u_tile_0 and u_tile_1``
+                                             top's DEF
+unconnected supply          grid             one VDD rail of the tile removed (y =     ``connected/VDD``: 475 pins and shapes cut off
+                                             64.53 um, M1, M2 and via)
+unrouted net                routing          wires of tile net ``_00001_`` removed     ``opens``: 1 of 47369 signal nets open
+router DRC violation        routing          an M4 wire of ``_00001_`` copied into     ``rules/Short/M4``, ``rules/Lef58EolKeepOut/M4``
+                                             ``_00002_``                               and ``shorts``
+unlisted negative slack     slack            tile output delay 550 ps instead of 350   ``output_setup/func/SS``: -98.6 ps
+=========================== ================ ========================================= ================================================
 
 With the two slack items of the last case listed in signoff/pending, the
 same run gave ``OPEN slack`` and ``SIGNOFF PARTIAL`` with exit 0. We saw the
