@@ -94,6 +94,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
+CI took 25.1 minutes on a clean clone (run 013).
+
 It runs the model's tests, and `signoff run --only lock,design,bench,coverage,mutants`
 at both levels beside both levels' flows at full size through detailed
 routing, with the sign-off command's constraint, routing and timing checks
