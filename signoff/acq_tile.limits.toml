@@ -26,3 +26,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline frozen with the RTL: 68% starting utilization at about 1:2 gives a
+# die of 8,601.7 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 8605

@@ -68,8 +68,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Throughput: one burst searched, thresholded and handed off within one
-# preamble time (4,096 chips at 11.25 Mchip/s is 524,288 cycles).
+# Throughput: a full search of 2,048 phases by 64 bins, from the burst's
+# first read to its last record, within the specification's 196,608 cycles.
 [[goal]]
 figure = "bench_search_cycles"
-max = 524288
+max = 196608
+
+# Outline frozen with the RTL: the floorplan's die of 118,625 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 118630
