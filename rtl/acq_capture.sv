@@ -94,13 +94,22 @@ module acq_capture
   assign write_data = word;
   assign capture_end = write_valid & (word_count == 11'(PHASES - 1));
 
+  logic [10:0] word_count_next;
+
+  always_comb begin
+    word_count_next = word_count;
+    if (accept) begin
+      word_count_next = 11'd0;
+    end else if (write_valid) begin
+      word_count_next = word_count + 11'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
       capture_bank <= accept_bank;
-      word_count <= 11'd0;
-    end else if (write_valid) begin
-      word_count <= word_count + 11'd1;
     end
+    word_count <= word_count_next;
   end
 
   // Bank states

@@ -60,13 +60,22 @@ module acq_config (
   assign start_valid = header & (word[15:8] == OP_START);
   assign sample_valid = word_valid & ~write_pending & ~header;
 
+  logic       write_pending_next;
+
+  always_comb begin
+    write_pending_next = write_pending;
+    if (write_header) begin
+      write_pending_next = 1'b1;
+    end else if (write_data) begin
+      write_pending_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pending <= 1'b0;
-    end else if (write_header) begin
-      write_pending <= 1'b1;
-    end else if (write_data) begin
-      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_pending_next;
     end
   end
 

@@ -25,6 +25,7 @@ module acq_handoff (
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
+  logic [2:0]  queue_count_next;
   logic        queue_push;
   logic        queue_pop;
 
@@ -34,6 +35,15 @@ module acq_handoff (
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_data[queue_tail] <= rec_data;
+    end
+  end
+
+  always_comb begin
+    queue_count_next = queue_count;
+    if (queue_push & ~queue_pop) begin
+      queue_count_next = queue_count + 3'd1;
+    end else if (queue_pop & ~queue_push) begin
+      queue_count_next = queue_count - 3'd1;
     end
   end
 
@@ -49,11 +59,7 @@ module acq_handoff (
       if (queue_pop) begin
         queue_head <= queue_head + 2'd1;
       end
-      if (queue_push & ~queue_pop) begin
-        queue_count <= queue_count + 3'd1;
-      end else if (queue_pop & ~queue_push) begin
-        queue_count <= queue_count - 3'd1;
-      end
+      queue_count <= queue_count_next;
     end
   end
 

@@ -85,22 +85,44 @@ module acq_noncoherent #(
   logic read_step;
   logic read_busy;
   logic [INDEX_WIDTH-1:0] read_index;
+  logic read_busy_next;
+  logic [INDEX_WIDTH-1:0] read_index_next;
 
   assign read_step = rst_n & (read_busy | read);
+
+  always_comb begin
+    read_busy_next = read_busy;
+    read_index_next = read_index;
+    if (read_step) begin
+      read_busy_next = read_index != LAST_INDEX;
+      read_index_next = read_index == LAST_INDEX ? '0 : read_index + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_busy <= 1'b0;
       read_index <= '0;
-    end else if (read_step) begin
-      read_busy <= read_index != LAST_INDEX;
-      read_index <= read_index == LAST_INDEX ? '0 : read_index + 1'b1;
+    end else begin
+      read_busy <= read_busy_next;
+      read_index <= read_index_next;
+    end
+  end
+
+  // Indexes past the last result read zero. The counter never gets there,
+  // but a read past the end would give an x that the equivalence proof
+  // could match with any value.
+  logic [23:0] read_words [2**INDEX_WIDTH];
+
+  always_comb begin
+    for (int index = 0; index < 2**INDEX_WIDTH; index++) begin
+      read_words[index] = index < CORRELATORS ? results[index] : 24'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     res_valid <= read_step;
-    res_energy <= read_step ? results[read_index] : 24'd0;
+    res_energy <= read_step ? read_words[read_index] : 24'd0;
   end
 
 endmodule

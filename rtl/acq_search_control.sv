@@ -129,21 +129,37 @@ module acq_search_control
     end
   end
 
+  logic [10:0] offset_next;
+  logic [5:0]  bin_next;
+  logic [23:0] frequency_next;
+
+  always_comb begin
+    offset_next = offset;
+    bin_next = bin;
+    frequency_next = frequency;
+    if (take) begin
+      offset_next = 11'd0;
+      bin_next = 6'd0;
+      frequency_next = snapshot[ready_bank].doppler_start;
+    end else if (pass_end) begin
+      offset_next = next_offset;
+      if (last_group) begin
+        bin_next = bin + 6'd1;
+        frequency_next = frequency + doppler_step;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
+    offset <= offset_next;
+    bin <= bin_next;
+    frequency <= frequency_next;
     if (take) begin
       cycle <= 9'd0;
-      offset <= 11'd0;
-      bin <= 6'd0;
       read_quad <= 9'(QUAD_STEP);
-      frequency <= snapshot[ready_bank].doppler_start;
     end else if (pass_end) begin
       cycle <= 9'd0;
-      offset <= next_offset;
       read_quad <= 9'((12'(next_offset) + 12'(PASS_PHASES)) >> 4);
-      if (last_group) begin
-        bin <= bin + 6'd1;
-        frequency <= frequency + doppler_step;
-      end
     end else if (state == PASSES) begin
       cycle <= cycle + 9'd1;
       read_quad <= read_quad + 9'd1;

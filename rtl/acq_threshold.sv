@@ -350,16 +350,29 @@ module acq_threshold (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [39:8] product_next;
+  logic [15:0] multiplier_next;
+  logic [23:0] addend_next;
+
+  always_comb begin
+    product_next    = product;
+    multiplier_next = multiplier;
+    addend_next     = addend;
     if (state == SCAN) begin
-      product    <= 32'd0;
-      multiplier <= search_threshold;
-      addend     <= 24'd0;
+      product_next    = 32'd0;
+      multiplier_next = search_threshold;
+      addend_next     = 24'd0;
     end else if (state == MULTIPLY) begin
-      product    <= {partial, product[15:9]};
-      multiplier <= {1'b0, multiplier[15:1]};
-      addend     <= multiplier[0] ? mean : 24'd0;
+      product_next    = {partial, product[15:9]};
+      multiplier_next = {1'b0, multiplier[15:1]};
+      addend_next     = multiplier[0] ? mean : 24'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    product    <= product_next;
+    multiplier <= multiplier_next;
+    addend     <= addend_next;
   end
 
   // Bar and detections
@@ -412,31 +425,41 @@ module acq_threshold (
 
   assign send_done = (state == SEND) & rec_ready & (send_index == last_index);
 
+  logic        rec_valid_next;
+  logic [1:0]  send_index_next;
+  logic [63:0] rec_data_next;
+
+  always_comb begin
+    rec_valid_next  = rec_valid;
+    send_index_next = send_index;
+    rec_data_next   = rec_data;
+    if (state == LOAD) begin
+      rec_valid_next  = 1'b1;
+      send_index_next = 2'd0;
+      rec_data_next   = record_word[0];
+    end else if (state == SEND && rec_ready) begin
+      send_index_next = send_index + 2'd1;
+      rec_data_next   = record_word[send_index + 2'd1];
+      if (send_done) begin
+        rec_valid_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_valid  <= 1'b0;
       send_index <= 2'd0;
       scan_done  <= 1'b0;
     end else begin
-      scan_done <= send_done;
-      if (state == LOAD) begin
-        rec_valid  <= 1'b1;
-        send_index <= 2'd0;
-      end else if (state == SEND && rec_ready) begin
-        send_index <= send_index + 2'd1;
-        if (send_done) begin
-          rec_valid <= 1'b0;
-        end
-      end
+      rec_valid  <= rec_valid_next;
+      send_index <= send_index_next;
+      scan_done  <= send_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == LOAD) begin
-      rec_data <= record_word[0];
-    end else if (state == SEND && rec_ready) begin
-      rec_data <= record_word[send_index + 2'd1];
-    end
+    rec_data <= rec_data_next;
   end
 
   // Invariants
