@@ -40,12 +40,17 @@ for tied in $EQUIV_TIED_PINS; do
     done
 done
 
-# An x in the RTL (a read past the end of an array, say) can only be
-# matched as a don't-care. Keep golden_x free wherever the findings allow.
-golden_x=free
-if grep -q "^\(x\|undriven\|full_case\|parallel_case\) " "$out/in/ref.findings"; then
-    golden_x=dont_care
-    grep "^\(x\|undriven\|full_case\|parallel_case\) " "$out/in/ref.findings" | sed 's/^/reference finding: /'
+# Reference findings
+# The job keeps golden_x free, so the netlist has to agree whatever value an
+# x of the reference takes. An x that the design never reaches can still
+# stall the proof, as the tile's read-out did, so any x finding fails here
+# and the RTL has to be mended instead.
+[ -f "$out/in/ref.findings" ] || { echo "FAIL: no findings for $EQUIV_TOP, see $out/ref.log"; exit 1; }
+x_findings=$(grep "^\(x\|z\|undriven\|full_case\|parallel_case\) \|^warning .*gives x" "$out/in/ref.findings" || true)
+if [ -n "$x_findings" ]; then
+    echo "$x_findings" | sed 's/^/reference finding: /'
+    echo "FAIL: the reference of $EQUIV_TOP holds x, see $out/in/ref.findings"
+    exit 1
 fi
 
 # Hints
@@ -96,7 +101,7 @@ done
     echo "verilog_design2_top: '$EQUIV_TOP'"
     echo "liberty_files: $(quoted_list $real_libs)"
     echo "mode: replace"
-    echo "golden_x: $golden_x"
+    echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: $(quoted_list $EQUIV_CLOCKS)"
     if [ -n "$EQUIV_CONSTANTS" ]; then
