@@ -32,6 +32,10 @@ with one line of its own::
 
 The checker's own verdict lines are kept in tools/logs/010_equivalence.txt.
 
+Note that run 020 later removed every x from both references and made the
+hook fail on any x finding, so the setting described below, under which an
+x matched any value, is no longer used.
+
 Getting to a proof
 ------------------
 

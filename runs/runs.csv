@@ -27,3 +27,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 018,acq_top,own checks on the routed layout with flat timing of the hierarchy,0.4,,5.3,,,,2ef3ae6
 013,acq_tile,make signoff (whole sign-off passes),29.0,0.0,7.3,,0,6400,2ef3ae6
 013,acq_top,make signoff (whole sign-off fails on drop and DRC),24.3,0.0,6.0,,644,7326,2ef3ae6
+020,acq_tile,detailed routing and ECO with strict equivalence,18.7,0.0,8.0,3,0,,9d54694
+020,acq_top,detailed placement with strict equivalence,47.2,0.0,18.7,,,,9d54694
