@@ -143,3 +143,6 @@ include flow/checks.mk
 include flow/equiv.mk
 include flow/ci.mk
 include flow/signoff.mk
+
+# Hand-off views and their checks
+include flow/handoff.mk
