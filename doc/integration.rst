@@ -1,89 +1,246 @@
 Integration notes
 =================
 
-Balcony-ACQ is delivered as one ASAP7 hard macro, ``acq_top``, which contains
-eight copies of the hardened correlator tile ``acq_tile`` and 24 SRAM macros.
-The receiver places twelve of them, one per beam channel. This page is for the
-chip team that places, powers, clocks and times the macro. The behaviour at
-the ports is in the interface description (doc/interface.rst), and the
-floorplan and grid are derived in doc/floorplan.rst.
+Balcony-ACQ reaches the chip as one ASAP7 hard macro, ``acq_top``. It
+contains eight placed copies of the hardened correlator tile ``acq_tile`` and
+24 SRAM macros, and the receiver places twelve of them, one per beam channel.
+These notes are for the chip team that places, powers, clocks and times the
+macro. What the ports do is specified in the interface description, and the
+floorplan and grid are derived in "Top floorplan, power grid and back end".
+Figures marked run 022 come from the hand-off views of that run, which were
+built from the layouts of commit 55cc991.
 
-Deliverables
-------------
+Outline and pins
+----------------
 
-``make`` builds every view from the checkout. None of them is committed.
+The macro is 432.432 um wide and 274.320 um tall (run 022), with its origin
+at the lower left corner. It is placed R0, with the wide ports on the west
+edge where the channelizer abuts it. MY would turn that edge away from the
+channelizer, and MX would reverse the pin order along it. Signals are routed
+on M1 to M7, and the LEF blocks M1 to M9 over the whole outline, so the
+chip's wires must go round the macro. The supply pins are on M9, under that
+obstruction.
 
-=============== ================================================== ================
-view            file                                               target
-=============== ================================================== ================
-GDS             build/acq_top/final.gds, build/acq_tile/final.gds  ``make signoff``
-LEF abstract    build/acq_top/views/acq_top.lef, and the tile's    ``make signoff``
-Liberty         one file per corner (SS, TT, FF) beside the LEF    ``make signoff``
-netlist         build/LEVEL/final.v                                ``make signoff``
-parasitics      build/LEVEL/final.spef                             ``make signoff``
-constraints     constraints/LEVEL.func.sdc and LEVEL.shift.sdc     committed
-pin order       pins/acq_top.west.txt, pins/acq_top.south.txt      committed
-=============== ================================================== ================
+======= ====== ==== ===========================================================
+edge    layer  pins content, in order along the edge
+======= ====== ==== ===========================================================
+west    M4     133  ``smp_data[0]`` to ``smp_data[63]`` and ``smp_valid`` in the
+                    north half, ``clk`` and ``rst_n`` on the centre line,
+                    ``hof_data[0]`` to ``hof_data[63]``, ``hof_valid`` and
+                    ``hof_ready`` in the south half
+south   M5     33   ``scan_in[c]`` and ``scan_out[c]`` side by side in chain
+                    order, with ``scan_en`` in the middle
+======= ====== ==== ===========================================================
 
-The README says which of these the latest sign-off run reached and which are
-still open.
+Pins of one band stand 1.08 um apart, each centred on a routing track. The
+north and east edges have no pins.
 
-Placement
+Pin order
 ---------
 
-The macro is about 405 um wide and 247 um tall, in R0 or MY. Its wide ports
-(the sample bus and the hand-off port) are on the west edge, so the
-channelizer must abut that edge and the tracking block's wires arrive there.
-The scan ports are on the south edge. Signals use M1 to M7, and the macro
-blocks those layers over its whole area. Power is on M8 and M9.
+The order along both edges is kept in two committed files, and the layout
+places the pins from them alone:
+
+======================= ==========================================
+file                    edge and direction
+======================= ==========================================
+pins/acq_top.west.txt   west edge, north to south, in three bands
+pins/acq_top.south.txt  south edge, west to east
+======================= ==========================================
+
+We wrote the order from the neighbours' port lists as the interface
+description gives them, since no netlist of either neighbour was available.
+The channelizer's side is its 64-bit sample word, bit 0 first, and then its
+valid. The tracking side is the hand-off record, bit 0 first, then its valid
+and its ready. The neighbours must mirror this order on their facing edges,
+so that no wire of these buses crosses another. If their own port lists
+order the bits differently, the files change and the top is laid out again.
+Two checks hold the layout to the files: ``make check-pin-order`` reads the
+top's DEF, and ``make check-lef-pin-order`` reads the LEF that the chip
+receives.
 
 Power
 -----
 
-The supply pins are the M9 straps of VDD and VSS. The grid was sized for a
-40 um bump checkerboard (doc/floorplan.rst, "Bumps and static drop"), with
-each net's bumps 56.6 um apart on the diagonal. The macro's share of the 3%
-static drop budget is 2% at the top and 1% inside each tile, because the drops
-add. A coarser bump pitch than 40 um needs a new drop analysis. Power figures
-that rest on the SRAMs' estimates (4 mW per 256x64, 2 mW per 256x32) are
-estimates.
+The supply pins are the macro's M9 straps of VDD and VSS, 1.6 um wide, each
+net's straps 5.4 um apart with the other net's halfway between. An M8 mesh
+of the same pitch lies under them, and stacks join it to the rails, the
+SRAMs and the tiles' own M5 straps. The chip must connect every M9 strap.
 
-Clock and reset
----------------
+The drop analysis assumes the bump array that the grid script
+(``flow/top/pdn.tcl``) writes. The bumps stand on a 40 um grid over the
+whole macro, VDD and VSS alternating in a checkerboard that starts with a
+VDD bump at (20, 20) um from the macro's origin. Each bump has a 16 um pad,
+which lands on every M9 strap of its own net that it covers, along the whole
+16 um of that strap, and the analysis feeds each such strap once every
+micron under the pad. A chip whose bumps sit elsewhere, or further apart,
+needs a new drop analysis.
+
+The static drop limit is 3% of the supply on each rail, counted from the
+bump pads to the cells. Inside the macro it is shared as 1% for the tile and
+2% for the top, because the drops of the two levels add. That leaves no
+share of the 3% to the chip. The drop from the supply to the bump pads
+(package, bumps and any redistribution layer) is the chip's own budget, on
+top of the 3%. No bump count or drop figure is given here, because both move
+with the grid, which is being reworked.
+
+Clock
+-----
 
 ``clk`` runs at 1.44 GHz (694.4 ps) in functional mode and 100 MHz in scan
-shift. The macro balances its own tree from the ``clk`` pin, so the chip's
-tree should deliver one edge to that pin. ``rst_n`` is asynchronous, active
-low, and synchronized inside. The clock must run while it is low, and it must
-stay low for at least eight cycles.
+shift. The macro builds its own tree from the ``clk`` pin to its registers
+and to the tiles, so the chip's tree treats the pin as one sink. That sink
+has an insertion delay of its own, which the top's Liberty views give as
+their clock tree paths. At an ideal slew on the pin (run 022):
 
-Timing budgets
---------------
+====== =================== ===================
+corner min clock tree, ps  max clock tree, ps
+====== =================== ===================
+SS     380.2               453.4
+TT     296.7               361.3
+FF     249.6               313.6
+====== =================== ===================
 
-The port budgets assume the channelizer's output registers abut the west edge
-and tracking sits across the die:
+The chip's tree should reach ``clk`` that much earlier than the neighbours'
+registers, so that the channelizer's and tracking's registers are clocked
+together with the macro's port registers. The views' tables also give the
+delay for slower edges on the pin.
 
-============== ======================= =========================================
-port           budget                  note
-============== ======================= =========================================
-smp_data,      280 ps input delay      registered at the port
-smp_valid
-hof_data,      345 ps output delay     from registers, never from hof_ready
-hof_valid
-hof_ready      345 ps input delay      drives the output and skid load enables
-                                       directly, about 328 ps for that tree
-scan_*         half the shift period   scan_en is 0 in functional mode
-============== ======================= =========================================
+Port budgets
+------------
 
-Every budget counts from the mean clock arrival at the macro's port
-registers.
+Every budget counts from the mean clock arrival at the macro's own port
+registers. The SDC of each mode names the register nearest that mean as its
+reference pin (``u_code_generator.window[97]`` in run 022).
 
-Test
+============================== ================ ================ ==========================================
+ports                          functional mode  scan shift       note
+============================== ================ ================ ==========================================
+``smp_data``, ``smp_valid``    280 ps input     5,000 ps input   registered at the pin
+``hof_data``, ``hof_valid``    345 ps output    5,000 ps output  from registers, never from hof_ready
+``hof_ready``                  345 ps input     5,000 ps input   drives the output and skid load enables
+``scan_en``, ``scan_in``       347.2 ps input   5,000 ps input   scan_en is held at 0 in functional mode
+``scan_out``                   347.2 ps output  5,000 ps output
+``rst_n``                      694.4 ps at most 5,000 ps input   asynchronous, no hold check
+============================== ================ ================ ==========================================
+
+The minimum input and output delays are 0 ps in both modes. In functional
+mode ``rst_n`` is bounded to one period from the pin to the synchronizer,
+with the clock latency left out, and at SS the macro itself takes 187 ps of
+it (run 022).
+
+The Liberty views' arcs count from the ``clk`` pin, so the chip's timing
+with a propagated clock needs no correction. With an ideal clock, the timer
+moves the macro's registers by the clock tree path, and in run 022 the top's
+SS view then read 50 to 53 ps more setup slack and 27 to 77 ps more hold
+slack at its ports than the macro's own figures, which launch and capture at
+one register with the derates on its clock path. Time the macro with a
+propagated clock, or keep that much margin.
+
+Scan
 ----
 
 Scan is full and mux-D, with 16 chains from ``scan_in[c]`` to
-``scan_out[c]``, each through one chain of a tile and an equal segment of top
-flops. ``scan_en`` selects shift and is also every clock gate's test enable.
-The chains invert along the way, because the kit's scan flops have only an
-inverted output. The chain lengths and the inversion of each are written by
-the stitch stage into build/acq_top/reports/scan_chains.txt.
+``scan_out[c]``. Chain ``c`` starts among the top's flops, runs through chain
+``c mod 2`` of tile ``c / 2`` and returns to the top's flops. ``scan_en``
+selects shift and is also the test enable of every clock gate. The kit's
+scan flop has only an inverted output, so the data invert at every flop, and
+the patterns must follow each chain's parity. The chain lengths of run 022:
+
+======================== ========= ========== ========== ======
+chains                   top flops tile chain tile flops total
+======================== ========= ========== ========== ======
+0, 2, 4, 6, 8, 10, 12, 14 552      0          3,917      4,469
+1, 3, 5, 7, 9, 11         553      1          3,916      4,469
+13, 15                    552      1          3,916      4,468
+======================== ========= ========== ========== ======
+
+At 100 MHz one load of a 4,469-flop chain takes 44.7 us. The stitch stage
+writes the flops of every chain in order into
+``build/acq_top/reports/scan_chains.txt``.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and a two-stage synchronizer inside
+the macro takes it. The clock must run while it is low, and it must stay low
+for at least eight cycles, which covers the synchronizer, the distribution
+register and the three stages to the tiles. The first sample word that can be
+taken is the one sampled at the third edge after the synchronizer first
+samples ``rst_n`` high.
+
+SRAMs
+-----
+
+The 24 SRAMs are the kit's generated models (16 of 256x64 and 8 of 256x32),
+which come with a typical corner only and with no layout. Their timing arcs
+get 10% of early and late derate in every mode, twice the logic's, to stand
+in for the slow and fast corners. Their power is the specification's
+estimate, 4 mW for each 256x64 and 2 mW for each 256x32, added to the
+models' own figures. Every timing, power or drop figure that involves them is
+therefore an estimate. The GDS holds only their LEF shapes, so the chip's
+DRC and LVS must treat them as black boxes.
+
+Views
+-----
+
+``make handoff`` builds every view of both levels from their final layouts
+into ``build/handoff/acq_top/`` and ``build/handoff/acq_tile/``, and then
+checks them. Nothing built is committed.
+
+=============== ================================ ========================================
+view            file in build/handoff/LEVEL/     made by
+=============== ================================ ========================================
+layout          LEVEL.gds                        ``make acq_tile-final``, ``acq_top-final``
+abstract        LEVEL.lef                        ``make acq_tile-views``, ``acq_top-views``
+timing          LEVEL_ss.lib, _tt.lib, _ff.lib   ``make acq_tile-views``, ``acq_top-views``
+routed netlist  LEVEL.v                          ``make acq_tile-final``, ``acq_top-final``
+parasitics      LEVEL.spef                       ``make acq_tile-final``, ``acq_top-final``
+constraints     LEVEL.func.sdc, LEVEL.shift.sdc  ``make handoff``
+=============== ================================ ========================================
+
+Each corner's Liberty view is written in a session of its own, from the
+functional SDC without its driving cells, because a driving cell on the clock
+port would be counted into every arc. ASAP7 has one set of extraction rules,
+so one SPEF serves every corner. The SDC of each mode is written from the
+routed layout at SS with the reference register named, so it reads without
+the lookup that the committed constraints use. The top's netlist
+instantiates ``acq_tile``, whose own netlist, SPEF and views stand beside it.
+The pin-order files are committed in ``pins/``.
+
+The views are checked against the layouts they came from:
+
+================================ ===================================================== ===============================
+check                            what it compares                                      run 022
+================================ ===================================================== ===============================
+``make check-lef LEVEL=...``     outline, signal pins with their layer, place and      pass at both levels
+                                 edge, supply pins and obstructions, LEF against DEF
+``make check-lef-pin-order``     the top's LEF pins on the west and south edges        pass
+                                 against the pin-order files
+``make check-liberty-ports``     worst setup and hold slack of every port, Liberty     tile pass at every corner, top
+LEVEL=...                        view against the routed layout, at SS, TT and FF,     misses on rst_n only
+                                 within 1% or 0.5 ps
+================================ ===================================================== ===============================
+
+The one miss is ``rst_n`` setup, which the top's views give 250 to 382 ps
+more slack than the layout. The layout bounds the pin's path with the clock
+latency left out, and a Liberty view can only give it a setup arc to ``clk``,
+which counts the macro's own insertion delay. Every other port slack of the
+top agreed within 0.45 ps.
+
+What is not signed off
+----------------------
+
+The macro is not signed off. The tile's whole sign-off passes. The top's
+misses, each with its figure and cause, are listed in ``signoff/pending``:
+
+* the top's static drop, which is over its 2% share,
+* DRC markers at the SRAMs' outlines, where their LEF shapes stand in for the
+  layout that the kit does not have,
+* the clock of the whole hierarchy against our own skew and insertion limits,
+  which were set for one level,
+* 4 tracks of global-route overflow, which detailed routing clears,
+* the ``rst_n`` arc of the top's Liberty views, described above.
+
+Until these close, the views are those of the best routed layout, and
+figures taken from them are not sign-off figures.
