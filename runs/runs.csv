@@ -29,3 +29,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 013,acq_top,make signoff (whole sign-off fails on drop and DRC),24.3,0.0,6.0,,644,7326,2ef3ae6
 020,acq_tile,detailed routing and ECO with strict equivalence,18.7,0.0,8.0,3,0,,9d54694
 020,acq_top,detailed placement with strict equivalence,47.2,0.0,18.7,,,,9d54694
+022,acq_tile,hand-off views and their checks on the routed layout,,,,,,,55cc991
+022,acq_top,hand-off views and their checks on the routed layout (Liberty misses on rst_n),,,,,,,55cc991
