@@ -1,9 +1,11 @@
 Run 022: hand-off views of both levels and their checks
 =======================================================
 
-We ran ``make handoff`` once, at commit e3b24fa, on a copy of the build of
-commit 55cc991 in which both levels had been routed to GDS. Every stage from
-synthesis to the GDS was up to date, so the layouts are those of 55cc991.
+We ran ``make handoff`` once, at commit e3b24fa (ab564df after a rebase,
+with the same scripts), on a copy of the build of commit 55cc991 in which
+both levels had been routed to GDS. Every stage from synthesis to the GDS
+was up to date, so the layouts are those of 55cc991. The RTL has changed on
+the main branch since (9d54694), so these views are not those of its head.
 The run wrote the top's three Liberty views and both levels' SDC, copied the
 other views into ``build/handoff/``, and ran the three new checks. It took
 1 minute 22 seconds with 4 threads.
@@ -18,12 +20,12 @@ acq_tile.gds                       build/acq_tile/final.gds                     
 acq_tile.lef                       build/acq_tile/final.def                                  55cc991
 acq_tile_ss.lib, _tt.lib, _ff.lib  build/acq_tile/final.def and final.spef                   55cc991
 acq_tile.v, acq_tile.spef          the tile's final stage                                    55cc991
-acq_tile.func.sdc, .shift.sdc      build/acq_tile/final.def and final.spef, at SS            e3b24fa
+acq_tile.func.sdc, .shift.sdc      build/acq_tile/final.def and final.spef, at SS            ab564df
 acq_top.gds                        build/acq_top/final.gds, with the tile's GDS              55cc991
 acq_top.lef                        build/acq_top/final.def, written by the final stage       55cc991
-acq_top_ss.lib, _tt.lib, _ff.lib   build/acq_top/final.def and final.spef, one session each  e3b24fa
+acq_top_ss.lib, _tt.lib, _ff.lib   build/acq_top/final.def and final.spef, one session each  ab564df
 acq_top.v, acq_top.spef            the top's final stage                                     55cc991
-acq_top.func.sdc, .shift.sdc       build/acq_top/final.def and final.spef, at SS             e3b24fa
+acq_top.func.sdc, .shift.sdc       build/acq_top/final.def and final.spef, at SS             ab564df
 ================================== ========================================================= =========
 
 The top's Liberty views were written by the unchanged view rule of the top,
