@@ -71,10 +71,9 @@ The drop analysis assumes the bump array that the grid script
 (``flow/top/pdn.tcl``) writes. The bumps stand on a 40 um grid over the
 whole macro, VDD and VSS alternating in a checkerboard that starts with a
 VDD bump at (20, 20) um from the macro's origin. Each bump has a 16 um pad,
-which lands on every M9 strap of its own net that it covers, along the whole
-16 um of that strap, and the analysis feeds each such strap once every
-micron under the pad. A chip whose bumps sit elsewhere, or further apart,
-needs a new drop analysis.
+which lands on every M9 strap of its own net that it covers, and the
+analysis feeds each such strap at one point level with the pad's centre. A
+chip whose bumps sit elsewhere, or further apart, needs a new drop analysis.
 
 The static drop limit is 3% of the supply on each rail, counted from the
 bump pads to the cells. Inside the macro it is shared as 1% for the tile and
