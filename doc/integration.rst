@@ -146,13 +146,13 @@ selects shift and is also the test enable of every clock gate. The kit's
 scan flop has only an inverted output, so the data invert at every flop, and
 the patterns must follow each chain's parity. The chain lengths of run 022:
 
-======================== ========= ========== ========== ======
-chains                   top flops tile chain tile flops total
-======================== ========= ========== ========== ======
-0, 2, 4, 6, 8, 10, 12, 14 552      0          3,917      4,469
-1, 3, 5, 7, 9, 11         553      1          3,916      4,469
-13, 15                    552      1          3,916      4,468
-======================== ========= ========== ========== ======
+========================== ========= ========== ========== ======
+chains                     top flops tile chain tile flops total
+========================== ========= ========== ========== ======
+0, 2, 4, 6, 8, 10, 12, 14  552       0          3,917      4,469
+1, 3, 5, 7, 9, 11          553       1          3,916      4,469
+13, 15                     552       1          3,916      4,468
+========================== ========= ========== ========== ======
 
 At 100 MHz one load of a 4,469-flop chain takes 44.7 us. The stitch stage
 writes the flops of every chain in order into
@@ -207,17 +207,18 @@ the lookup that the committed constraints use. The top's netlist
 instantiates ``acq_tile``, whose own netlist, SPEF and views stand beside it.
 The pin-order files are committed in ``pins/``.
 
-The views are checked against the layouts they came from:
+The views are checked against the layouts they came from. The LEF and
+Liberty checks take the level as ``LEVEL=acq_tile`` or ``LEVEL=acq_top``.
 
 ================================ ===================================================== ===============================
 check                            what it compares                                      run 022
 ================================ ===================================================== ===============================
-``make check-lef LEVEL=...``     outline, signal pins with their layer, place and      pass at both levels
+``make check-lef``               outline, signal pins with their layer, place and      pass at both levels
                                  edge, supply pins and obstructions, LEF against DEF
 ``make check-lef-pin-order``     the top's LEF pins on the west and south edges        pass
                                  against the pin-order files
 ``make check-liberty-ports``     worst setup and hold slack of every port, Liberty     tile pass at every corner, top
-LEVEL=...                        view against the routed layout, at SS, TT and FF,     misses on rst_n only
+                                 view against the routed layout, at SS, TT and FF,     misses on rst_n only
                                  within 1% or 0.5 ps
 ================================ ===================================================== ===============================
 

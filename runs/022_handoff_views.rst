@@ -78,16 +78,16 @@ The checks seen to fail
 
 Each check was run on a bad input in build/checks/bad, none of them kept:
 
-=============================================== ======================================================================================
-bad input                                       what it printed
-=============================================== ======================================================================================
-the top's LEF with ``hof_valid`` on M5 and the  ``MISS: size 432.540 x 274.320 um against the die's 432.432 x 274.320 um``,
-width 432.540 um                                ``MISS: hof_valid is on M4 at (0.120, 37.068) in the DEF, and at M5 (0.000, 37.056)
-                                                in the LEF``, exit 1
-the top's LEF with ``smp_data[0]`` and          ``west edge: 133 LEF pins against 133 listed, position 1 holds smp_data[1] where
-``smp_data[1]`` renamed into each other         pins/acq_top.west.txt has smp_data[0]  MISS``, exit 1
-the top's TT view in place of its SS view       ``acq_top ss: 327 port slacks compared, 325 outside 1% or 0.5 ps  MISS``, exit 1
-=============================================== ======================================================================================
+================================================ ==================================================================================
+bad input                                        what it printed
+================================================ ==================================================================================
+top LEF, ``hof_valid`` on M5, width 432.540 um   ``MISS: size 432.540 x 274.320 um against the die's 432.432 x 274.320 um``,
+                                                 ``MISS: hof_valid is on M4 at (0.120, 37.068) in the DEF, and at M5
+                                                 (0.000, 37.056) in the LEF``, exit 1
+top LEF, ``smp_data[0]`` and ``[1]`` swapped     ``west edge: 133 LEF pins against 133 listed, position 1 holds smp_data[1]
+                                                 where pins/acq_top.west.txt has smp_data[0]  MISS``, exit 1
+the top's TT view in place of its SS view        ``acq_top ss: 327 port slacks compared, 325 outside 1% or 0.5 ps  MISS``, exit 1
+================================================ ==================================================================================
 
 We first tried a view written from the SDC with its driving cells kept, the
 fault that writing the views from an SDC without them is meant to avoid. At
