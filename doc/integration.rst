@@ -100,17 +100,17 @@ TT     296.7               361.3
 FF     249.6               313.6
 ====== =================== ===================
 
-The chip's tree should reach ``clk`` that much earlier than the neighbours'
-registers, so that the channelizer's and tracking's registers are clocked
+The chip's tree should reach ``clk`` earlier than the neighbours' registers
+by about the macro's insertion delay, so that the channelizer's and tracking's registers are clocked
 together with the macro's port registers. The views' tables also give the
 delay for slower edges on the pin.
 
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the macro's own port
-registers. The SDC of each mode names the register nearest that mean as its
-reference pin (``u_code_generator.window[97]`` in run 022).
+Every budget counts from the mean clock arrival at the macro's registers.
+The SDC of each mode names the register nearest that mean as its reference
+pin (``u_code_generator.window[97]`` in run 022).
 
 ============================== ================ ================ ==========================================
 ports                          functional mode  scan shift       note
@@ -199,8 +199,10 @@ constraints     LEVEL.func.sdc, LEVEL.shift.sdc  ``make handoff``
 =============== ================================ ========================================
 
 Each corner's Liberty view is written in a session of its own, from the
-functional SDC without its driving cells, because a driving cell on the clock
-port would be counted into every arc. ASAP7 has one set of extraction rules,
+functional SDC without its driving cells, so that a driving cell on the
+clock port cannot be counted into every arc. In run 022 a view written with
+them came out the same, but the rule stays for other versions of the router.
+ASAP7 has one set of extraction rules,
 so one SPEF serves every corner. The SDC of each mode is written from the
 routed layout at SS with the reference register named, so it reads without
 the lookup that the committed constraints use. The top's netlist
