@@ -42,7 +42,7 @@ check_lefs = $(CELL_LEFS) $(if $(filter acq_top,$(1)),$(SRAM_LEFS) $(CHECK_TILE_
 check_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" REPORTS=$(CHECKS)/$(1)/reports PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: checks check-placed check-floorplan check-pin-order check-slvt check-clock check-flat-timing check-scan check-reset-x check-latency \
-    check-clones
+    check-clones check-sram-edges
 
 # Run-time copies of the kit's cell models, one set per flavour
 $(CELL_MODELS): flow/checks/cell_models.py
@@ -141,3 +141,12 @@ checks:
 	    "check-scan LEVEL=acq_tile" "check-scan LEVEL=acq_top" check-reset-x check-latency \
 	    "check-clones LEVEL=acq_tile" "check-clones LEVEL=acq_top"; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# M4 at the SRAMs' pin edges in the top's GDS
+# Sign-off's deck reads the SRAMs' LEF pins as metal, and the kit's abstract
+# puts 35 signal pins of each 256x64 and 19 of each 256x32 24 nm from the
+# same SRAM's supply rows. This check sets those gaps apart and fails on any
+# marker in which the top's own M4 takes part.
+CHECK_GDS_acq_top ?= build/acq_top/final.gds
+check-sram-edges:
+	python3 flow/checks/sram_edge_drc.py --gds $(CHECK_GDS_acq_top) --cells fakeram_256x64 fakeram7_256x32

@@ -95,7 +95,8 @@ dict for {tile insts} $stage_b {
 }
 
 # Stage A sits in the feeder strip at the west end of the spine, one box
-# per tile column, each 15 um wide and as tall as half density needs.
+# per tile column, each 15 um wide and as tall as 40% density needs. At
+# half density the repair's sizing filled a box to the last site.
 # Column 0's box is on the spine, beside its own stage B. The others stand
 # level with the tile rows (column 1 at 0.35 and column 3 at 0.7 of the
 # tile height above the spine, column 2 at 0.35 below it), so that their
@@ -111,7 +112,7 @@ set driver_area [expr {double([$driver_master getWidth]) * [$driver_master getHe
 dict for {column insts} $stage_a {
     # The box is sized with the INVx8 bus drivers that join it below.
     set area [expr {[cell_area $insts] + [llength $insts] * $driver_area}]
-    set height [expr {round(2 * $area / $width)}]
+    set height [expr {round(2.5 * $area / $width)}]
     set middle [expr {$spine_middle + round([dict get $offsets $column] * $tile_height)}]
     set bottom [expr {$middle - $height / 2}]
     set top [expr {$bottom + $height}]

@@ -25,6 +25,28 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # slew against the limit of 320 (run 017), while the rule took tracks over
 # the tile rows.
 
+# SRAM pin columns
+# The SRAMs' signal pins are 24 nm squares at the macro's edge, 24 nm from
+# their own supply rows. Reached by a via from M5, a pin keeps its 24 nm
+# width, under the deck's 44 nm for M4 (M4.W.5 in run 018). M5 is blocked
+# over each pin column, so every pin is reached along M4 from the channel.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set left {}
+    set right {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        lappend left [$pin xMin]
+        lappend right [$pin xMax]
+    }
+    set outline [$inst getBBox]
+    odb::dbObstruction_create $block $m5 [expr {[tcl::mathfunc::min {*}$left] - 36}] [$outline yMin] \
+        [expr {[tcl::mathfunc::max {*}$right] + 36}] [$outline yMax]
+}
+
 global_route -guide_file $::env(GUIDES) -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
 
 # Congestion map

@@ -12,32 +12,38 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Mesh and standard cell rails
 # The straps of each net are 5.4 um apart on M8 and M9, with the other net's
-# halfway between. The M9 straps are the block's supply pins. M5 straps take
-# the rails up under the mesh. The cut pitches are the deck's: 0.078 um for
-# V6 and V7, 0.114 um for V8. Under a 1.6 um M8 strap a whole via array
-# left M6 landings 1.6 um tall, over the deck's 0.64 um limit for M6, so the
-# stacks from M5 to M8 are split into single cuts on M6 and M7, each with a
-# landing of its own. At a 0.08 um pitch those landings stood 26 nm apart on
-# M6 and 10 nm on M7, under the deck's 32 and 40 nm, so they are 0.16 um
-# apart, which leaves 106 and 90 nm.
+# halfway between, 1.7 um wide with the deck's 1.0 um between them. The M9
+# straps are the block's supply pins. M5 straps take the rails up under the
+# mesh every 2.7 um, because an 18 nm rail has about 90 ohm/um on M1, and at
+# 5.4 um column 3's repeaters, 5 um from their strap, lost 2% (run 024).
+# The cut pitches are the deck's: 0.078 um for V6 and V7, 0.114 um for V8.
+# Under a wide M8 strap a whole via array left M6 landings as tall as the
+# strap, over the deck's 0.64 um limit for M6, so the stacks from M5 to M8
+# are split into single cuts on M6 and M7, each with a landing of its own.
+# At a 0.08 um pitch those landings stood 26 nm apart on M6 and 10 nm on M7,
+# under the deck's 32 and 40 nm, so they are 0.16 um apart, which leaves 106
+# and 90 nm. Each landing closes the M6 and M7 tracks it sits on, so over the
+# logic a stack keeps three cuts, which left the spine's mouth with the M6
+# tracks it needs and cost the cells 0.1% of drop (run 024).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.16 M7 0.16}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.16 M7 0.16} -max_rows 3
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
 # Their supply pins are M4 rows across the whole macro. M5 straps over each
-# SRAM cross them and reach the mesh. The halo is half the rows' own, so the
-# rails next to a macro still meet a strap of the standard cell grid.
+# SRAM, 1.08 um apart, cross them and reach the mesh. The halo is half the
+# rows' own, so the rails next to a macro still meet a strap of the standard
+# cell grid.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
     -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.16 M7 0.16}
 
@@ -55,9 +61,10 @@ check_power_grid -net VSS
 
 # Bumps
 # The block sits under a 40 um bump array, VDD and VSS alternating in a
-# checkerboard from a VDD bump at (20, 20). Each 16 um pad feeds the M9 straps
-# of its net that it covers. The sources go out for the drop analysis and for
-# sign-off.
+# checkerboard from a VDD bump at (20, 20). Each 16 um pad lands on the M9
+# straps of its net that it covers, over the whole 16 um of each, so every
+# strap under a pad gets a feed point each micron along that length. The
+# sources go out for the drop analysis and for sign-off.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -82,8 +89,11 @@ for {set column 0} {($column + 0.5) * $pitch * $dbu <= [$die xMax]} {incr column
         lappend pads($name) [list $x $y]
         foreach strap $straps($name) {
             lassign [lmap value $strap { expr {double($value) / $dbu} }] x0 x1 y0 y1
-            if {$x1 > $x - $pad / 2 && $x0 < $x + $pad / 2 && $y0 <= $y && $y <= $y1} {
-                lappend points($name) [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $y]
+            if {$x1 <= $x - $pad / 2 || $x0 >= $x + $pad / 2} continue
+            for {set step 0} {$step <= $pad} {incr step} {
+                set point_y [expr {$y - $pad / 2 + $step}]
+                if {$point_y < $y0 || $point_y > $y1} continue
+                lappend points($name) [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $point_y]
             }
         }
     }
