@@ -77,18 +77,34 @@ check-lef-pin-order:
 # Port slacks of each corner's Liberty view against the routed layout. Both
 # sessions take the port budgets from the clk pin, since the view's arcs
 # count from there.
+# Where the constraints bound a port with -ignore_clock_latency (rst_n at the
+# top), a second pair of sessions times that port on both sides with the
+# latency counted, because the port's Liberty arc always counts it.
+LATENCY_FREE_BOUND := ^[[:space:]]*set_(max|min)_delay.*-ignore_clock_latency
 check-liberty-ports:
 	@mkdir -p $(CHECKS)/views; status=0; for corner in $(CHECK_VIEW_CORNERS); do \
 	    out=$(CHECKS)/views/$(LEVEL)_$$corner; sdc=build/$(LEVEL)/views/$(LEVEL)_$$corner.sdc; \
 	    case $$corner in ss) cells="$(SS_LIBS)";; tt) cells="$(TT_LIBS)";; *) cells="$(FF_LIBS)";; esac; \
-	    $(call layout_env,$(LEVEL)) LIBS="$$cells $(call handoff_macros_$(LEVEL),$$corner)" \
+	    cells="$$cells $(call handoff_macros_$(LEVEL),$$corner)"; \
+	    $(call layout_env,$(LEVEL)) LIBS="$$cells" \
 	        IN=build/$(LEVEL)/final.def SPEF=build/$(LEVEL)/final.spef SDC=$$sdc OUT=$$out.layout.txt \
 	        $(PNR) flow/checks/liberty_ports.tcl > $$out.layout.log 2>&1 \
 	        || { echo "FAIL: $(LEVEL) $$corner layout session, see $$out.layout.log"; status=1; continue; }; \
 	    DESIGN=$(LEVEL) VIEW=$(CHECK_VIEW_DIR)/$(LEVEL)_$$corner.lib WORK=$(CHECKS)/views SDC=$$sdc \
 	        OUT=$$out.view.txt $(PNR) flow/checks/liberty_ports.tcl > $$out.view.log 2>&1 \
 	        || { echo "FAIL: $(LEVEL) $$corner view session, see $$out.view.log"; status=1; continue; }; \
-	    python3 flow/checks/liberty_ports.py --layout $$out.layout.txt --view $$out.view.txt \
+	    counted=; \
+	    if grep -Eq "$(LATENCY_FREE_BOUND)" $$sdc; then \
+	        $(call layout_env,$(LEVEL)) LIBS="$$cells" LATENCY_COUNTED=1 \
+	            IN=build/$(LEVEL)/final.def SPEF=build/$(LEVEL)/final.spef SDC=$$sdc OUT=$$out.layout_counted.txt \
+	            $(PNR) flow/checks/liberty_ports.tcl > $$out.layout_counted.log 2>&1 \
+	            || { echo "FAIL: $(LEVEL) $$corner latency-counted layout session, see $$out.layout_counted.log"; status=1; continue; }; \
+	        DESIGN=$(LEVEL) VIEW=$(CHECK_VIEW_DIR)/$(LEVEL)_$$corner.lib WORK=$(CHECKS)/views SDC=$$sdc LATENCY_COUNTED=1 \
+	            OUT=$$out.view_counted.txt $(PNR) flow/checks/liberty_ports.tcl > $$out.view_counted.log 2>&1 \
+	            || { echo "FAIL: $(LEVEL) $$corner latency-counted view session, see $$out.view_counted.log"; status=1; continue; }; \
+	        counted="--layout-counted $$out.layout_counted.txt --view-counted $$out.view_counted.txt"; \
+	    fi; \
+	    python3 flow/checks/liberty_ports.py --layout $$out.layout.txt --view $$out.view.txt $$counted \
 	        --name "$(LEVEL) $$corner" || status=1; \
 	done; exit $$status
 

@@ -1,5 +1,39 @@
 # Worst setup and hold slack at every port, of the routed level or of its Liberty view
 
+# Constraints with the clock latency counted
+# A Liberty arc to clk always counts the clock's insertion delay, so a bound
+# set with -ignore_clock_latency cannot be carried into a view. With
+# LATENCY_COUNTED set, the session reads a copy of the SDC without that
+# option and writes only the ports that those bounds name.
+set sdc $::env(SDC)
+if {[info exists ::env(LATENCY_COUNTED)]} {
+    set source [open $sdc]
+    set lines [split [read $source] \n]
+    close $source
+    set patterns {}
+    set counted_lines {}
+    foreach line $lines {
+        if {[regexp {^\s*set_(max|min)_delay\s.*-ignore_clock_latency} $line]} {
+            set found [regexp -all -inline {\[get_ports\s+([^\]]+)\]} $line]
+            if {![llength $found]} {
+                error "no get_ports in the bound without latency: $line"
+            }
+            foreach {match pattern} $found {
+                lappend patterns {*}$pattern
+            }
+            regsub -- {\s-ignore_clock_latency} $line {} line
+        }
+        lappend counted_lines $line
+    }
+    if {![llength $patterns]} {
+        error "$sdc sets no bound with -ignore_clock_latency"
+    }
+    set sdc [file rootname $::env(OUT)].sdc
+    set sink [open $sdc w]
+    puts $sink [join $counted_lines \n]
+    close $sink
+}
+
 if {[info exists ::env(VIEW)]} {
     # The view as one instance in a wrapper with the same ports
     read_liberty $::env(VIEW)
@@ -34,12 +68,12 @@ if {[info exists ::env(VIEW)]} {
     close $out
     read_verilog $wrapper
     link_design view_wrapper
-    read_sdc $::env(SDC)
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
 } else {
     source flow/load.tcl
     read_def $::env(IN)
-    read_sdc $::env(SDC)
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
     read_spef $::env(SPEF)
 }
@@ -53,11 +87,20 @@ proc port_slack {direction port side} {
     format %.3f [get_property [lindex $paths 0] slack]
 }
 
+# Ports to write
+set inputs [lsort [lmap port [all_inputs -no_clocks] { get_name $port }]]
+set outputs [lsort [lmap port [all_outputs] { get_name $port }]]
+if {[info exists patterns]} {
+    set named [lmap port [get_ports $patterns] { get_name $port }]
+    set inputs [lmap port $inputs { if {$port ni $named} continue; set port }]
+    set outputs [lmap port $outputs { if {$port ni $named} continue; set port }]
+}
+
 set out [open $::env(OUT) w]
-foreach port [lsort [lmap port [all_inputs -no_clocks] { get_name $port }]] {
+foreach port $inputs {
     puts $out "$port [port_slack from $port max] [port_slack from $port min]"
 }
-foreach port [lsort [lmap port [all_outputs] { get_name $port }]] {
+foreach port $outputs {
     puts $out "$port [port_slack to $port max] [port_slack to $port min]"
 }
 close $out
