@@ -31,3 +31,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 020,acq_top,detailed placement with strict equivalence,47.2,0.0,18.7,,,,9d54694
 022,acq_tile,hand-off views and their checks on the routed layout,,,,,,,55cc991
 022,acq_top,hand-off views and their checks on the routed layout (Liberty misses on rst_n),,,,,,,55cc991
+025,acq_tile,hand-off views and their checks on the routed layout,,,,,,,55cc991
+025,acq_top,hand-off views and their checks on the routed layout (rst_n compared with the latency counted),,,,,,,55cc991
