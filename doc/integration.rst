@@ -7,8 +7,8 @@ contains eight placed copies of the hardened correlator tile ``acq_tile`` and
 These notes are for the chip team that places, powers, clocks and times the
 macro. What the ports do is specified in the interface description, and the
 floorplan and grid are derived in "Top floorplan, power grid and back end".
-Figures marked run 022 come from the hand-off views of that run, which were
-built from the layouts of commit 55cc991.
+Figures marked run 022 or run 025 come from the hand-off views of those
+runs, which were built from the layouts of commit 55cc991.
 
 Outline and pins
 ----------------
@@ -125,8 +125,8 @@ ports                          functional mode  scan shift       note
 
 The minimum input and output delays are 0 ps in both modes. In functional
 mode ``rst_n`` is bounded to one period from the pin to the synchronizer,
-with the clock latency left out, and at SS the macro itself takes 187 ps of
-it (run 022).
+with the clock latency left out. How much of it the chip has is given under
+Views, because the Liberty arc of ``rst_n`` cannot carry that bound.
 
 The Liberty views' arcs count from the ``clk`` pin, so the chip's timing
 with a propagated clock needs no correction. With an ideal clock, the timer
@@ -213,22 +213,35 @@ The views are checked against the layouts they came from. The LEF and
 Liberty checks take the level as ``LEVEL=acq_tile`` or ``LEVEL=acq_top``.
 
 ================================ ===================================================== ===============================
-check                            what it compares                                      run 022
+check                            what it compares                                      run 025
 ================================ ===================================================== ===============================
 ``make check-lef``               outline, signal pins with their layer, place and      pass at both levels
                                  edge, supply pins and obstructions, LEF against DEF
 ``make check-lef-pin-order``     the top's LEF pins on the west and south edges        pass
                                  against the pin-order files
-``make check-liberty-ports``     worst setup and hold slack of every port, Liberty     tile pass at every corner, top
-                                 view against the routed layout, at SS, TT and FF,     misses on rst_n only
+``make check-liberty-ports``     worst setup and hold slack of every port, Liberty     pass at both levels and every
+                                 view against the routed layout, at SS, TT and FF,     corner
                                  within 1% or 0.5 ps
 ================================ ===================================================== ===============================
 
-The one miss is ``rst_n`` setup, which the top's views give 250 to 382 ps
-more slack than the layout. The layout bounds the pin's path with the clock
-latency left out, and a Liberty view can only give it a setup arc to ``clk``,
-which counts the macro's own insertion delay. Every other port slack of the
-top agreed within 0.45 ps.
+The ``rst_n`` arc of the top's views counts the macro's own clock insertion
+delay, because a Liberty setup arc to ``clk`` always does. Our bound on
+``rst_n`` leaves it out, so timed with the view the pin shows about the
+insertion delay more setup slack than the macro was built to (381.6 ps at
+SS, 297.8 ps at TT and 250.3 ps at FF in run 022). The check therefore
+compares ``rst_n`` with the latency counted on both sides, and there the
+view and the layout agree within 0.01 ps at every corner (run 025).
+
+The bound that the macro was closed against is one period (694.4 ps) from
+the ``rst_n`` pin to the first synchronizer stage, with the clock latency
+left out, so that a change of ``rst_n`` is seen within one cycle. Inside the
+macro the path takes 187.0 ps of it at SS (172.9 ps to the flop and 14.2 ps
+of setup), 127.3 ps at TT and 97.7 ps at FF (run 025). To keep the whole
+path from the chip's reset register within that cycle, the chip's part must
+stay within 507.4 ps at SS, timed without clock latency, for example with a
+``set_max_delay -ignore_clock_latency`` of its own to the macro's ``rst_n``
+pin. The view's arc alone would accept a path longer by about the insertion
+delay.
 
 What is not signed off
 ----------------------
@@ -241,8 +254,7 @@ misses, each with its figure and cause, are listed in ``signoff/pending``:
   layout that the kit does not have,
 * the clock of the whole hierarchy against our own skew and insertion limits,
   which were set for one level,
-* 4 tracks of global-route overflow, which detailed routing clears,
-* the ``rst_n`` arc of the top's Liberty views, described above.
+* 4 tracks of global-route overflow, which detailed routing clears.
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.
