@@ -117,7 +117,6 @@ Hold on ``rst_n`` is compared only as absent on both sides. Scan shift mode
 is not compared, because the views are written from functional mode.
 
 A first attempt in a checkout of 34e2cc9 rebuilt both levels from synthesis,
-because the RTL has changed since 55cc991. The tile reached its views, and the
-top stopped at detailed placement (``[ERROR DPL-0036] Detailed placement
-failed, 1 sites short`` at 78.2% utilization). That build was discarded and
-the baseline copied again.
+because the RTL has changed since 55cc991. The tile reached its views, and
+the top stopped at detailed placement, one site short at 78.2% utilization.
+That build was discarded and the baseline copied again.
