@@ -39,8 +39,8 @@ foreach inst [$block getInsts] {
 
 # Tree
 # LVT buffers only. The tiles' clk pins carry their own insertion delay in
-# the tile's Liberty (about 240 ps at the slow corner), and the tree arrives
-# there that much earlier, so every top register sits near 500 ps of
+# the tile's Liberty (about 205 ps at the slow corner), and the tree arrives
+# there that much earlier, so every top register sits near 410 ps of
 # latency. Up to 35 ps of skew, 5% of the period, may be spent on the
 # derotator's multiply paths, and the bound also keeps the port registers
 # near the mean arrival that their budgets count from.
