@@ -210,23 +210,58 @@ of the reset synchronizer may end a chain.
 Clock tree
 ----------
 
-The clock enters at the middle of the west edge, on the spine's centre line.
-The tree is built from LVT buffers (BUFx24 at the root, BUFx4 to BUFx16f
-below), with the clock wires estimated on M4 and M5, the layers its trunks
-are held to, so that the trunks keep clear of the M6 tracks of the buses.
+Each tile builds its own tree from its clk pin, which sits in the middle of
+the tile's south edge. A BUFx24 root stands at the pin and drives a trunk up
+the middle of the tile, its long axis, on M4 and M5. The trunk has a tap in
+each of six bands about 21 um tall, and each tap clocks the free registers
+and the clock gates of its band. Placement leaves the 24 clock gates in one
+heap beside their enable logic, up to 90 um from their registers, so they are
+moved to the middle of the registers they clock. A gate of more than 200
+registers becomes an ICGx8DC and the others ICGx4.
 
-The tiles' clk pins are sinks with the tile's own insertion delay from its
-Liberty view (about 250 ps at the slow corner), and the tree reaches them
-that much earlier than the top's registers, so that the tiles' registers and
-the top's are clocked together. On the routed layout (run 018) our clock
-check reads insertion delays of 425 to 485 ps at SS over all 71,526
-registers of the hierarchy, tiles included, and a skew of 59.5 ps. Those are
-over our own limits of 347 ps and 35 ps, which we set for one level. The
-top's own registers, as sign-off measures them, have 39 ps of skew and 399
-ps of latency, with the port registers within 17 ps of their mean, and the
-tiles' registers start about 20 ps later in columns 2 and 3 than in columns 0
-and 1. With registers near 470 ps of latency, the 5% derates cost up to
-about 45 ps on every path whose clocks part early in the tree.
+The trees behind the gates are built first and the trees below the taps
+after them, so each tap's tree sees the delay behind its gates and holds its
+free registers back to match. The tree builder does not balance one tap
+against another, and the far end of the trunk arrives about 35 ps after the
+near end. The band next to the pin takes the deepest gated trees, the
+noncoherent sum and result gates of 960 registers each, which makes up much
+of that. The rest is evened out by sizing each tap in turn, from BUFx2 to
+BUFx24, to the size that leaves the least spread between the taps' mean
+arrivals.
+
+============================= ================== ==================
+routed tile, SS               stock tree (018)   own trunk (019)
+============================= ================== ==================
+insertion delay               238.9 to 255.1 ps  196.2 to 217.6 ps
+mean insertion delay          248.4 ps           207.5 ps
+skew                          16.2 ps            21.4 ps
+============================= ================== ==================
+
+The top's clock enters at the middle of the west edge, on the spine's centre
+line. Its tree is built by the tree builder from LVT buffers (BUFx24 at the
+root, BUFx4 to BUFx16f below), with the clock wires estimated on M4 and M5,
+the layers its trunks are held to, so that they keep clear of the M6 tracks
+of the buses. The tiles' clk pins are sinks with the tile's own insertion
+delay from its Liberty view (about 205 ps at the slow corner), and the tree
+reaches them that much earlier than the top's registers, so that the tiles'
+registers and the top's are clocked together.
+
+Across the hierarchy our clock check on the routed layouts (run 019) reads 375
+to 436 ps of insertion delay at SS over all 71,526 registers and 60.6 ps of
+skew, against our own limits of 347 ps and 35 ps. The tree reaches the tiles'
+pins in columns 0 and 1 about 190 ps after the clock port and those in columns
+2 and 3 about 26 ps later, since the tree builder may spend up to 35 ps of
+skew where it helps setup. Without that allowance the eight pins came within 9
+ps of each other at the tree stage, but the top's registers came about 35 ps
+later. The builder's hops of 100 to 150 um on M4 and M5 cost 60 to 85 ps each,
+and we found no tree that reaches the east tiles much sooner than 200 ps, so
+with the tile's own 208 ps the hierarchy stays near 400 ps. A spine of our own
+along the centre line, with a tap a column, brought the eight pins within 2 ps
+of each other, but 75 to 120 ps later than the builder's tree, so it is not
+used (run 019). Sign-off measures 364 ps of latency and 45.6 ps of skew over
+the top's own registers, with the port registers within 21 ps of their mean.
+With registers near 410 ps of latency, the 5% derates cost up to about 40 ps
+on every path whose clocks part early in the tree.
 
 The 24 SRAMs are taken off the clock net before the tree is built, so that
 the tree builder does not give them a tree of their own. Each is then hung

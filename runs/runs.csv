@@ -33,3 +33,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 022,acq_top,hand-off views and their checks on the routed layout (Liberty misses on rst_n),,,,,,,55cc991
 025,acq_tile,hand-off views and their checks on the routed layout,,,,,,,55cc991
 025,acq_top,hand-off views and their checks on the routed layout (rst_n compared with the latency counted),,,,,,,55cc991
+019,acq_tile,routed with its own clock trunk (sign-off slack and clocks),25.5,0.0,3.6,2,0,6397,55cc991
+019,acq_top,routed on the new tile view,8.0,0.0,5.5,11,0,,55cc991
+019,acq_top,own checks on the routed layouts with flat timing of the hierarchy,5.1,,-2.0,,,,55cc991
