@@ -25,27 +25,40 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # slew against the limit of 320 (run 017), while the rule took tracks over
 # the tile rows.
 
-# SRAM pin columns
-# The SRAMs' signal pins are 24 nm squares at the macro's edge, 24 nm from
-# their own supply rows. Reached by a via from M5, a pin keeps its 24 nm
-# width, under the deck's 44 nm for M4 (M4.W.5 in run 018). M5 is blocked
-# over each pin column, so every pin is reached along M4 from the channel.
+# Unused SRAM outputs
+# The tally keeps 30 of its SRAMs' 32 bits, so rd_out[30] and rd_out[31]
+# of each tally SRAM have no wire, and the lone 24 nm pin is under the
+# deck's M4 width (M4.W.5). Each unused pin gets an M4 stub of its own net
+# out into the channel, long enough for the layer's minimum area.
 set block [ord::get_db_block]
-set m5 [[ord::get_db_tech] findLayer M5]
+set m4 [[ord::get_db_tech] findLayer M4]
+set stubs 0
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set left {}
-    set right {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        set pin [$iterm getBBox]
-        lappend left [$pin xMin]
-        lappend right [$pin xMax]
-    }
     set outline [$inst getBBox]
-    odb::dbObstruction_create $block $m5 [expr {[tcl::mathfunc::min {*}$left] - 36}] [$outline yMin] \
-        [expr {[tcl::mathfunc::max {*}$right] + 36}] [$outline yMax]
+    set middle [expr {([$outline xMin] + [$outline xMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "OUTPUT"} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]_unused"]
+            $iterm connect $net
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] < $middle} {
+            set x0 [expr {[$pin xMin] - 72}]
+            set x1 [$pin xMax]
+        } else {
+            set x0 [$pin xMin]
+            set x1 [expr {[$pin xMax] + 72}]
+        }
+        $net setSpecial
+        odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $m4 $x0 [$pin yMin] $x1 [$pin yMax] NONE
+        incr stubs
+    }
 }
+puts "unused SRAM outputs: $stubs stubs"
 
 global_route -guide_file $::env(GUIDES) -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
 
