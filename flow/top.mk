@@ -1,9 +1,5 @@
 # Top stages after placement: scan chains, clock tree, routing, ECO and GDS,
-# with the drop estimate and the layout pictures
-
-# Each tile at its own sign-off power, 38.4 mW with the workload's activity
-# at the typical corner (run 011)
-TILE_POWER_W := 0.0384
+# with the drop check and the layout pictures
 
 .PHONY: acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing acq_top-views
 
@@ -89,14 +85,38 @@ acq_top-views: $(TOP_LIBS) build/acq_top/views/acq_top.lef
 acq_top-timing: build/acq_top/final.def
 	signoff run signoff/acq_top.toml --only slack,electrical,clocks -j $(THREADS) --out build/so_top_timing
 
-# Static drop from the bump array, on the final top
-build/acq_top/reports/ir_VDD.csv: build/acq_top/final.def FORCE
-	@$(call layout_env,acq_top) IN=$< TILE_POWER_W=$(TILE_POWER_W) \
-	$(call stage,acq_top) --in $< flow/top/ir.tcl build/acq_top/reports/bumps_VDD.vsrc \
-	    build/acq_top/reports/bumps_VSS.vsrc $(call layout_inputs,acq_top) --env LIBS PNR_VERSION TILE_POWER_W \
-	    -- $(PNR) flow/top/ir.tcl
+# Static drop of the final top at the typical supply
+# Powers come from sign-off's power runs: the top's workload for its own
+# cells and SRAMs, and the tile's own run for each tile, shared out over the
+# tile's M5 straps. IR_MODE=lumped puts each tile's whole power at its
+# centre instead, as sign-off does.
+IR_MODE := spread
+IR_SUPPLY := 0.7
+IR_TOP_POWER := build/signoff/acq_top/power/instances.tsv
+IR_TILE_POWER := build/signoff/acq_tile/power/instances.tsv
 
-acq_top-ir: build/acq_top/reports/ir_VDD.csv
+# The tile's cells are placed from the layout that its power run exported,
+# so that places and powers always belong to the same layout.
+IR_TILE_DEF := $(dir $(IR_TILE_POWER))../layout/final.def
+build/acq_top/reports/tile_currents.tsv: FORCE
+	@$(call stage,acq_top) --in $(IR_TILE_DEF) $(IR_TILE_POWER) build/acq_tile/views/acq_tile.lef flow/top/tile_currents.py -- \
+	    python3 flow/top/tile_currents.py --def $(IR_TILE_DEF) --macro-lef build/acq_tile/views/acq_tile.lef \
+	    --lef $(CELL_LEFS) --power $(IR_TILE_POWER) --out $@
+
+# The router's own grid solver read up to 6 mV away from sign-off's on the
+# same grid and powers (run 023), so this step runs in OpenROAD.
+IR_INPUTS := build/acq_top/final.def build/acq_top/reports/tile_currents.tsv build/acq_top/reports/power_sources.toml
+build/acq_top/reports/ir_$(IR_MODE)_VSS.csv: $(IR_INPUTS) FORCE
+	@LIBS= MACRO_LEFS="$(MACRO_LEFS_acq_top)" REPORTS=build/acq_top/reports IN=$< IR_MODE=$(IR_MODE) \
+	IR_SUPPLY=$(IR_SUPPLY) TOP_POWER=$(IR_TOP_POWER) TILE_CURRENTS=build/acq_top/reports/tile_currents.tsv \
+	SOURCES=build/acq_top/reports/power_sources.toml \
+	$(call stage,acq_top) --in $(IR_INPUTS) $(IR_TOP_POWER) flow/top/ir.tcl flow/load.tcl $(MACRO_LEFS_acq_top) \
+	    --env IR_MODE IR_SUPPLY -- openroad -threads $(THREADS) -no_splash -exit flow/top/ir.tcl
+
+acq_top-ir: build/acq_top/reports/ir_$(IR_MODE)_VSS.csv
+	python3 flow/checks/drop.py --voltage build/acq_top/reports/ir_$(IR_MODE)_VDD.csv $< \
+	    --parts build/acq_top/reports/ir_$(IR_MODE)_parts.tsv --supply $(IR_SUPPLY) \
+	    --limits signoff/acq_top.limits.toml --report build/acq_top/reports/ir_$(IR_MODE).txt
 
 # The picture is drawn at 0.22 um a pixel, where cells still show, and
 # scaled down for the documents.
