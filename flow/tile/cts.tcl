@@ -63,14 +63,16 @@ $trunk setSigType CLOCK
 # each of six bands about 21 um tall. Each tap clocks the free registers and
 # the gates of its band. The far taps see about 35 ps more of the trunk's
 # wire, which the bands near the pin spend on the deepest gated trees (the
-# noncoherent sum and result gates of 960 registers each).
+# noncoherent sum and result gates of 960 registers each). A tap's net is
+# named apart from its buffer, because a Verilog reader refuses a wire and a
+# cell of one name.
 set bands 6
 set band_height [expr {double([$core dy]) / $bands}]
 set taps {}
 for {set band 0} {$band < $bands} {incr band} {
     set y [expr {([$core yMin] + ($band + 0.5) * $band_height) / $micron}]
     place_inst -name clock_tap_$band -cell BUFx16f_ASAP7_75t_L -location [list $trunk_x $y]
-    set net [odb::dbNet_create $block clock_tap_$band]
+    set net [odb::dbNet_create $block clock_band_$band]
     $net setSigType CLOCK
     set tap [$block findInst clock_tap_$band]
     [$tap findITerm A] connect $trunk

@@ -29,18 +29,19 @@ report_checks -path_delay min_max -group_path_count 20 -endpoint_path_count 1 -d
 
 # Repair
 # Only new and resized cells move, and only the nets they touch are routed
-# again. Setup keeps 3 ps in hand and hold 2 ps, because sign-off extracts
+# again. Setup keeps 8 ps in hand and hold 2 ps, because sign-off extracts
 # the wires afresh and its slack has come out a few picoseconds away from
-# ours (hold +2.1 ps here and +0.9 ps in run 017).
-set setup_margin 3
+# ours (hold +2.1 ps here and +0.9 ps in run 017). Hold is mended first,
+# since its buffers took 0.2 ps from the worst setup path in run 024.
+set setup_margin 8
 set hold_margin 2
 if {$setup < $setup_margin || $hold < $hold_margin} {
     global_route -start_incremental
-    if {$setup < $setup_margin} {
-        repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-    }
     if {$hold < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin
+    }
+    if {[worst_slack max] < $setup_margin} {
+        repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
     }
     detailed_placement
     check_placement

@@ -38,14 +38,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
 # Their supply pins are M4 rows across the whole macro. M5 straps over each
-# SRAM, 1.08 um apart, cross them and reach the mesh. The halo is half the
-# rows' own, so the rails next to a macro still meet a strap of the standard
-# cell grid.
+# SRAM, 2.16 um apart, cross them and reach the mesh. Their stacks keep three
+# cuts, like those over the logic. With every cut, the M6 landings under each
+# M8 strap left one or two tracks for the wires that cross an SRAM, and
+# global routing overflowed at the sample SRAMs' pin edges (run 024). The halo is half the rows' own, so the rails next to a macro
+# still meet a strap of the standard cell grid.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
     -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.16 M7 0.16}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.16 M7 0.16} -max_rows 3
 
 # Tiles
 # The tile's M5 straps are its supply pins, joined straight from M8. Over the
