@@ -90,9 +90,15 @@ as deep as half density needs for its 160 registers (2.97 um including the
 1.08 um halo), so the middle of the spine stays open for the result path and
 for repair buffers.
 
-Stage A has 180 registers for each tile column. Each column's registers are
-held in a box 15 um wide at the east edge of the feeder strip, as tall as half
-density needs (8.7 um). Column 0's box is centred on the spine. The others
+Stage A has 180 registers for each tile column. Each column's registers and
+their bus drivers are held in a box 15 um wide at the east edge of the
+feeder strip, as tall as 40% density needs (15.3 um), because at half
+density the repair's sizing filled a box to its last site. Column 0's box is
+centred on the spine and kept 0.54 um short of the spine's height (9.18 um,
+and 25 um wide), so its bus enters the spine as a band of the spine's own
+height. When it was 15.3 um tall, its wires squeezed into the spine within
+5 um of the mouth, and global routing overflowed there by a track in four
+gcells (runs 018 and 024). The others
 stand level with the tile row that their bus crosses: column 1 at 0.35 and
 column 3 at 0.70 of the tile height above the spine, column 2 at 0.35 below
 it. The inverter after each stage A register (SDFH has only QN) is the bus
@@ -123,22 +129,33 @@ tiles' M5 supply pins from there.
 layer    width um      pitch um     use
 ======== ============= ============ ============================================
 M1, M2   0.018         row          rails on every row
-M5       0.12          5.4 per net  straps over the logic, from the rails to M8
+M5       0.12          2.7 per net  straps over the logic, from the rails to M8
 M5       0.12          2.16 per net straps over each SRAM, across its M4 pins
-M8       1.6           5.4 per net  mesh, horizontal
-M9       1.6           5.4 per net  mesh, vertical, and the block's supply pins
+M8       1.7           5.4 per net  mesh, horizontal
+M9       1.7           5.4 per net  mesh, vertical, and the block's supply pins
 ======== ============= ============ ============================================
 
-The straps of the two nets alternate, 2.7 um apart. Stacks from M5 to M8 use
-a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, which the deck's via
-spacing needs. Over the logic and the SRAMs the stacks from M5 to M8 are
-split into single cuts on M6 and M7, 0.16 um apart, each with a landing of
-its own. A whole via array under a 1.6 um M8 strap would leave an M6
-landing 1.6 um tall, and the deck allows 0.64 um (run 017). Over a tile each
-stack keeps two rows of cuts, because its M6 landing pads
-close the M6 tracks they touch and the broadcast and result buses run on M6
-over the tiles. On the first tile the grid touched 153 of the 1,822 M6 tracks
-over a tile, and the taller tile keeps that share.
+The straps of the two nets alternate, 2.7 um apart on M8 and M9, with the
+deck's 1.0 um between wide straps, so 1.7 um is the widest strap at this
+pitch. Stacks from M5 to M8 use a cut pitch of 0.078 um and the M8 to M9
+vias 0.114 um, which the deck's via spacing needs. Over the logic and the
+SRAMs the stacks from M5 to M8 are split into single cuts on M6 and M7,
+0.16 um apart, each with a landing of its own. A whole via array under a
+wide M8 strap would leave an M6 landing as tall as the strap, and the deck
+allows 0.64 um (run 017). Each landing closes the M6 and M7 tracks it sits
+on, so over the logic a stack keeps three cuts and over a tile two, which
+leaves the spine and the tile rows the M6 tracks of the buses. Over the
+SRAMs the stacks keep every cut.
+
+The rails decide the spacing of the M5 straps. An 18 nm rail has about
+90 ohm/um on M1 and 46 ohm/um on M2 in sign-off's resistances, and column
+3's repeaters, 4.6 um from the one strap that their rows reached, lost 2.1%
+on their rails alone at a 5.4 um pitch (run 024). At 2.7 um no cell is more
+than 1.35 um from a strap.
+
+The unused read-data bits 30 and 31 of each tally SRAM get an M4 stub of
+0.072 um in the global route stage, so that the SRAM's 24 nm pin does not
+stand alone under the deck's 44 nm width.
 
 Bumps and static drop
 ---------------------
@@ -146,44 +163,43 @@ Bumps and static drop
 The block sits under a 40 um bump array, VDD and VSS alternating in a
 checkerboard from a VDD bump at (20, 20) um. On this die that is 39 bumps for
 VDD and 38 for VSS, and each net's nearest bumps are 56.6 um apart on the
-diagonal. Each bump
-has a 16 um pad, which feeds the M9 straps of its net that it covers. The grid
-stage writes the pads (``bumps_VDD.vsrc``, ``bumps_VSS.vsrc``) and their feed
-points on M9 in sign-off's form (``power_sources.toml``, 128 points for VDD
-and 124 for VSS) into the top's reports, which the top's sign-off
-configuration includes.
+diagonal. Each bump has a 16 um pad, which lands on the M9 straps of its net
+that it covers over their whole 16 um. The grid stage writes the pads
+(``bumps_VDD.vsrc``, ``bumps_VSS.vsrc``) and a feed point every micron along
+each covered strap in sign-off's form (``power_sources.toml``, about 2,100
+points a net) into the top's reports, which the top's sign-off configuration
+includes.
 
 The top's share of the static drop is 2% of the supply, 14 mV at 0.7 V.
-Sign-off's drop check (run 018) takes the workload's power, 534 mW in all,
-with these loads:
+The grid is sized for these loads (the workload's power of run 018):
 
-=================== ======== ===================================================
-load                mW       basis
-=================== ======== ===================================================
-24 SRAMs            177      their Liberty's own 97 mW, and the specification's
-                             estimates (4 mW a 256x64, 2 mW a 256x32) added
-8 tiles             307      38.4 mW each, the tile's own sign-off run
-top logic           50       the workload's activity on the routed top
-=================== ======== ===================================================
+=================== ======== ======= ==========================================
+load                mW       mA      basis
+=================== ======== ======= ==========================================
+24 SRAMs            177      253     their Liberty's own 97 mW, and the
+                                     specification's estimates (4 mW a 256x64,
+                                     2 mW a 256x32) added
+8 tiles             307      439     38.4 mW each, the tile's own sign-off run
+top logic           50       72      the workload's activity on the routed top
+=================== ======== ======= ==========================================
 
-The check uses 0.4 ohm a square on M7 to M9 and 6 to 17 ohm a cut, and it
-reads 7.4% on VDD and 8.2% on VSS, both at the tiles. It gives each tile
-its whole 55 mA as one current at the tile's centre, so the figure is the
-spreading drop around that one point of the tile's M5 straps, where the
-tile really draws its current over all twelve straps of each net. Away from
-the tiles the worst standard cells read 2.4% on VDD, beside the tally SRAMs
-at the south edge, and 2.9% on VSS in the repeater window of column 3,
-which the grid reaches through only two stacks from M5 to M8. Both are over
-the share, and the top's drop is an open item (signoff/pending).
+The SRAM field is the densest load, about 250 mA on 24,000 um2, fed by about
+ten bumps of each net, so 25 to 30 mA a bump. Sign-off's check uses 0.4 ohm
+a square on M7 to M9, which makes the mesh of one net 0.4 x 5.4 / 1.7 =
+1.27 ohm a square in each direction. Around a pad the drop grows with the
+logarithm of the distance, and with the current taken in at one 1.6 um
+point of each strap the first few microns of M9 cost about as much as the
+rest of the path, which is why the feed points now run along the pad
+(run 024). Away from the pads the mesh, the three-cut stacks and the rails
+share the rest of the budget.
 
-Our own estimate (``make acq_top-ir``) takes the platform's resistances,
-far lower than the check's on M8 and M9, and also puts each macro's power
-at one point. On the same layout it reads 2.39% on VDD and 5.19% on VSS,
-the worst in the repeater window again. On the 32-correlator placement a
-60 um bump array read 2.19% against 1.22% at 40 um, so 40 um is the widest
-pitch we would keep. The first grid, a 10.8 um mesh with two cut rows in
-every stack, read 3.08% at 40 um and still 2.5% at 20 um, which showed that
-the drop sat in the stacks under the dense logic rather than in the mesh.
+Sign-off's check gives each hardened tile its own run's power as one
+current at one node at the tile's centre. There the figure is the spreading
+drop of 55 mA around a point of the tile's M5 straps, about 7% (run 024),
+where the tile really draws its current over its twelve straps of each
+net. We do not size the grid for that node. Our own check (``make
+acq_top-ir``) solves the same grid with the check's resistances and feed
+points and spreads each tile's current over its M5 straps.
 
 Scan chains
 -----------

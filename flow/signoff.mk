@@ -19,7 +19,8 @@ ROUTED_INPUTS := CHECK_DEF_acq_tile=build/acq_tile/final.def CHECK_DEF_acq_top=b
 signoff-checks:
 	@status=0; for target in "check-floorplan LEVEL=acq_tile" "check-floorplan LEVEL=acq_top" check-slvt \
 	    "check-clock LEVEL=acq_tile" "check-clock LEVEL=acq_top" check-flat-timing \
-	    "check-scan LEVEL=acq_tile" "check-scan LEVEL=acq_top" check-reset-x check-latency check-sram-edges acq_top-ir; do \
+	    "check-scan LEVEL=acq_tile" "check-scan LEVEL=acq_top" check-reset-x check-latency \
+	    "check-clones LEVEL=acq_tile" "check-clones LEVEL=acq_top" check-sram-edges acq_top-ir; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target $(ROUTED_INPUTS) || status=1; done; exit $$status
 
 # Whole sign-off of each level, one at a time and the tile first, because

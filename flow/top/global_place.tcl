@@ -96,7 +96,11 @@ dict for {tile insts} $stage_b {
 
 # Stage A sits in the feeder strip at the west end of the spine, one box
 # per tile column, each 15 um wide and as tall as 40% density needs. At
-# half density the repair's sizing filled a box to the last site.
+# half density the repair's sizing filled a box to the last site. Column 0's
+# box faces the spine's mouth, so it is no taller than the spine less a row
+# at each side and as much wider as that needs: at 15.3 um its 160 bus
+# drivers squeezed their wires into the spine's 9.72 um within 5 um of the
+# mouth, which overflowed by a track in four gcells (runs 018 and 024).
 # Column 0's box is on the spine, beside its own stage B. The others stand
 # level with the tile rows (column 1 at 0.35 and column 3 at 0.7 of the
 # tile height above the spine, column 2 at 0.35 below it), so that their
@@ -104,7 +108,7 @@ dict for {tile insts} $stage_b {
 # tiles leave every track free, and drop on M7 into the spine at their own
 # column. In one stacked region they all took the mouth of the spine, which
 # overflowed.
-set width [expr {round(15.0 * $dbu)}]
+set spine_rows [expr {$north_bottom - $south_top - round(0.54 * $dbu)}]
 set tile_height [expr {[[[dict get $tiles 0] getBBox] yMax] - $north_bottom}]
 set offsets {0 0.0 1 0.35 2 -0.35 3 0.7}
 set driver_master [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
@@ -112,7 +116,12 @@ set driver_area [expr {double([$driver_master getWidth]) * [$driver_master getHe
 dict for {column insts} $stage_a {
     # The box is sized with the INVx8 bus drivers that join it below.
     set area [expr {[cell_area $insts] + [llength $insts] * $driver_area}]
+    set width [expr {round(15.0 * $dbu)}]
     set height [expr {round(2.5 * $area / $width)}]
+    if {$column == 0 && $height > $spine_rows} {
+        set height $spine_rows
+        set width [expr {round(2.5 * $area / $height)}]
+    }
     set middle [expr {$spine_middle + round([dict get $offsets $column] * $tile_height)}]
     set bottom [expr {$middle - $height / 2}]
     set top [expr {$bottom + $height}]

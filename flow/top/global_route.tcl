@@ -60,6 +60,8 @@ foreach inst [$block getInsts] {
 }
 puts "unused SRAM outputs: $stubs stubs"
 
+# The router writes the congestion report only when something overflows.
+file delete -force $::env(REPORTS)/groute_congestion.rpt
 global_route -guide_file $::env(GUIDES) -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
 
 # Congestion map
