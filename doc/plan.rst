@@ -11,9 +11,9 @@ twelve of these engines. Each is an ASAP7 hard macro with one compute clock of
 1.44 GHz.
 
 This document is the specification. What is visible at the ports and
-registers, including every case where requests meet, is in the interface
-description (doc/interface.rst). The plan review and its tests are in
-doc/design_review.rst.
+registers, including every case where requests meet, is in "Balcony-ACQ
+interface". The findings of the plan review and their tests are in "Plan
+review".
 
 Rates and search arithmetic
 ---------------------------
@@ -42,9 +42,10 @@ is 196,608 cycles (137 us) against 524,288 cycles for one preamble, and at
 N = 40 (G = 7) it is 172,032 cycles (119 us). At N = 16 it is 393,216 cycles
 and still keeps pace with back-to-back bursts.
 
-N sets the size. The first synthesis of the tile gave 28,876 cells at N = 32,
-34,009 at N = 38 and 35,758 at N = 40, against the estimate of 35,000 cells
-per tile, so N is 40.
+N sets the size. The first syntheses of the tile gave 28,876 cells at N = 32
+(run 001), and 34,009 at N = 38 and 35,758 at N = 40 (run 006), against the
+estimate of 35,000 cells per tile, so N is 40. The tile of the current RTL
+synthesizes to 35,572 cells (run 020).
 
 Group ``g`` covers phases ``S = min(8N * g, 2048 - 8N)`` to ``S + 8N - 1``.
 The last group is pulled back where ``8N`` does not divide 2,048, so it
@@ -140,9 +141,10 @@ Feed pipeline
 
 The latency from the sample-buffer read address to the accumulator update is
 12 cycles in every tile, against the limit of 13. The spare cycle is kept for
-closure. The code window and the pass flags travel through matching stages,
-so the code for sample ``n`` reaches every tile in the same cycle as the
-sample.
+closure. The netlist simulation of the routed layouts in run 018 measured 12
+cycles in each of the eight tiles. The code window and the pass flags travel
+through matching stages, so the code for sample ``n`` reaches every tile in
+the same cycle as the sample.
 
 ==== =========================================================== =========================
 edge stage                                                        place
@@ -286,7 +288,7 @@ a record twice.
 Capture, banks and search control
 ---------------------------------
 
-Configuration packets share the sample bus (see doc/interface.rst for the
+Configuration packets share the sample bus ("Balcony-ACQ interface" gives the
 word formats and registers). A START is accepted only if no capture is in
 progress, a bank is free and no dropped record waits. An accepted START takes
 a snapshot of the configuration registers for its bank (seeds, Doppler start
@@ -307,7 +309,8 @@ The search time, from the cycle its bank becomes full and the engine is idle
 to the acceptance of its last record with hof_ready held high, is
 ``B * G * 384`` plus about ``N/2 + 9N + 2,100`` cycles of preload, read-out,
 tally pipeline and scan, about 174,500 cycles at N = 40 and B = 64. The
-specification's limit is one preamble time, 524,288 cycles.
+testbench's workload measured 174,531 cycles on the current RTL (run 020).
+The specification's limit is one preamble time, 524,288 cycles.
 
 Reset
 -----
@@ -376,7 +379,8 @@ of about 1:2 (taller than wide), with its pins on the south edge. Its outline
 is derived from the synthesized cell area. The estimate of 35,000 cells at
 about 0.13 um2 each is 4,550 um2 of cells, so at 68% the core is about 58 um
 wide and 116 um tall. The floorplan stage replaces it with the figure from
-each synthesis and records the outline in its run.
+each synthesis and records the outline in its run. The tile of the current
+RTL is 65.664 um by 129.600 um (run 020).
 
 The top routes signals on M1 to M7 and carries power on M8 and M9. The wide
 interfaces sit on the west edge in the channelizer's and the tracking block's
@@ -400,8 +404,12 @@ The static drop budget of 3% per rail is shared as 1% in the tile and 2% at
 the top, because the drops add. The SRAM estimates are 4 mW per 256x64 and
 2 mW per 256x32 (80 mW in all). Figures that rest on these estimates, or on
 the SRAMs' abstract views, are estimates. The top's drop is judged with each
-tile's power from the tile's own run and with feed points at bump positions,
-not at every strap.
+tile's power from the tile's own run, fed from the pads of a 40 um bump
+array. Every M9 strap that a pad covers is fed at a point every micron along
+the pad. Sign-off's check puts each tile's whole current at one node in the
+tile's centre, where it reads about 7% (run 024), although the tile draws
+that current over all its M5 straps. We therefore also run our own check,
+which spreads each tile's current over its straps by its cells' powers.
 
 Unit interfaces inside the top
 ------------------------------
