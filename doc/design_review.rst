@@ -4,8 +4,7 @@ Plan review
 The plan was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. Every finding below
 had a failing case against the plan as first written. The fix is now part of
-the specification (doc/plan.rst), and each finding names the test or run that
-covers it. A run marked "first full pass" has not been made yet.
+the specification, and each finding names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +29,7 @@ covers it. A run marked "first full pass" has not been made yet.
      - serious
      - The 10 um spine has 156 M6 tracks for about 1,360 bus wires.
      - Buses run on M6 over the tile rows and drop on M7 into the spine.
-     - Top global route with its congestion map: 513 tracks of overflow in the spine's mouth, then 7 with the buses over the tile rows (run 009), 4 on the routed top of run 018, which routed with no violation. Not yet without overflow.
+     - Top global route with its congestion map: 513 tracks of overflow in the spine's mouth, then 7 with the buses over the tile rows (run 009), 4 on the routed top of run 018, which routed with no violation, and none once column 0's stage A box was kept to the spine's height (run 024).
    * - R4
      - serious
      - At N = 17 group 1 starts on SRAM 2, which the lane select cannot form.
@@ -50,7 +49,7 @@ covers it. A run marked "first full pass" has not been made yet.
      - moderate
      - The SRAM field draws 5.7 W/mm2 and the tiles half the power, which the top's drop must include.
      - The grid over the SRAMs is sized for it, and the top's drop uses each tile's own power.
-     - Sign-off's drop check of the routed top (runs 017 and 018) with each tile's 38.4 mW and the SRAM estimates: 2.0% to 2.3% at the SRAMs and 2.4% on VDD beside the tally SRAMs, over the top's 2% share, and 7.4% at the tiles, where the check puts each tile's current at one point. Open.
+     - Sign-off's drop check of the routed top with each tile's 38.4 mW and the SRAM estimates: on the grid of run 018, 2.0% to 2.3% at the SRAMs, 2.4% on VDD beside the tally SRAMs and 7.4% at the tiles, where the check puts each tile's current at one node. Our own check with each tile's current on its straps read 2.40% on VDD and 3.00% on VSS on that grid (run 023). In run 024, on the new grid with the SRAM straps 1.08 um apart (2.16 um now) and without tile power, sign-off's check read 1.65% on VDD and 1.54% on VSS. Open.
    * - R8
      - minor
      - 4,550 um2 of cells in a 60 x 120 um tile is 63%, not 68%.
@@ -90,6 +89,16 @@ covers it. A run marked "first full pass" has not been made yet.
 The S5 fix changed the plan's pass arithmetic (the sample and code offsets and
 the preload of the code window) and removed the tile's code-enable port,
 because every correlator now sees valid code in every cycle. The change was
-checked the same way, by the worked example in doc/plan.rst ("Rates and search
-arithmetic") and by model tests that recompute the alignment, the sample range
-and the phase coverage for every even N.
+checked the same way, by the worked example in the specification ("Rates and
+search arithmetic") and by model tests that recompute the alignment, the
+sample range and the phase coverage for every even N.
+
+No later change has altered the architecture, so the table has no rows after
+S6. The RTL was rewritten without x after the freeze (run 020). Its next
+values now come from ``always_comb`` blocks and the tile's read-out is padded
+with zeros, but the ports, registers, cycle behaviour and latency are as
+before. The new synthesized netlists of both levels were proved equal to the
+old RTL wherever it gave a value. The tile's own clock
+trunk (run 019), the top's new grid and feed points (run 024) and the M4
+stubs on unused SRAM outputs (run 026) change how the layout meets the plan,
+not the plan.
