@@ -1,27 +1,31 @@
 Top floorplan, power grid and back end
 ======================================
 
-The top is a 432.4 um by 274.3 um block. Its west third holds the port
+The top is a block of about 432 um by 274 um. Its west third holds the port
 registers, the 24 SRAMs and the logic that feeds the tiles, and its east two
 thirds hold the eight correlator tiles in two rows of four. A 9.7 um spine runs
 east between the two tile rows and carries the broadcast to every tile. The
 numbers below come from the floorplan stage (``flow/top/floorplan.py``), which
 derives them from the SRAM and tile LEFs and from the synthesized area, so
-they move when the tile does. They are given here for the routed tile of 40
-correlators, 66.10 um by 130.14 um with its pins on the south edge.
+they move when the tile does. They are given here for the layout of run 018,
+whose tile of 40 correlators was 66.10 um by 130.14 um with its pins on the
+south edge. The tile of the current RTL is 65.664 um by 129.600 um (run 020),
+so the core is 1.08 um lower and the tile columns stand 0.432 um closer. No
+run record yet gives the top's figures on that tile.
 
 .. image:: acq_top_routed.png
    :width: 100%
 
-The picture is the routed top without its M8 and M9 mesh, made by ``make
-acq_top-picture``. The broadcast buses show as the light blue bands of M6
-over the tile rows on either side of the spine.
+The picture is the routed top of run 018 without its M8 and M9 mesh, made by
+``make acq_top-picture``. It shows the grid and the stage A boxes from before
+run 024. The broadcast buses show as the light blue bands of M6 over the tile
+rows on either side of the spine.
 
 Outline
 -------
 
 From west to east the core is cut into four strips. The height is set by the
-tile rows.
+tile rows. The widths are those of run 018.
 
 ================ ========= =====================================================
 strip            width um  holds
@@ -42,9 +46,9 @@ between them.
 The feeder strip is at least 30 um wide, enough for stage A at the west end of
 the spine and for the 16 lane pipelines next to it. The stage widens it only
 where the synthesized area at 60% would not fit the other strips and
-channels. With 35,911 cells (5,283 um2) it does not. The macros take 72% of
-the core, so the logic is sparse: the synthesized cells fill 16% of the
-32,732 um2 left around the macros.
+channels. With the 35,911 cells (5,283 um2) of run 018 it does not. The
+macros took 72% of that core, so the logic is sparse, and the synthesized
+cells filled 16% of the 32,732 um2 left around the macros.
 
 SRAM field
 ----------
@@ -67,8 +71,9 @@ spread to the same width, which gives their two channels 10.50 um each.
 Between the rows there are three horizontal channels. The 28.90 um channel
 between the banks is level with the spine and holds the capture and search
 control logic, and the 28.90 um channel under bank 1 holds the tally,
-threshold and hand-off logic near the hof pins. Rows keep 1.08 um from every
-macro, and the 1.08 um gaps inside a bank hold no rows.
+threshold and hand-off logic near the hof pins. Both heights are those of
+run 018 and follow the tile's height. Rows keep 1.08 um from every macro,
+and the 1.08 um gaps inside a bank hold no rows.
 
 Tiles and spine
 ---------------
@@ -217,11 +222,11 @@ the two pins, so both port paths are short.
 The scan ports get half the period in functional mode. In the first layouts
 each chain entered its tile straight from a pin under the tile column, and
 the wires to the north tiles crossed a tile row with about 110 ps left, where
-no buffer can stand (-98.6 ps placed). Now every long hop runs from flop to
-flop, or between a flop and a tile pin, with a whole period. The tile gives
-its chain 0 the odd flop, so the top's odd chains take the leftover flops
-first, which keeps all sixteen within one flop of each other. Neither stage
-of the reset synchronizer may end a chain.
+no buffer can stand (-98.6 ps placed, run 016). Now every long hop runs from
+flop to flop, or between a flop and a tile pin, with a whole period. The
+tile gives its chain 0 the odd flop, so the top's odd chains take the
+leftover flops first, which keeps all sixteen within one flop of each other.
+Neither stage of the reset synchronizer may end a chain.
 
 Clock tree
 ----------
@@ -253,16 +258,20 @@ mean insertion delay          248.4 ps           207.5 ps
 skew                          16.2 ps            21.4 ps
 ============================= ================== ==================
 
+Both columns are on the RTL before the rewrite of run 020. On the current RTL
+only the tile was routed again in run 019, and our check read 193.8 to 220.1 ps with 26.3 ps
+of skew.
+
 The top's clock enters at the middle of the west edge, on the spine's centre
 line. Its tree is built by the tree builder from LVT buffers (BUFx24 at the
 root, BUFx4 to BUFx16f below), with the clock wires estimated on M4 and M5,
 the layers its trunks are held to, so that they keep clear of the M6 tracks
 of the buses. The tiles' clk pins are sinks with the tile's own insertion
-delay from its Liberty view (about 205 ps at the slow corner), and the tree
-reaches them that much earlier than the top's registers, so that the tiles'
-registers and the top's are clocked together.
+delay from its Liberty view (about 205 ps at the slow corner in run 019), and
+the tree reaches them that much earlier than the top's registers, so that the
+tiles' registers and the top's are clocked together.
 
-Across the hierarchy our clock check on the routed layouts (run 019) reads 375
+Across the hierarchy our clock check on the routed layouts (run 019) read 375
 to 436 ps of insertion delay at SS over all 71,526 registers and 60.6 ps of
 skew, against our own limits of 347 ps and 35 ps. The tree reaches the tiles'
 pins in columns 0 and 1 about 190 ps after the clock port and those in columns
@@ -274,8 +283,9 @@ and we found no tree that reaches the east tiles much sooner than 200 ps, so
 with the tile's own 208 ps the hierarchy stays near 400 ps. A spine of our own
 along the centre line, with a tap a column, brought the eight pins within 2 ps
 of each other, but 75 to 120 ps later than the builder's tree, so it is not
-used (run 019). Sign-off measures 364 ps of latency and 45.6 ps of skew over
-the top's own registers, with the port registers within 21 ps of their mean.
+used (run 019). Sign-off measured 364 ps of latency and 45.6 ps of skew over
+the top's own registers in run 019, with the port registers within 21 ps of
+their mean.
 With registers near 410 ps of latency, the 5% derates cost up to about 40 ps
 on every path whose clocks part early in the tree.
 
@@ -296,19 +306,23 @@ Routing and the final layout
 ----------------------------
 
 Signals route on M2 to M7 and the clock trunks on M4 and M5. The global
-route keeps half of M2's capacity and 70% of M3's for the cells' own pins and
-80% of the layers above. Its congestion map (``groute_congestion.ppm`` in the
-top's reports) is drawn from the router's own demand and capacity. The
-detailed route and the antenna check follow (the kit's LEF gives no antenna
-rules), then an ECO on the extracted wires that repairs setup and the ends
-that miss hold and routes the touched nets again, then fillers of both
-flavours. The final stage writes the DEF, the netlist, the SPEF and an
-abstract LEF, and the GDS is merged from the kit's cell layouts and the tile's
-own GDS. Every cell that a GDS holds is cleared of the shapes that the DEF
-reader drew from its LEF before that GDS fills it. The SRAMs have no layout
-in the kit and stay as their LEF's shapes, which sign-off treats as black
-boxes. The top's own pins are copied
-from the pin datatype to the drawn one, where the deck looks for metal.
+route takes half of M2's capacity and 30% of M3's away for the cells' own
+pins, and 20% of the layers above. Its congestion map
+(``groute_congestion.ppm`` in the top's reports) is drawn from the router's
+own demand and capacity. Since run 024 global routing ends with no overflow.
+The detailed route and the antenna check follow (the kit's LEF gives no
+antenna rules), then an ECO on the extracted wires and fillers of both
+flavours. The ECO mends hold first and then repairs setup to a margin of
+8 ps, so that the setup pass wins back what the hold buffers take, and it
+routes the touched nets again.
+
+The final stage writes the DEF, the netlist, the SPEF and an abstract LEF,
+and the GDS is merged from the kit's cell layouts and the tile's own GDS.
+Every cell that a GDS holds is cleared of the shapes that the DEF reader drew
+from its LEF before that GDS fills it. The SRAMs have no layout in the kit
+and stay as their LEF's shapes, which sign-off treats as black boxes. The
+top's own pins are copied from the pin datatype to the drawn one, where the
+deck looks for metal.
 
 What is not covered yet
 -----------------------
