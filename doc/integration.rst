@@ -8,18 +8,20 @@ These notes are for the chip team that places, powers, clocks and times the
 macro. What the ports do is specified in the interface description, and the
 floorplan and grid are derived in "Top floorplan, power grid and back end".
 Figures marked run 022 or run 025 come from the hand-off views of those
-runs, which were built from the layouts of commit 55cc991.
+runs, which were built from the layouts of commit 55cc991. Those layouts
+predate the tile's own clock trunk (run 019), the RTL without x (run 020) and
+the top's new power grid (run 024), so their outline, clock and timing
+figures are not those of the current design.
 
 Outline and pins
 ----------------
 
-The macro is 432.432 um wide and 274.320 um tall (run 022), with its origin
-at the lower left corner. It is placed R0, with the wide ports on the west
-edge where the channelizer abuts it. MY would turn that edge away from the
-channelizer, and MX would reverse the pin order along it. Signals are routed
-on M1 to M7, and the LEF blocks M1 to M9 over the whole outline, so the
-chip's wires must go round the macro. The supply pins are on M9, under that
-obstruction.
+The macro has its origin at the lower left corner and is placed R0, with
+the wide ports on the west edge where the channelizer abuts it. MY would
+turn that edge away from the channelizer, and MX would reverse the pin order
+along it. Signals are routed on M1 to M7, and the LEF blocks M1 to M9 over
+the whole outline, so the chip's wires must go round the macro. The supply
+pins are on M9, under that obstruction.
 
 ======= ====== ==== ===========================================================
 edge    layer  pins content, in order along the edge
@@ -34,6 +36,11 @@ south   M5     33   ``scan_in[c]`` and ``scan_out[c]`` side by side in chain
 
 Pins of one band stand 1.08 um apart, each centred on a routing track. The
 north and east edges have no pins.
+
+The macro was 432.432 um wide and 274.320 um tall in run 022. The tile of
+the current RTL is 0.432 um narrower and 0.54 um lower (run 020), and the
+macro shrinks with it, so the outline must be taken from the LEF of the
+signed-off layout.
 
 Pin order
 ---------
@@ -62,26 +69,55 @@ receives.
 Power
 -----
 
-The supply pins are the macro's M9 straps of VDD and VSS, 1.6 um wide, each
+The supply pins are the macro's M9 straps of VDD and VSS, 1.7 um wide, each
 net's straps 5.4 um apart with the other net's halfway between. An M8 mesh
-of the same pitch lies under them, and stacks join it to the rails, the
-SRAMs and the tiles' own M5 straps. The chip must connect every M9 strap.
+of the same pitch lies under them. Stacks join it to M5 straps, which run
+2.7 um apart for each net over the logic and 2.16 um apart over each SRAM,
+and to the tiles' own M5 straps. The chip must connect every M9 strap.
 
 The drop analysis assumes the bump array that the grid script
 (``flow/top/pdn.tcl``) writes. The bumps stand on a 40 um grid over the
 whole macro, VDD and VSS alternating in a checkerboard that starts with a
-VDD bump at (20, 20) um from the macro's origin. Each bump has a 16 um pad,
-which lands on every M9 strap of its own net that it covers, and the
-analysis feeds each such strap at one point level with the pad's centre. A
-chip whose bumps sit elsewhere, or further apart, needs a new drop analysis.
+VDD bump at (20, 20) um from the macro's origin, which gives 39 VDD and 38
+VSS bumps on this outline. Each bump has a 16 um pad, which lands on every
+M9 strap of its own net that it covers, and the analysis feeds each such
+strap at a point every micron along the pad, about 2,100 points a net (run
+024). The grid stage writes the pads and the feed points into the top's
+reports (``bumps_VDD.vsrc``, ``bumps_VSS.vsrc`` and ``power_sources.toml``).
+A chip whose bumps sit elsewhere, or further apart, needs a new drop
+analysis.
 
 The static drop limit is 3% of the supply on each rail, counted from the
 bump pads to the cells. Inside the macro it is shared as 1% for the tile and
 2% for the top, because the drops of the two levels add. That leaves no
 share of the 3% to the chip. The drop from the supply to the bump pads
 (package, bumps and any redistribution layer) is the chip's own budget, on
-top of the 3%. No bump count or drop figure is given here, because both move
-with the grid, which is being reworked.
+top of the 3%.
+
+Sign-off's drop check gives each tile its whole power as one current at a
+node in the tile's centre. That node reads 7% to 8% (runs 018 and 024),
+although the tile draws its 55 mA over all its M5 straps. Our own check
+(``make acq_top-ir``) solves the same grid with sign-off's resistances, feed
+points and instance powers, and spreads each tile's current over its straps
+by its cells' powers. With each tile at one node instead, it gives sign-off's
+voltages (run 023). No drop figure of the current layout has been recorded
+yet. The latest are these, each on an earlier grid:
+
+================= ================================ ================================
+worst drop        grid of run 018, own check,      grid of run 024, sign-off's
+                  tiles on their straps (run 023)  solver, tiles at one node
+================= ================================ ================================
+cells, VDD        2.40%                            1.84%
+cells, VSS        3.00%                            1.90%
+SRAMs, VDD        2.35%                            1.04% at most
+SRAMs, VSS        2.02%                            1.04% at most
+tiles, VDD        2.11% (straps)                   6.79% (node)
+tiles, VSS        1.99% (straps)                   7.28% (node)
+================= ================================ ================================
+
+The second column comes from a scratch run on the layout of commit 2ea54c0,
+whose SRAM straps stood 1.08 um apart (2.16 um now), with instance powers
+from an earlier run that miss the cells renamed with the RTL of run 020.
 
 Clock
 -----
@@ -100,10 +136,16 @@ TT     296.7               361.3
 FF     249.6               313.6
 ====== =================== ===================
 
+These views still hold the tile's stock tree. The tile's own trunk of run
+019 took about 50 ps off the whole hierarchy at SS in our clock check, from
+425.4 to 484.9 ps (run 018) to 375.5 to 436.2 ps. No views have been
+written from a layout with the trunk yet, so the table is likely to be about
+that much high for the current design.
+
 The chip's tree should reach ``clk`` earlier than the neighbours' registers
-by about the macro's insertion delay, so that the channelizer's and tracking's registers are clocked
-together with the macro's port registers. The views' tables also give the
-delay for slower edges on the pin.
+by about the macro's insertion delay, so that the channelizer's and
+tracking's registers are clocked together with the macro's port registers.
+The views' tables also give the delay for slower edges on the pin.
 
 Port budgets
 ------------
@@ -180,6 +222,16 @@ models' own figures. Every timing, power or drop figure that involves them is
 therefore an estimate. The GDS holds only their LEF shapes, so the chip's
 DRC and LVS must treat them as black boxes.
 
+The kit's SRAM abstracts break the deck's M4 spacing inside themselves. Each
+signal pin is a 24 nm square at the macro's edge, and where it shares a track
+with an M4 supply row the two stand 24 nm apart, under the deck's 40 nm.
+That gives 712 markers on the die (run 026), and a DRC of the chip will
+report them with any layout that uses these abstracts. The two unused
+read-data pins of each tally SRAM get an M4 stub, so that they do not stand
+alone under the deck's width, and ``make check-sram-edges`` fails on any
+marker at an SRAM's edge in which the top's own M4 takes part (none on the
+layout of run 026).
+
 Views
 -----
 
@@ -246,15 +298,19 @@ delay.
 What is not signed off
 ----------------------
 
-The macro is not signed off. The tile's whole sign-off passes. The top's
-misses, each with its figure and cause, are listed in ``signoff/pending``:
+The macro is not signed off. The tile's whole sign-off last passed in run
+013, before its own clock trunk and the RTL of run 020. The misses, each with
+its figure and cause, are listed in ``signoff/pending``, among them:
 
-* the top's static drop, which is over its 2% share,
-* DRC markers at the SRAMs' outlines, where their LEF shapes stand in for the
-  layout that the kit does not have,
-* the clock of the whole hierarchy against our own skew and insertion limits,
-  which were set for one level,
-* 4 tracks of global-route overflow, which detailed routing clears.
+* the top's static drop over its 2% share, in sign-off's check at the tiles'
+  nodes (run 018) and in our own check at the cells (run 023), both on the
+  grid before run 024,
+* the M4 spacing markers inside the SRAM abstracts (run 026),
+* the clock of the whole hierarchy against our own insertion and skew
+  limits, which were set for one level (run 019),
+* 2.0 ps of negative hold slack at FF in the flat timing of the hierarchy,
+  on ``smp_data[63]`` into the configuration word (run 019),
+* the testbench's run time under sign-off, over its 40 s budget (run 021).
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.
