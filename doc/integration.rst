@@ -237,7 +237,9 @@ Views
 
 ``make handoff`` builds every view of both levels from their final layouts
 into ``build/handoff/acq_top/`` and ``build/handoff/acq_tile/``, and then
-checks them. Nothing built is committed.
+checks them. Nothing built is committed. ``make signoff`` builds both
+layouts and the tile's views but not the top's, so the views of a signed-off
+layout come from ``make handoff`` on the same build.
 
 =============== ================================ ========================================
 view            file in build/handoff/LEVEL/     made by
