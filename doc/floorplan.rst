@@ -150,7 +150,8 @@ wide M8 strap would leave an M6 landing as tall as the strap, and the deck
 allows 0.64 um (run 017). Each landing closes the M6 and M7 tracks it sits
 on, so over the logic a stack keeps three cuts and over a tile two, which
 leaves the spine and the tile rows the M6 tracks of the buses. Over the
-SRAMs the stacks keep every cut.
+SRAMs the stacks keep three cuts as well, because with every cut global
+routing overflowed at the sample SRAMs' pin edges (run 024).
 
 The rails decide the spacing of the M5 straps. An 18 nm rail has about
 90 ohm/um on M1 and 46 ohm/um on M2 in sign-off's resistances, and column
@@ -200,7 +201,8 @@ share the rest of the budget.
 
 Sign-off's check gives each hardened tile its own run's power as one
 current at one node at the tile's centre. There the figure is the spreading
-drop of 55 mA around a point of the tile's M5 straps, about 7% (run 024),
+drop of 55 mA around a point of the tile's M5 straps, about 7% (a scratch
+run of the check's solver in run 024, and run 018),
 where the tile really draws its current over its twelve straps of each
 net. We do not size the grid for that node. Our own check (``make
 acq_top-ir``) solves the same grid with the check's resistances and feed

@@ -83,7 +83,7 @@ flow figure                        run 018     run 024
 global route overflow              4 tracks    0
 setup after the ECO (flow's own)   +21.7 ps    +31.4 ps
 hold after the ECO (flow's own)    +5.9 ps     +5.3 ps
-================================== =========== ============
+================================== =========== ===========
 
 Sign-off's figures
 ------------------

@@ -36,3 +36,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 019,acq_tile,routed with its own clock trunk (sign-off slack and clocks),25.5,0.0,3.6,2,0,6397,55cc991
 019,acq_top,routed on the new tile view,8.0,0.0,5.5,11,0,,55cc991
 019,acq_top,own checks on the routed layouts with flat timing of the hierarchy,5.1,,-2.0,,,,55cc991
+023,acq_top,own drop check on the routed layout (lumped mode equals sign-off's check),,,,,,,55cc991
+024,acq_top,power and ir checks on the routed layout with the old grid (2.38% VDD and 2.14% VSS without tile power),,,,4,,,55cc991
+024,acq_top,power and ir checks on the routed layout with the new grid (1.65% VDD and 1.54% VSS without tile power),,,,,,,2ea54c0
+024,acq_top,ECO on the routed layout with column 0's stage A box at the spine's height,31.4,0.0,5.3,0,,,e285a4f
+026,acq_top,own SRAM edge check on the routed GDS (712 gaps of the kit's abstract and none of the top's),,,,,0,,ba354fc
