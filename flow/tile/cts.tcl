@@ -190,10 +190,16 @@ foreach corner {ss ff} {
 
 # Timing repair
 # Hold gets 8 ps of margin at every scene, because the tile's hold paths
-# read 4 to 6 ps worse in the top's flat timing than in the tile alone.
+# read 4 to 6 ps worse in the top's flat timing than in the tile alone. The
+# HB delay cells are for hold alone: setup repair once put an HB1xp67 at the
+# root of scan_en's twelve loads, which slewed 471 ps on the routed wires.
+set_dont_use {HB*_ASAP7_75t_L}
 repair_timing -setup
+unset_dont_use {HB*_ASAP7_75t_L}
 repair_timing -hold -hold_margin 8
+set_dont_use {HB*_ASAP7_75t_L}
 repair_timing -setup
+unset_dont_use {HB*_ASAP7_75t_L}
 detailed_placement
 check_placement
 

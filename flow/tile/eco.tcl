@@ -43,7 +43,9 @@ set hold [worst_slack min]
 if {$setup < 0 || $hold < $hold_margin} {
     global_route -start_incremental
     if {$setup < 0} {
+        set_dont_use {HB*_ASAP7_75t_L}
         repair_timing -setup -skip_pin_swap
+        unset_dont_use {HB*_ASAP7_75t_L}
     }
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
