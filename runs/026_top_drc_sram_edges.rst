@@ -55,3 +55,14 @@ ba354fc (stubs)                      712            0 (pass)
 
 The 16 on the first layout are the two unused pins of each tally SRAM, so
 the check was seen to fail on the layout that had the fault.
+
+Sign-off's ``drc`` check alone (``--only drc``) on the layout of ba354fc,
+with the stubs, on 247 of 1,232 windows::
+
+    fail rule/M4.S.2: 624 of 'Min. horizontal spacing between M4 : 40nm' at (33.95, 156.68) in acq_top, (33.98, 156.68) in acq_top, (44.54, 156.68) in acq_top and 621 more; stock blocks have none
+    note: 124693 markers lie in 12 rules that stock blocks break too, and are not judged
+
+M4.W.5 is gone, and M4.S.2 is the only rule beyond a stock block's. Its
+markers stand at the gaps of the SRAMs' abstract that the own check counts
+apart. The item is open in signoff/pending as a fault of the check, since it
+judges two shapes of one black-box abstract that the design cannot change.
