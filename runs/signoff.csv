@@ -11,7 +11,7 @@ acq_tile,hold_slack_ns,0.007325
 acq_tile,period_ns,0.6944
 acq_tile,power_mw,38.3564
 acq_tile,setup_slack_ns,0.028999
-acq_tile,synth_cells,36536
+acq_tile,synth_cells,35572
 acq_tile,timed_endpoints,31426
 acq_tile,wire_length_um,163396
 acq_top,bench_search_cycles,174531
