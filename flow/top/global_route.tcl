@@ -29,7 +29,10 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # The tally keeps 30 of its SRAMs' 32 bits, so rd_out[30] and rd_out[31]
 # of each tally SRAM have no wire, and the lone 24 nm pin is under the
 # deck's M4 width (M4.W.5). Each unused pin gets an M4 stub of its own net
-# out into the channel, long enough for the layer's minimum area.
+# out into the channel, long enough for the layer's minimum area. The router
+# does not keep other wires out of a fixed stub's end-of-line zone
+# (Lef58EolKeepOut on M4 in run 027), so an M4 obstruction covers that zone:
+# 48 nm beyond the end and 48 nm to either side.
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
 set stubs 0
@@ -49,10 +52,14 @@ foreach inst [$block getInsts] {
         if {[$pin xMin] < $middle} {
             set x0 [expr {[$pin xMin] - 72}]
             set x1 [$pin xMax]
+            set keep_out [list [expr {$x0 - 48}] $x0]
         } else {
             set x0 [$pin xMin]
             set x1 [expr {[$pin xMax] + 72}]
+            set keep_out [list $x1 [expr {$x1 + 48}]]
         }
+        odb::dbObstruction_create $block $m4 [lindex $keep_out 0] [expr {[$pin yMin] - 48}] \
+            [lindex $keep_out 1] [expr {[$pin yMax] + 48}]
         $net setSpecial
         odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $m4 $x0 [$pin yMin] $x1 [$pin yMax] NONE
         incr stubs
