@@ -16,9 +16,8 @@ run record yet gives the top's figures on that tile.
 .. image:: acq_top_routed.png
    :width: 100%
 
-The picture is the routed top of run 018 without its M8 and M9 mesh, made by
-``make acq_top-picture``. It shows the grid and the stage A boxes from before
-run 024. The broadcast buses show as the light blue bands of M6 over the tile
+The picture is the routed top of run 027 without its M8 and M9 mesh, made by
+``make acq_top-picture``. The broadcast buses show as the light blue bands of M6 over the tile
 rows on either side of the spine.
 
 Outline
@@ -303,6 +302,34 @@ functional mode and scan shift, each at the slow and the fast corner. Hold in
 the shift scenes is what pads the scan paths between neighbouring flops.
 Hold repair may take setup slack, and a last setup pass wins it back (run
 016).
+
+Cloned fanouts
+--------------
+
+The broadcast registers, the code window and the accumulators' dump enable
+are cloned in the RTL, so that no register drives more than a tile's share of
+its loads. ``make check-clones`` reports each cloned set on the routed layout
+of run 027: the worst setup slack of the set's paths as routed (extracted),
+as estimated from the placement, and with the copies merged back into one
+register in a scratch session, which shows what the cloning buys.
+
+========================= ======================= ========= ========= =========
+set                       copies                  extracted estimated merged
+========================= ======================= ========= ========= =========
+top, stage A sample       128 sets of 4           +216.0 ps +167.5 ps +61.2 ps
+top, stage A code         24 sets of 2            +332.3 ps +241.7 ps +133.7 ps
+top, stage A flags        4 sets of 4             +213.6 ps +174.2 ps +144.7 ps
+top, stage B sample       128 sets of 8           +162.1 ps +66.9 ps  -228.5 ps
+top, stage B code         56 sets of 2            +325.7 ps +231.3 ps +20.7 ps
+top, stage B flags        4 sets of 8             +125.1 ps +109.2 ps -47.8 ps
+tile, input code          39 sets of 2 to 3       +13.3 ps  +12.5 ps  -2358.2 ps
+tile, dump enable         1 set of 40             +223.0 ps +162.9 ps -24616.4 ps
+========================= ======================= ========= ========= =========
+
+The merged figures of the tile are far below zero because one register then
+drives thousands of loads with no repair. The tile's input sample set could
+not be merged in run 027: the scratch session stopped on a pin it had
+already disconnected, and that set stays unreported (signoff/pending).
 
 Routing and the final layout
 ----------------------------
