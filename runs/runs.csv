@@ -41,3 +41,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 024,acq_top,power and ir checks on the routed layout with the new grid (1.65% VDD and 1.54% VSS without tile power),,,,,,,2ea54c0
 024,acq_top,ECO on the routed layout with column 0's stage A box at the spine's height,31.4,0.0,5.3,0,,,e285a4f
 026,acq_top,own SRAM edge check on the routed GDS (712 gaps of the kit's abstract and none of the top's),,,,,0,,ba354fc
+027,acq_tile,make signoff from a clean checkout (whole sign-off with --release passes),16.2,0.0,7.5,,0,6320,a660b5d
+027,acq_top,make signoff from a clean checkout (whole sign-off open on the check's tile nodes and SRAM abstract gaps),26.0,0.0,6.2,0,612,7458,a660b5d

@@ -17,16 +17,16 @@ acq_tile,wire_length_um,163396
 acq_top,bench_search_cycles,174531
 acq_top,bench_search_end_ns,243817
 acq_top,bench_search_start_ns,1430
-acq_top,cell_area_um2,7325.76
-acq_top,core_area_um2,115590
-acq_top,die_area_um2,118625
+acq_top,cell_area_um2,7457.93
+acq_top,core_area_um2,114663
+acq_top,die_area_um2,117686
 acq_top,excepted_endpoints,2
 acq_top,exceptions,4
-acq_top,hold_slack_ns,0.006018
+acq_top,hold_slack_ns,0.006215
 acq_top,max_delays_ns,0.6944
 acq_top,period_ns,0.6944
-acq_top,power_mw,534.21
-acq_top,setup_slack_ns,0.024255
-acq_top,synth_cells,35911
+acq_top,power_mw,538.066
+acq_top,setup_slack_ns,0.026047
+acq_top,synth_cells,37055
 acq_top,timed_endpoints,41588
-acq_top,wire_length_um,521805
+acq_top,wire_length_um,504168
