@@ -11,47 +11,51 @@ with one 1.44 GHz clock, eight copies of the correlator tile `acq_tile`
 
 ![routed top](doc/acq_top_routed.png)
 
-The routed top without its M8 and M9 mesh (run 018, commit 114035e): SRAMs
+The routed top without its M8 and M9 mesh (run 027, commit a660b5d): SRAMs
 and port logic in the west, the feeder strip, and two rows of four tiles with
 the broadcast buses on M6 over them.
 
 ## Targets and results
 
-The design is **not signed off**. The tile's whole sign-off run passes
-(SIGNOFF PASS). The top's whole run (run 018) passes timing in both modes at
-every corner, the electrical limits, the clocks, equivalence, LVS, the
-testbench, coverage, mutants and gate-level simulation, and fails on the
-static drop and on DRC markers at the SRAMs' abstract shapes (see "Closed
-and open"). Every figure names the run in runs/ and the commit of the
-design it was measured on.
+The tile is signed off: its whole sign-off run from a clean checkout gives
+SIGNOFF PASS with the release bars. The top is **not signed off**: its whole
+run gives SIGNOFF OPEN, with 27 checks passed and two items open, `ir` and
+`drc`, which signoff/pending lists as faults of the check (see "Closed and
+open"). The project's own checks pass, except the clock of the whole
+hierarchy against our own limits, one cloned set left unreported, and a
+0.6 ps difference of the top's Liberty view at three scan outputs.
 
-| target | limit | measured | run, commit |
+Every figure below comes from run 027, one `make signoff` from a clean
+checkout of commit a660b5d (runs/027_clean_signoff.rst), unless the row
+names another run.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| search of 2,048 phases x 64 bins, burst to last record | 524,288 cycles | 174,531 cycles | 018, 114035e |
-| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile, routed netlists | 018, 114035e |
-| cells of all levels (estimate 315,000 placed) | | 328,158 synthesized, eight tiles and the top | 018, 114035e |
-| tile cells (estimate 35,000) | 70,000 | 36,536 synthesized | 011, 03fd2b6 |
-| top cells, own logic (estimate 35,000) | 70,000 | 35,911 synthesized | 018, 114035e |
-| tile setup and hold, routed, SS and FF, both modes | 0 ps | +29.0 ps setup, +7.3 ps hold | 011, 03fd2b6 |
-| top setup and hold, routed, SS and FF, both modes | 0 ps | +24.3 ps setup, +6.0 ps hold | 018, 114035e |
-| flat timing of the hierarchy, both modes and corners | 0 ps | +0.4 ps setup (func SS), +5.3 ps hold (FF) | 018, 114035e |
-| top placed timing (trial bar) | -35 ps | -2.6 ps | 016, d944893 |
-| top global route overflow | none | 4 tracks, detailed route clean | 018, 114035e |
-| slew, capacitance and fanout | Liberty's | met at both levels | 011, 018 |
-| clock skew and insertion, each level (sign-off) | port registers within 30 ps of the mean | tile 14.8 ps, 225 ps; top 39.0 ps, 399 ps, port registers within 16.8 ps | 011, 018 |
-| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 59.5 ps skew, 425 to 485 ps insertion (miss) | 018, 114035e |
-| SLVT share | 35% of cells at most | tile 5.3%, top 6.0%, hierarchy 5.4% | 018, 114035e |
-| tile utilization and aspect at start | 68%, about 1:2 | 67.6%, 63.9 x 128.0 um | 007, 703ea54 |
-| channels between tiles | 10 um at most | 9.94 um, spine 9.72 um | 018, 114035e |
-| static drop, tile share | 1% | 0.48% (workload power 38.4 mW) | 011, 03fd2b6 |
-| static drop, top share | 2% | 7.4% VDD and 8.2% VSS at the tiles, 2.4% and 2.9% at the worst cells (miss) | 018, 114035e |
-| DRC, LVS, router violations | clean | tile clean; top LVS clean, router 0, DRC 644 markers at the SRAMs' outlines | 011, 018 |
-| coverage, lines and branches | 90% | tile 98.5%, 97.2%; top 99.7%, 99.8% | 008, 018 |
-| mutants caught, all and control | 85%, 70% | tile 30/30, 18/20; top 29/30, 18/20 | 008, 018 |
-| equivalence of the routed netlist with the RTL | proved | proved at both levels (sign-off) | 011, 018 |
-| scan shift through every chain, routed | all | 2 tile chains, 16 top chains through their tiles | 018, 114035e |
-| control outputs known after the shortest reset | all | hof_valid, res_valid and the SRAM enables known | 018, 114035e |
-| power, workload activity | | tile 38.4 mW, top 534 mW in all | 011, 018 |
+| search of 2,048 phases x 64 bins, first read to last record | 196,608 cycles | 174,531 cycles | 027 |
+| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile, routed netlists | 027 |
+| placed cells of all levels (estimate 315,000) | | 370,022 (48,718 in the top, 40,163 in each tile) | 027 |
+| tile cells (estimate 35,000) | 70,000 synthesized | 35,572 synthesized, 40,163 placed | 027 |
+| top cells, own logic (estimate 35,000) | 70,000 synthesized | 37,055 synthesized, 48,718 placed | 027 |
+| tile outline | 8,605 um2 | 8,510 um2 (65.664 x 129.600 um) | 027 |
+| top outline | 118,630 um2 | 117,686 um2 (430.704 x 273.240 um) | 027 |
+| tile setup and hold, SS and FF, both modes | 0 ps | +16.2 ps setup, +7.5 ps hold | 027 |
+| top setup and hold, SS and FF, both modes | 0 ps | +26.0 ps setup, +6.2 ps hold | 027 |
+| flat timing of the hierarchy, both modes and corners | 0 ps | +9.6 ps setup (func SS), +5.4 ps hold (FF) | 027 |
+| top global route overflow | none | none | 027 |
+| slew, capacitance and fanout | Liberty's | met at both levels | 027 |
+| clock, each level (sign-off) | port registers within 30 ps of the mean | tile 24.8 ps skew, 184 ps latency, port registers within 15.4 ps; top 40.1 ps skew, 374 ps latency, port registers within 15.3 ps | 027 |
+| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 62.5 ps skew, 384 to 447 ps insertion (miss) | 027 |
+| SLVT share | 35% of cells | tile 11.4%, top 5.4%, hierarchy 10.6% | 027 |
+| channels between tiles | 10 um | 9.94 um, spine 9.72 um | 027 |
+| static drop, tile share | 1% | 0.45% (38.8 mW) | 027 |
+| static drop, top share | 2% | cells 1.85% VDD, 1.64% VSS and SRAMs 1.90%, 1.58% in the check's files; the check's tile nodes 6.86%, 7.35% (open); own check with the tiles' current spread 1.86%, 1.64% | 027 |
+| DRC, LVS, router violations | clean | tile clean; top LVS clean, router 0, DRC 612 markers of M4.S.2 inside the SRAMs' abstract (open) | 027, 026 |
+| coverage, lines and branches | 90% | tile 98.6%, 97.4%; top 99.7%, 99.8% | 027 |
+| mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 96.7%, 90% | 027 |
+| equivalence of the routed netlist with the RTL | proved | both levels (sign-off) | 027 |
+| scan shift through every chain, routed | all | 2 tile chains, 16 top chains through their tiles | 027 |
+| control outputs known after the shortest reset | all | hof_valid, res_valid and the SRAM enables known | 027 |
+| power, workload activity | | tile 38.8 mW, top 538 mW in all | 027 |
 
 Estimates: the power and drop figures rest on the specification's SRAM
 estimates (4 mW per 256x64, 2 mW per 256x32) and the SRAMs' abstract views,
@@ -63,30 +67,54 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the plan review
 with a test or run for every finding (doc/design_review.rst), the reference
 model, the RTL, the self-checking testbench with nine runs, coverage and
 mutants at both levels, the constraints of both levels and modes, both levels
-routed to GDS at full size with their LEF and Liberty views, the tile's whole
-sign-off, timing and the electrical limits of the top, equivalence of both
-levels' routed netlists with the RTL, the scan chains, the reset and latency
-simulations of the routed netlists, flat timing of the hierarchy, and the
-report of every cloned set (runs 015 and 018).
-
-RTL freeze is declared at commit d944893. rtl/ has not changed since, and a
-later RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+routed to GDS at full size, the tile's whole sign-off with the release bars,
+every check of the top's whole run but `ir` and `drc` (timing in both modes
+at every corner, electrical limits, clocks, equivalence, LVS, routing,
+power, gate-level simulation), global routing of the top with no overflow,
+the hand-off views of both levels (`make handoff`), flat timing of the
+hierarchy, the scan chains, the reset and per-tile latency simulations of the
+routed netlists, and our own drop check of the top with the tiles' current
+on their straps (runs 023, 024, 027).
 
 Open, each with its figure and cause in signoff/pending:
 
-- The top's static drop (runs 017 and 018). The check gives each tile its
-  55 mA at one point, and reads 7.4% there. The standard cells read 2.4% on
-  VDD beside the tally SRAMs and 2.9% on VSS in the repeater window of
-  column 3, which the grid reaches through two stacks only.
-- DRC of the top at the SRAMs' outlines, where their LEF shapes stand in for
-  the layout that the kit does not have.
+- Sign-off's `ir` on the top (a fault of the check). It puts each tile's
+  55 mA at one node at the tile's centre and reads 6.86% (VDD) and 7.35%
+  (VSS) there. Every cell and SRAM is within 2% in its own files, and our
+  check `make acq_top-ir`, which spreads each tile's current over its M5
+  straps, passes at 1.86% and 1.64%. The second figure is ours, not the
+  check's.
+- Sign-off's `drc` on the top (a fault of the check). It reads the kit's
+  SRAM abstract as metal, and 612 markers of M4.S.2 lie between a signal pin
+  and the same SRAM's supply row, 24 nm apart in the kit's LEF. Our check
+  `make check-sram-edges` finds no marker in which the top's M4 takes part
+  (run 026).
 - The clock of the whole hierarchy against our own limits of 35 ps skew and
-  347 ps insertion, which were set for one level.
-- Global route of the top leaves 4 tracks of overflow before detailed
-  routing, which routes clean.
+  347 ps insertion: 62.5 ps and 384 to 447 ps (runs 019 and 027).
+- The clone report of the tile's input sample set, which stopped without a
+  result (run 027).
+- The top's Liberty view, 0.6 ps from the layout at three scan outputs at
+  FF, over the check's 0.5 ps (run 027).
 - Coverage and mutant survivors that no input reaches, and the testbench's
-  time under sign-off, which is near its 40 s budget.
+  time, 35 to 42 s against sign-off's 40 s budget (runs 021, 027).
+
+RTL freeze was declared at commit d944893. rtl/ changed once since, at
+9d54694, because the equivalence proof could let an x of the reference match
+any value (run 020). Ports, registers, cycle behaviour and latency stayed
+the same. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged v1.0. Its design files are those of
+a660b5d, on which run 027 made both levels from a clean checkout; the
+commits after it add records, documents and the recorded figures. In that
+checkout the tile's whole run with `--release` gave SIGNOFF PASS, the top's
+whole run gave SIGNOFF OPEN, so the top had no `--release` run, and `make
+handoff` wrote every view of both levels from that build. The top is not
+signed off, because sign-off's drop and DRC checks stay open on the two
+faults listed above, and the release goes ahead from its routed database as
+it stands.
 
 ## Building and testing
 
@@ -94,18 +122,25 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-CI took 25.1 minutes on a clean clone (run 013).
+CI took 25.1 minutes on a clean clone at 258f35d (run 013); it has not been
+timed again on the layout of run 027.
 
 It runs the model's tests, and `signoff run --only lock,design,bench,coverage,mutants`
 at both levels beside both levels' flows at full size through detailed
 routing, with the sign-off command's constraint, routing and timing checks
 on each routed level, equivalence of each routed netlist with the RTL,
 early sign-off on the placed layouts, and the floorplan and scan checks.
+
 The installed `signoff` command is the project's sign-off, and the project
 needs it. `make signoff` rebuilds both levels from a clean checkout to GDS,
 runs the whole sign-off of the tile and then of the top, and runs the
-project's own checks (flow/checks/README.rst). The tools of each step and
-their versions are listed in tools/README.rst.
+project's own checks (flow/checks/README.rst), among them `make acq_top-ir`,
+our drop check of the top, which stands in for sign-off's `ir` check at the
+tile nodes, and `make check-sram-edges`, which stands in for its `drc` check
+at the SRAMs' abstract pins. `make handoff` writes the hand-off views of both
+levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode)
+into build/handoff/ and checks them against their layouts. The tools of each
+step and their versions are listed in tools/README.rst.
 
 build/ is a link to a folder under /var/cache, made by hand and never
 committed, so a clean checkout and CI begin empty.
@@ -118,8 +153,8 @@ committed, so a clean checkout and CI begin empty.
 | tb/, tests/ | testbench, SRAM models, generated cases and their generator |
 | model/ | bit-exact reference model |
 | constraints/ | SDC per level and mode |
-| flow/, pins/ | floorplan, pins, power grid, placement, back end, checks, pin order |
+| flow/, pins/ | floorplan, pins, power grid, placement, back end, checks, pin order, hand-off views |
 | tools/ | tool command lines, the synthesis script and hooks |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, floorplan, integration notes, plan review |
 | runs/ | run table and run records |
