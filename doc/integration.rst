@@ -37,10 +37,10 @@ south   M5     33   ``scan_in[c]`` and ``scan_out[c]`` side by side in chain
 Pins of one band stand 1.08 um apart, each centred on a routing track. The
 north and east edges have no pins.
 
-The macro was 432.432 um wide and 274.320 um tall in run 022. The tile of
-the current RTL is 0.432 um narrower and 0.54 um lower (run 020), and the
-macro shrinks with it, so the outline must be taken from the LEF of the
-signed-off layout.
+The macro is 430.704 um wide and 273.240 um tall (run 027). It was
+432.432 um by 274.320 um in run 022, before the tile of the current RTL
+shrank it, so the outline must always be taken from the LEF of the layout
+that is handed over.
 
 Pin order
 ---------
@@ -100,24 +100,22 @@ although the tile draws its 55 mA over all its M5 straps. Our own check
 (``make acq_top-ir``) solves the same grid with sign-off's resistances, feed
 points and instance powers, and spreads each tile's current over its straps
 by its cells' powers. With each tile at one node instead, it gives sign-off's
-voltages (run 023). No drop figure of the current layout has been recorded
-yet. The latest are these, each on an earlier grid:
+voltages (run 023). On the layout of run 027:
 
 ================= ================================ ================================
-worst drop        grid of run 018, own check,      grid of run 024, sign-off's
-                  tiles on their straps (run 023)  solver, tiles at one node
+worst drop        own check, tiles on their        sign-off's check, tiles at one
+                  straps (``make acq_top-ir``)     node
 ================= ================================ ================================
-cells, VDD        2.40%                            1.84%
-cells, VSS        3.00%                            1.90%
-SRAMs, VDD        2.35%                            1.04% at most
-SRAMs, VSS        2.02%                            1.04% at most
-tiles, VDD        2.11% (straps)                   6.79% (node)
-tiles, VSS        1.99% (straps)                   7.28% (node)
+cells, VDD        1.86%                            1.85%
+cells, VSS        1.64%                            1.64%
+SRAMs, VDD        1.90%                            1.90%
+SRAMs, VSS        1.58%                            1.58%
+tiles, VDD        1.32% (straps)                   6.86% (node)
+tiles, VSS        1.39% (straps)                   7.35% (node)
 ================= ================================ ================================
 
-The second column comes from a scratch run on the layout of commit 2ea54c0,
-whose SRAM straps stood 1.08 um apart (2.16 um now), with instance powers
-from an earlier run that miss the cells renamed with the RTL of run 020.
+The chip's own grid and bumps take the rest of the 3% budget, 1% in each
+tile included.
 
 Clock
 -----
@@ -300,19 +298,20 @@ delay.
 What is not signed off
 ----------------------
 
-The macro is not signed off. The tile's whole sign-off last passed in run
-013, before its own clock trunk and the RTL of run 020. The misses, each with
-its figure and cause, are listed in ``signoff/pending``, among them:
+The tile is signed off: its whole run from a clean checkout gives SIGNOFF
+PASS with the release bars (run 027). The top is not: its whole run gives
+SIGNOFF OPEN on two items that ``signoff/pending`` lists as faults of the
+check, with our own checks standing in (run 027):
 
-* the top's static drop over its 2% share, in sign-off's check at the tiles'
-  nodes (run 018) and in our own check at the cells (run 023), both on the
-  grid before run 024,
-* the M4 spacing markers inside the SRAM abstracts (run 026),
-* the clock of the whole hierarchy against our own insertion and skew
-  limits, which were set for one level (run 019),
-* 2.0 ps of negative hold slack at FF in the flat timing of the hierarchy,
-  on ``smp_data[63]`` into the configuration word (run 019),
-* the testbench's run time under sign-off, over its 40 s budget (run 021).
+* the static drop at the node where the check puts each tile's whole
+  current (6.86% and 7.35%), while every cell and SRAM is within the 2%
+  share,
+* the M4 spacing markers inside the SRAM abstracts (612, run 026 and 027).
+
+Our own checks also list the clock of the whole hierarchy against our own
+insertion and skew limits (384 to 447 ps, 62.5 ps), the clone report of
+the tile's input sample set, the top's Liberty view 0.6 ps off at three scan
+outputs at FF, and the testbench's run time near its 40 s budget.
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.
