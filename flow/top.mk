@@ -1,7 +1,7 @@
 # Top stages after placement: scan chains, clock tree, routing, ECO and GDS,
 # with the drop check and the layout pictures
 
-.PHONY: acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing acq_top-views
+.PHONY: acq_top-trunk-study acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing acq_top-views
 
 # Stages from the clock tree on time both modes at both corners
 MACRO_LIBS_FF_acq_top := $(LIB_DIR)/fakeram_256x64.lib \
@@ -132,3 +132,15 @@ doc/acq_top_routed.png: build/acq_top/final.def flow/top/picture_routed.tcl
 	magick build/acq_top/reports/routed.png -resize 480x -colors 64 $@
 
 acq_top-picture: doc/acq_top_placed.png doc/acq_top_routed.png
+
+# Clock trunk study on the clocked top (run 029)
+# Each entry: trunk step in um (0 keeps the flow's tree), buffers at the
+# halves, buffers at the columns, and the layers of the wire estimate.
+TRUNK_STUDY := "0 0 0 M4 M5" "0 0 0 M6" "90 1 1 M6" "141 0 0 M6" "141 1 0 M6" "141 0 1 M6" "280 0 0 M6" "141 0 0 M4 M5"
+acq_top-trunk-study: build/acq_top/8_cts.def
+	@rm -f build/acq_top/reports/trunk_study.txt; for entry in $(TRUNK_STUDY); do set -- $$entry; step=$$1 half=$$2 column=$$3; shift 3; \
+	    $(top_env) IN=$< TRUNK_STEP_UM=$$step HALF_BUFFERS=$$half COLUMN_BUFFERS=$$column TRUNK_LAYERS="$$*" \
+	    $(PNR) flow/top/trunk_study.tcl > build/acq_top/logs/trunk_study.log 2>&1 \
+	    || { echo "FAIL: trunk study $$entry, see build/acq_top/logs/trunk_study.log"; exit 1; }; \
+	    grep "^trunk:" build/acq_top/logs/trunk_study.log | tee -a build/acq_top/reports/trunk_study.txt \
+	    || { echo "FAIL: trunk study $$entry gave no result"; exit 1; }; done
