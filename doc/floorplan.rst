@@ -1,17 +1,14 @@
 Top floorplan, power grid and back end
 ======================================
 
-The top is a block of about 432 um by 274 um. Its west third holds the port
+The top is a block of about 431 um by 273 um. Its west third holds the port
 registers, the 24 SRAMs and the logic that feeds the tiles, and its east two
 thirds hold the eight correlator tiles in two rows of four. A 9.7 um spine runs
 east between the two tile rows and carries the broadcast to every tile. The
 numbers below come from the floorplan stage (``flow/top/floorplan.py``), which
 derives them from the SRAM and tile LEFs and from the synthesized area, so
-they move when the tile does. They are given here for the layout of run 018,
-whose tile of 40 correlators was 66.10 um by 130.14 um with its pins on the
-south edge. The tile of the current RTL is 65.664 um by 129.600 um (run 020),
-so the core is 1.08 um lower and the tile columns stand 0.432 um closer. No
-run record yet gives the top's figures on that tile.
+they move when the tile does. They are those of run 027, the final layout,
+whose tile is 65.664 um by 129.600 um with its pins on the south edge.
 
 .. image:: acq_top_routed.png
    :width: 100%
@@ -24,30 +21,34 @@ Outline
 -------
 
 From west to east the core is cut into four strips. The height is set by the
-tile rows. The widths are those of run 018.
+tile rows. The widths are those of run 027.
 
 ================ ========= =====================================================
 strip            width um  holds
 ================ ========= =====================================================
-port strip       15.55     port registers, configuration and capture logic
+port strip       15.12     port registers, configuration and capture logic
 SRAM field       88.13     16 sample SRAMs, 8 tally SRAMs and their channels
-feeder strip     30.24     lane pipeline, derotators, stage A of the broadcast
-tile block       294.19    4 tile columns 76.03 um apart, 9.94 um channels
+feeder strip     30.67     lane pipeline, derotators, stage A of the broadcast
+tile block       292.46    4 tile columns 75.60 um apart, 9.94 um channels
 ================ ========= =====================================================
 
-The core is 428.11 um by 270.00 um, with 2.16 um between core and die on
-every side. The height is two tiles and the spine (2 x 130.14 + 9.72). The
-spine takes the largest whole number of row pairs under 10 um, because the
-specification holds every channel between tiles to 10 um at most. The tile
-columns are spaced on the 0.432 um grid, rounded down, which leaves 9.94 um
+The core is 426.38 um by 268.92 um and the die 430.70 um by 273.24 um, with
+2.16 um between core and die on every side. The height is two tiles and the
+spine (2 x 129.60 + 9.72). The spine takes the largest whole number of row
+pairs under 10 um, because the specification holds every channel between
+tiles to 10 um at most. The tile columns are spaced on the 0.432 um grid, rounded down, which leaves 9.94 um
 between them.
 
 The feeder strip is at least 30 um wide, enough for stage A at the west end of
 the spine and for the 16 lane pipelines next to it. The stage widens it only
 where the synthesized area at 60% would not fit the other strips and
-channels. With the 35,911 cells (5,283 um2) of run 018 it does not. The
-macros took 72% of that core, so the logic is sparse, and the synthesized
-cells filled 16% of the 32,732 um2 left around the macros.
+channels. With the 37,055 synthesized cells (5,360 um2) of run 027 it does
+not, and the stage gives it 30.24 um. The core width is then rounded up to
+the 0.432 um grid and the tile columns are placed from the east edge, so the
+0.43 um of rounding falls to the feeder strip. The macros take 72% of the
+core, so the logic is sparse. The synthesized cells fill 16.5% of the
+32,538 um2 left around the macros, and the 48,718 placed cells (7,458 um2)
+23% (run 027).
 
 SRAM field
 ----------
@@ -67,11 +68,11 @@ against 140 on a sample SRAM, and the tally logic sits in the channel above
 the row. The tally pairs set the field width at 88.13 um. The sample columns
 spread to the same width, which gives their two channels 10.50 um each.
 
-Between the rows there are three horizontal channels. The 28.90 um channel
+Between the rows there are three horizontal channels. The 28.37 um channel
 between the banks is level with the spine and holds the capture and search
-control logic, and the 28.90 um channel under bank 1 holds the tally,
+control logic, and the 28.32 um channel under bank 1 holds the tally,
 threshold and hand-off logic near the hof pins. Both heights are those of
-run 018 and follow the tile's height. Rows keep 1.08 um from every macro,
+run 027 and follow the tile's height. Rows keep 1.08 um from every macro,
 and the 1.08 um gaps inside a bank hold no rows.
 
 Tiles and spine
@@ -171,21 +172,22 @@ VDD and 38 for VSS, and each net's nearest bumps are 56.6 um apart on the
 diagonal. Each bump has a 16 um pad, which lands on the M9 straps of its net
 that it covers over their whole 16 um. The grid stage writes the pads
 (``bumps_VDD.vsrc``, ``bumps_VSS.vsrc``) and a feed point every micron along
-each covered strap in sign-off's form (``power_sources.toml``, about 2,100
-points a net) into the top's reports, which the top's sign-off configuration
-includes.
+each covered strap in sign-off's form (``power_sources.toml``, 2,108 points
+a net in run 027) into the top's reports, which the top's sign-off
+configuration includes.
 
 The top's share of the static drop is 2% of the supply, 14 mV at 0.7 V.
-The grid is sized for these loads (the workload's power of run 018):
+The grid carries these loads, which are the workload's power in the
+sign-off runs of run 027 (538.1 mW in all):
 
 =================== ======== ======= ==========================================
 load                mW       mA      basis
 =================== ======== ======= ==========================================
-24 SRAMs            177      253     their Liberty's own 97 mW, and the
+24 SRAMs            177      253     their Liberty's own 97.0 mW, and the
                                      specification's estimates (4 mW a 256x64,
                                      2 mW a 256x32) added
-8 tiles             307      439     38.4 mW each, the tile's own sign-off run
-top logic           50       72      the workload's activity on the routed top
+8 tiles             310      443     38.8 mW each, the tile's own sign-off run
+top logic           51       73      the workload's activity on the routed top
 =================== ======== ======= ==========================================
 
 The SRAM field is the densest load, about 250 mA on 24,000 um2, fed by about
@@ -200,12 +202,13 @@ share the rest of the budget.
 
 Sign-off's check gives each hardened tile its own run's power as one
 current at one node at the tile's centre. There the figure is the spreading
-drop of 55 mA around a point of the tile's M5 straps, about 7% (a scratch
-run of the check's solver in run 024, and run 018),
-where the tile really draws its current over its twelve straps of each
-net. We do not size the grid for that node. Our own check (``make
-acq_top-ir``) solves the same grid with the check's resistances and feed
-points and spreads each tile's current over its M5 straps.
+drop of 55 mA around a point of the tile's M5 straps, 6.86% on VDD and
+7.35% on VSS in run 027, where the tile really draws its current over its
+twelve straps of each net. We do not size the grid for that node. Our own
+check (``make acq_top-ir``) solves the same grid with the check's
+resistances and feed points and spreads each tile's current over its M5
+straps. On the layout of run 027 it reads 1.86% on VDD and 1.64% on VSS at
+the cells, within the top's 2%.
 
 Scan chains
 -----------
@@ -237,58 +240,69 @@ the tile's south edge. A BUFx24 root stands at the pin and drives a trunk up
 the middle of the tile, its long axis, on M4 and M5. The trunk has a tap in
 each of six bands about 21 um tall, and each tap clocks the free registers
 and the clock gates of its band. Placement leaves the 24 clock gates in one
-heap beside their enable logic, up to 90 um from their registers, so they are
-moved to the middle of the registers they clock. A gate of more than 200
-registers becomes an ICGx8DC and the others ICGx4.
+heap beside their enable logic, up to 90 um from their registers (run 019),
+so they are moved to the middle of the registers they clock. A gate of more
+than 200 registers becomes an ICGx8DC and the others ICGx4.
 
 The trees behind the gates are built first and the trees below the taps
 after them, so each tap's tree sees the delay behind its gates and holds its
 free registers back to match. The tree builder does not balance one tap
-against another, and the far end of the trunk arrives about 35 ps after the
-near end. The band next to the pin takes the deepest gated trees, the
+against another, and the far end of the trunk arrives later than the near
+end. The band next to the pin takes the deepest gated trees, the
 noncoherent sum and result gates of 960 registers each, which makes up much
 of that. The rest is evened out by sizing each tap in turn, from BUFx2 to
 BUFx24, to the size that leaves the least spread between the taps' mean
 arrivals.
 
-============================= ================== ==================
-routed tile, SS               stock tree (018)   own trunk (019)
-============================= ================== ==================
-insertion delay               238.9 to 255.1 ps  196.2 to 217.6 ps
-mean insertion delay          248.4 ps           207.5 ps
-skew                          16.2 ps            21.4 ps
-============================= ================== ==================
+============================= ================== ================== ==================
+routed tile, SS               stock tree (018)   own trunk (019)    own trunk (027)
+============================= ================== ================== ==================
+insertion delay               238.9 to 255.1 ps  196.2 to 217.6 ps  193.7 to 220.4 ps
+mean insertion delay          248.4 ps           207.5 ps           204.5 ps
+skew                          16.2 ps            21.4 ps            26.7 ps
+============================= ================== ================== ==================
 
-Both columns are on the RTL before the rewrite of run 020. On the current RTL
-only the tile was routed again in run 019, and our check read 193.8 to 220.1 ps with 26.3 ps
-of skew.
+The first two columns are on the RTL before the rewrite of run 020, and the
+third is the final layout. All three are our clock check (``make
+check-clock LEVEL=acq_tile``) on the routed tile. The tile's tree has 431
+buffers and inverters and 24 clock gates for its 7,833 registers (run 027).
 
 The top's clock enters at the middle of the west edge, on the spine's centre
 line. Its tree is built by the tree builder from LVT buffers (BUFx24 at the
 root, BUFx4 to BUFx16f below), with the clock wires estimated on M4 and M5,
 the layers its trunks are held to, so that they keep clear of the M6 tracks
 of the buses. The tiles' clk pins are sinks with the tile's own insertion
-delay from its Liberty view (about 205 ps at the slow corner in run 019), and
-the tree reaches them that much earlier than the top's registers, so that the
-tiles' registers and the top's are clocked together.
+delay from its Liberty view (201.5 ps for a sharp edge at the slow corner
+in run 027), and the tree reaches them that much earlier than the top's
+registers, so that the tiles' registers and the top's are clocked together.
 
-Across the hierarchy our clock check on the routed layouts (run 019) read 375
-to 436 ps of insertion delay at SS over all 71,526 registers and 60.6 ps of
-skew, against our own limits of 347 ps and 35 ps. The tree reaches the tiles'
-pins in columns 0 and 1 about 190 ps after the clock port and those in columns
-2 and 3 about 26 ps later, since the tree builder may spend up to 35 ps of
-skew where it helps setup. Without that allowance the eight pins came within 9
-ps of each other at the tree stage, but the top's registers came about 35 ps
-later. The builder's hops of 100 to 150 um on M4 and M5 cost 60 to 85 ps each,
-and we found no tree that reaches the east tiles much sooner than 200 ps, so
-with the tile's own 208 ps the hierarchy stays near 400 ps. A spine of our own
-along the centre line, with a tap a column, brought the eight pins within 2 ps
-of each other, but 75 to 120 ps later than the builder's tree, so it is not
-used (run 019). Sign-off measured 364 ps of latency and 45.6 ps of skew over
-the top's own registers in run 019, with the port registers within 21 ps of
-their mean.
-With registers near 410 ps of latency, the 5% derates cost up to about 40 ps
-on every path whose clocks part early in the tree.
+Our clock check of the whole hierarchy (``make check-clock LEVEL=acq_top``)
+on the routed layouts of run 027 reads these late arrivals at SS:
+
+==================== ========== ===================== ====================
+registers            count      insertion delay       mean
+==================== ========== ===================== ====================
+top's own            8,862      394.9 to 441.6 ps     411.1 ps
+tiles 0 to 3         7,833 each 384.4 to 411.6 ps     395.3 to 395.5 ps
+tiles 4 to 7         7,833 each 418.8 to 446.9 ps     429.7 to 430.8 ps
+all                  71,526     384.4 to 446.9 ps     412.6 ps
+==================== ========== ===================== ====================
+
+That is 62.5 ps of skew, against our own limits of 347 ps of insertion delay
+and 35 ps of skew, and the miss is listed in signoff/pending. The tiles in
+columns 2 and 3 are clocked about 35 ps after those in columns 0 and 1,
+because the tree builder may spend up to 35 ps of skew where it helps setup.
+In run 019, without that allowance, the eight pins came within 9 ps of each
+other at the tree stage, but the top's registers came about 35 ps later.
+The builder's hops of 100 to 150 um on M4 and M5 cost 60 to 85 ps each, and
+we found no tree that reaches the east tiles much sooner than 200 ps, so with
+the tile's own 204.5 ps (run 027) the hierarchy stays near 400 ps. A spine
+of our own along the centre line, with a tap a column, brought the eight pins
+within 2 ps of each other, but 75 to 120 ps later than the builder's tree, so
+it is not used (run 019). Sign-off measured 374 ps of latency and 40.1 ps of skew over
+the top's own registers in run 027, with the port registers within 15.3 ps
+of their mean. With registers near 410 ps of latency, the 5% derates cost up
+to about 40 ps on every path whose clocks part early in the tree.
 
 The 24 SRAMs are taken off the clock net before the tree is built, so that
 the tree builder does not give them a tree of their own. Each is then hung
@@ -338,12 +352,22 @@ Signals route on M2 to M7 and the clock trunks on M4 and M5. The global
 route takes half of M2's capacity and 30% of M3's away for the cells' own
 pins, and 20% of the layers above. Its congestion map
 (``groute_congestion.ppm`` in the top's reports) is drawn from the router's
-own demand and capacity. Since run 024 global routing ends with no overflow.
+own demand and capacity. Since run 024 global routing ends with no overflow,
+and in run 027 its fullest layer was M3 at 16.5% of its capacity.
 The detailed route and the antenna check follow (the kit's LEF gives no
 antenna rules), then an ECO on the extracted wires and fillers of both
 flavours. The ECO mends hold first and then repairs setup to a margin of
 8 ps, so that the setup pass wins back what the hold buffers take, and it
-routes the touched nets again.
+routes the touched nets again. In run 027 the ECO left +26.2 ps of setup and
++6.4 ps of hold in its own timing.
+
+Every unused tally SRAM output stub has an M4 obstruction over its
+end-of-line zone, so that no wire of another net ends within the deck's
+spacing of it. The router's own report of run 027 still ends with 32 M4
+markers (16 end-of-line and 16 shorts) between wires at the tally SRAMs'
+pins and those obstructions, at y = 18.0 to 18.6 um. Sign-off's routing
+check of the same layout read no violation, and its DRC found no marker
+beyond the SRAM abstracts' own gaps.
 
 The final stage writes the DEF, the netlist, the SPEF and an abstract LEF,
 and the GDS is merged from the kit's cell layouts and the tile's own GDS.
