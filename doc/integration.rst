@@ -7,11 +7,11 @@ contains eight placed copies of the hardened correlator tile ``acq_tile`` and
 These notes are for the chip team that places, powers, clocks and times the
 macro. What the ports do is specified in the interface description, and the
 floorplan and grid are derived in "Top floorplan, power grid and back end".
-Figures marked run 022 or run 025 come from the hand-off views of those
-runs, which were built from the layouts of commit 55cc991. Those layouts
-predate the tile's own clock trunk (run 019), the RTL without x (run 020) and
-the top's new power grid (run 024), so their outline, clock and timing
-figures are not those of the current design.
+The figures are those of run 027, the final layouts of commit a660b5d. They
+were read from the hand-off views that ``make handoff`` wrote in the build of
+that run, from the checks of those views, and from both levels' reports.
+Figures of earlier runs are given only where they explain a choice, and say
+so.
 
 Outline and pins
 ----------------
@@ -34,13 +34,17 @@ south   M5     33   ``scan_in[c]`` and ``scan_out[c]`` side by side in chain
                     order, with ``scan_en`` in the middle
 ======= ====== ==== ===========================================================
 
-Pins of one band stand 1.08 um apart, each centred on a routing track. The
-north and east edges have no pins.
+Pins of one band stand 1.08 um apart on average, each centred on an M4 track
+(1.056 um and 1.104 um apart in turn in the LEF of run 027). The north and
+east edges have no pins. The LEF of run 027 has 166 signal pins (85 inputs
+and 81 outputs) and holds the order of the pin-order files.
 
 The macro is 430.704 um wide and 273.240 um tall (run 027). It was
 432.432 um by 274.320 um in run 022, before the tile of the current RTL
 shrank it, so the outline must always be taken from the LEF of the layout
-that is handed over.
+that is handed over. The tile's LEF (65.664 um by 129.600 um in run 027)
+has its 220 signal pins on M3 along its south edge and its supply pins on
+twelve M5 straps of each net.
 
 Pin order
 ---------
@@ -70,10 +74,11 @@ Power
 -----
 
 The supply pins are the macro's M9 straps of VDD and VSS, 1.7 um wide, each
-net's straps 5.4 um apart with the other net's halfway between. An M8 mesh
-of the same pitch lies under them. Stacks join it to M5 straps, which run
-2.7 um apart for each net over the logic and 2.16 um apart over each SRAM,
-and to the tiles' own M5 straps. The chip must connect every M9 strap.
+net's straps 5.4 um apart with the other net's halfway between (78 straps of
+VDD and 79 of VSS in the LEF of run 027). An M8 mesh of the same pitch lies
+under them. Stacks join it to M5 straps, which run 2.7 um apart for each net
+over the logic and 2.16 um apart over each SRAM, and to the tiles' own M5
+straps. The chip must connect every M9 strap.
 
 The drop analysis assumes the bump array that the grid script
 (``flow/top/pdn.tcl``) writes. The bumps stand on a 40 um grid over the
@@ -81,8 +86,8 @@ whole macro, VDD and VSS alternating in a checkerboard that starts with a
 VDD bump at (20, 20) um from the macro's origin, which gives 39 VDD and 38
 VSS bumps on this outline. Each bump has a 16 um pad, which lands on every
 M9 strap of its own net that it covers, and the analysis feeds each such
-strap at a point every micron along the pad, about 2,100 points a net (run
-024). The grid stage writes the pads and the feed points into the top's
+strap at a point every micron along the pad, 2,108 points a net in run
+027. The grid stage writes the pads and the feed points into the top's
 reports (``bumps_VDD.vsrc``, ``bumps_VSS.vsrc`` and ``power_sources.toml``).
 A chip whose bumps sit elsewhere, or further apart, needs a new drop
 analysis.
@@ -95,9 +100,9 @@ share of the 3% to the chip. The drop from the supply to the bump pads
 top of the 3%.
 
 Sign-off's drop check gives each tile its whole power as one current at a
-node in the tile's centre. That node reads 7% to 8% (runs 018 and 024),
-although the tile draws its 55 mA over all its M5 straps. Our own check
-(``make acq_top-ir``) solves the same grid with sign-off's resistances, feed
+node in the tile's centre. That node reads 6.86% on VDD and 7.35% on VSS
+(run 027), although the tile draws its 55 mA over all its M5 straps. Our own
+check (``make acq_top-ir``) solves the same grid with sign-off's resistances, feed
 points and instance powers, and spreads each tile's current over its straps
 by its cells' powers. With each tile at one node instead, it gives sign-off's
 voltages (run 023). On the layout of run 027:
@@ -124,21 +129,22 @@ Clock
 shift. The macro builds its own tree from the ``clk`` pin to its registers
 and to the tiles, so the chip's tree treats the pin as one sink. That sink
 has an insertion delay of its own, which the top's Liberty views give as
-their clock tree paths. At an ideal slew on the pin (run 022):
+their clock tree paths. For a rising edge with an ideal slew on the pin
+(run 027):
 
 ====== =================== ===================
 corner min clock tree, ps  max clock tree, ps
 ====== =================== ===================
-SS     380.2               453.4
-TT     296.7               361.3
-FF     249.6               313.6
+SS     324.8               405.4
+TT     251.4               322.6
+FF     209.6               279.5
 ====== =================== ===================
 
-These views still hold the tile's stock tree. The tile's own trunk of run
-019 took about 50 ps off the whole hierarchy at SS in our clock check, from
-425.4 to 484.9 ps (run 018) to 375.5 to 436.2 ps. No views have been
-written from a layout with the trunk yet, so the table is likely to be about
-that much high for the current design.
+These are about 50 ps below the views of run 022 (380.2 and 453.4 ps at
+SS), which still held the tile's stock tree. Our clock check reads later
+arrivals on the same layout (384.4 to 446.9 ps over the registers at SS),
+because it times with the constraints' late derate and their driving cell on
+``clk``. We have not traced how much of the difference each accounts for.
 
 The chip's tree should reach ``clk`` earlier than the neighbours' registers
 by about the macro's insertion delay, so that the channelizer's and
@@ -150,7 +156,7 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the macro's registers.
 The SDC of each mode names the register nearest that mean as its reference
-pin (``u_code_generator.window[97]`` in run 022).
+pin (``u_code_generator.first_window[135]`` in both modes of run 027).
 
 ============================== ================ ================ ==========================================
 ports                          functional mode  scan shift       note
@@ -170,11 +176,13 @@ Views, because the Liberty arc of ``rst_n`` cannot carry that bound.
 
 The Liberty views' arcs count from the ``clk`` pin, so the chip's timing
 with a propagated clock needs no correction. With an ideal clock, the timer
-moves the macro's registers by the clock tree path, and in run 022 the top's
-SS view then read 50 to 53 ps more setup slack and 27 to 77 ps more hold
-slack at its ports than the macro's own figures, which launch and capture at
-one register with the derates on its clock path. Time the macro with a
-propagated clock, or keep that much margin.
+moves the macro's registers by the clock tree path. In run 022 the top's SS
+view then read 50 to 53 ps more setup slack and 27 to 77 ps more hold slack
+at its ports than the macro's own figures, which launch and capture at one
+register with the derates on its clock path. That comparison was made in
+scratch sessions outside ``make handoff`` and was not repeated on the views
+of run 027, so no current figure exists. Time the macro with a propagated
+clock, or keep at least that much margin.
 
 Scan
 ----
@@ -184,7 +192,9 @@ Scan is full and mux-D, with 16 chains from ``scan_in[c]`` to
 ``c mod 2`` of tile ``c / 2`` and returns to the top's flops. ``scan_en``
 selects shift and is also the test enable of every clock gate. The kit's
 scan flop has only an inverted output, so the data invert at every flop, and
-the patterns must follow each chain's parity. The chain lengths of run 022:
+the patterns must follow each chain's parity. The chain lengths of run 027,
+from the stitch stage's report and our scan shift simulation of the routed
+netlists:
 
 ========================== ========= ========== ========== ======
 chains                     top flops tile chain tile flops total
@@ -196,7 +206,10 @@ chains                     top flops tile chain tile flops total
 
 At 100 MHz one load of a 4,469-flop chain takes 44.7 us. The stitch stage
 writes the flops of every chain in order into
-``build/acq_top/reports/scan_chains.txt``.
+``build/acq_top/reports/scan_chains.txt``. In run 027 the simulation shifted
+512 bits through each of the sixteen chains and saw every one at
+``scan_out``, inverted on the chains of 4,469 flops and not inverted on
+chains 13 and 15.
 
 Reset
 -----
@@ -223,12 +236,12 @@ DRC and LVS must treat them as black boxes.
 The kit's SRAM abstracts break the deck's M4 spacing inside themselves. Each
 signal pin is a 24 nm square at the macro's edge, and where it shares a track
 with an M4 supply row the two stand 24 nm apart, under the deck's 40 nm.
-That gives 712 markers on the die (run 026), and a DRC of the chip will
-report them with any layout that uses these abstracts. The two unused
-read-data pins of each tally SRAM get an M4 stub, so that they do not stand
-alone under the deck's width, and ``make check-sram-edges`` fails on any
-marker at an SRAM's edge in which the top's own M4 takes part (none on the
-layout of run 026).
+Our check finds 712 such gaps on the die (runs 026 and 027), sign-off's DRC
+reports 612 M4.S.2 markers there (run 027), and a DRC of the chip will report
+them with any layout that uses these abstracts. The two unused read-data pins of each
+tally SRAM get an M4 stub, so that they do not stand alone under the deck's
+width, and ``make check-sram-edges`` fails on any marker at an SRAM's edge
+in which the top's own M4 takes part (none on the layout of run 027).
 
 Views
 -----
@@ -254,6 +267,9 @@ Each corner's Liberty view is written in a session of its own, from the
 functional SDC without its driving cells, so that a driving cell on the
 clock port cannot be counted into every arc. In run 022 a view written with
 them came out the same, but the rule stays for other versions of the router.
+The views of run 027 carry the corners SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C), and each of the top's views was written with the
+tile's view of the same corner.
 ASAP7 has one set of extraction rules,
 so one SPEF serves every corner. The SDC of each mode is written from the
 routed layout at SS with the reference register named, so it reads without
@@ -265,32 +281,32 @@ The views are checked against the layouts they came from. The LEF and
 Liberty checks take the level as ``LEVEL=acq_tile`` or ``LEVEL=acq_top``.
 
 ================================ ===================================================== ===============================
-check                            what it compares                                      run 025
+check                            what it compares                                      run 027
 ================================ ===================================================== ===============================
 ``make check-lef``               outline, signal pins with their layer, place and      pass at both levels
                                  edge, supply pins and obstructions, LEF against DEF
 ``make check-lef-pin-order``     the top's LEF pins on the west and south edges        pass
                                  against the pin-order files
-``make check-liberty-ports``     worst setup and hold slack of every port, Liberty     pass at both levels and every
-                                 view against the routed layout, at SS, TT and FF,     corner
-                                 within 1% or 0.5 ps
+``make check-liberty-ports``     worst setup and hold slack of every port, Liberty     tile pass at every corner
+                                 view against the routed layout, at SS, TT and FF,     (at most 0.30 ps), top pass at
+                                 within 1% or 0.5 ps                                   SS and TT, miss at FF
 ================================ ===================================================== ===============================
 
 The ``rst_n`` arc of the top's views counts the macro's own clock insertion
 delay, because a Liberty setup arc to ``clk`` always does. Our bound on
 ``rst_n`` leaves it out, so timed with the view the pin shows about the
-insertion delay more setup slack than the macro was built to (381.6 ps at
-SS, 297.8 ps at TT and 250.3 ps at FF in run 022). The check therefore
-compares ``rst_n`` with the latency counted on both sides, and there the
-view and the layout agree within 0.01 ps at every corner (run 025).
+insertion delay more setup slack than the macro was built to (336.5 ps at SS,
+266.8 ps at TT and 226.8 ps at FF in run 027). The check therefore compares
+``rst_n`` with the latency counted on both sides, and there the view and the
+layout agree within 0.01 ps at every corner (run 027).
 
 The bound that the macro was closed against is one period (694.4 ps) from
 the ``rst_n`` pin to the first synchronizer stage, with the clock latency
 left out, so that a change of ``rst_n`` is seen within one cycle. Inside the
-macro the path takes 187.0 ps of it at SS (172.9 ps to the flop and 14.2 ps
-of setup), 127.3 ps at TT and 97.7 ps at FF (run 025). To keep the whole
+macro the path takes 173.5 ps of it at SS, with the flop's setup time
+included, 118.8 ps at TT and 91.8 ps at FF (run 027). To keep the whole
 path from the chip's reset register within that cycle, the chip's part must
-stay within 507.4 ps at SS, timed without clock latency, for example with a
+stay within 520.9 ps at SS, timed without clock latency, for example with a
 ``set_max_delay -ignore_clock_latency`` of its own to the macro's ``rst_n``
 pin. The view's arc alone would accept a path longer by about the insertion
 delay.
@@ -306,7 +322,8 @@ check, with our own checks standing in (run 027):
 * the static drop at the node where the check puts each tile's whole
   current (6.86% and 7.35%), while every cell and SRAM is within the 2%
   share,
-* the M4 spacing markers inside the SRAM abstracts (612, run 026 and 027).
+* the M4 spacing markers inside the SRAM abstracts (612 in run 027, traced
+  in run 026).
 
 Our own checks also list the clock of the whole hierarchy against our own
 insertion and skew limits (384 to 447 ps, 62.5 ps), the clone report of
