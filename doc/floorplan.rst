@@ -292,17 +292,19 @@ That is 62.5 ps of skew, against our own limits of 347 ps of insertion delay
 and 35 ps of skew, and the miss is listed in signoff/pending. The tiles in
 columns 2 and 3 are clocked about 35 ps after those in columns 0 and 1,
 because the tree builder may spend up to 35 ps of skew where it helps setup.
-In run 019, without that allowance, the eight pins came within 9 ps of each
-other at the tree stage, but the top's registers came about 35 ps later.
-The builder's hops of 100 to 150 um on M4 and M5 cost 60 to 85 ps each, and
-we found no tree that reaches the east tiles much sooner than 200 ps, so with
-the tile's own 204.5 ps (run 027) the hierarchy stays near 400 ps. A spine
-of our own along the centre line, with a tap a column, brought the eight pins
-within 2 ps of each other, but 75 to 120 ps later than the builder's tree, so
-it is not used (run 019). Sign-off measured 374 ps of latency and 40.1 ps of skew over
-the top's own registers in run 027, with the port registers within 15.3 ps
-of their mean. With registers near 410 ps of latency, the 5% derates cost up
-to about 40 ps on every path whose clocks part early in the tree.
+Sign-off measured 374 ps of latency and 40.1 ps of skew over the top's own
+registers in run 027, with the port registers within 15.3 ps of their mean.
+With registers near 410 ps of latency, the 5% derates cost up to about 40 ps
+on every path whose clocks part early in the tree.
+
+The other trees were tried in run 019. Without the skew allowance the eight
+pins came within 9 ps of each other at the tree stage, but the top's
+registers came about 35 ps later. The builder's hops of 100 to 150 um on M4
+and M5 cost 60 to 85 ps each, and we found no tree that reaches the east
+tiles much sooner than 200 ps, so with the tile's own 204.5 ps (run 027) the
+hierarchy stays near 400 ps. A spine of our own along the centre line, with a
+tap a column, brought the eight pins within 2 ps of each other, but 75 to
+120 ps later than the builder's tree, so it is not used.
 
 The 24 SRAMs are taken off the clock net before the tree is built, so that
 the tree builder does not give them a tree of their own. Each is then hung
