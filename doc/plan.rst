@@ -44,8 +44,9 @@ and still keeps pace with back-to-back bursts.
 
 N sets the size. The first syntheses of the tile gave 28,876 cells at N = 32
 (run 001), and 34,009 at N = 38 and 35,758 at N = 40 (run 006), against the
-estimate of 35,000 cells per tile, so N is 40. The tile of the current RTL
-synthesizes to 35,572 cells (run 020).
+estimate of 35,000 cells per tile, so N is 40. On the final layouts the tile
+synthesizes to 35,572 cells and the top to 37,055, against the top's
+estimate of 35,000 (run 027).
 
 Group ``g`` covers phases ``S = min(8N * g, 2048 - 8N)`` to ``S + 8N - 1``.
 The last group is pulled back where ``8N`` does not divide 2,048, so it
@@ -141,8 +142,9 @@ Feed pipeline
 
 The latency from the sample-buffer read address to the accumulator update is
 12 cycles in every tile, against the limit of 13. The spare cycle is kept for
-closure. The netlist simulation of the routed layouts in run 018 measured 12
-cycles in each of the eight tiles. The code window and the pass flags travel
+closure. The netlist simulation of the routed layouts of run 027 measured 12
+cycles in each of the eight tiles (read address at edge 2,099, update at
+edge 2,110). The code window and the pass flags travel
 through matching stages, so the code for sample ``n`` reaches every tile in
 the same cycle as the sample.
 
@@ -309,7 +311,8 @@ The search time, from the cycle its bank becomes full and the engine is idle
 to the acceptance of its last record with hof_ready held high, is
 ``B * G * 384`` plus about ``N/2 + 9N + 2,100`` cycles of preload, read-out,
 tally pipeline and scan, about 174,500 cycles at N = 40 and B = 64. The
-testbench's workload measured 174,531 cycles on the current RTL (run 020).
+testbench's workload measured 174,531 cycles in both levels' sign-off runs of
+run 027.
 The specification's limit is one preamble time, 524,288 cycles.
 
 Reset
@@ -379,8 +382,9 @@ of about 1:2 (taller than wide), with its pins on the south edge. Its outline
 is derived from the synthesized cell area. The estimate of 35,000 cells at
 about 0.13 um2 each is 4,550 um2 of cells, so at 68% the core is about 58 um
 wide and 116 um tall. The floorplan stage replaces it with the figure from
-each synthesis and records the outline in its run. The tile of the current
-RTL is 65.664 um by 129.600 um (run 020).
+each synthesis and records the outline in its run. The final tile is
+65.664 um by 129.600 um, at 67.7% starting utilization and an aspect of 2.01
+(run 027).
 
 The top routes signals on M1 to M7 and carries power on M8 and M9. The wide
 interfaces sit on the west edge in the channelizer's and the tracking block's
@@ -407,9 +411,12 @@ the SRAMs' abstract views, are estimates. The top's drop is judged with each
 tile's power from the tile's own run, fed from the pads of a 40 um bump
 array. Every M9 strap that a pad covers is fed at a point every micron along
 the pad. Sign-off's check puts each tile's whole current at one node in the
-tile's centre, where it reads about 7% (run 024), although the tile draws
-that current over all its M5 straps. We therefore also run our own check,
-which spreads each tile's current over its straps by its cells' powers.
+tile's centre, where it reads 6.86% on VDD and 7.35% on VSS (run 027),
+although the tile draws that current over all its M5 straps. We therefore
+also run our own check, which spreads each tile's current over its straps by
+its cells' powers. On the final layout it reads 1.86% on VDD and 1.64% on
+VSS at the top's cells, and sign-off's check reads 0.45% in the tile
+(run 027).
 
 Unit interfaces inside the top
 ------------------------------
