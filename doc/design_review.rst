@@ -29,7 +29,7 @@ the specification, and each finding names the test or run that covers it.
      - serious
      - The 10 um spine has 156 M6 tracks for about 1,360 bus wires.
      - Buses run on M6 over the tile rows and drop on M7 into the spine.
-     - Top global route with its congestion map: 513 tracks of overflow in the spine's mouth, then 7 with the buses over the tile rows (run 009), 4 on the routed top of run 018, which routed with no violation, and none once column 0's stage A box was kept to the spine's height (run 024).
+     - Top global route with its congestion map. The spine's mouth overflowed by 513 tracks, then by 7 with the buses over the tile rows (run 009), and by 4 on the routed top of run 018. Since column 0's stage A box was kept to the spine's height there has been no overflow (runs 024 and 027), and the final layout's fullest layer is M3 at 16.5% (run 027).
    * - R4
      - serious
      - At N = 17 group 1 starts on SRAM 2, which the lane select cannot form.
@@ -49,12 +49,12 @@ the specification, and each finding names the test or run that covers it.
      - moderate
      - The SRAM field draws 5.7 W/mm2 and the tiles half the power, which the top's drop must include.
      - The grid over the SRAMs is sized for it, and the top's drop uses each tile's own power.
-     - Sign-off's drop check of the routed top with each tile's 38.4 mW and the SRAM estimates: on the grid of run 018, 2.0% to 2.3% at the SRAMs, 2.4% on VDD beside the tally SRAMs and 7.4% at the tiles, where the check puts each tile's current at one node. Our own check with each tile's current on its straps read 2.40% on VDD and 3.00% on VSS on that grid (run 023). In run 024, on the new grid with the SRAM straps 1.08 um apart (2.16 um now) and without tile power, sign-off's check read 1.65% on VDD and 1.54% on VSS. Open.
+     - Drop of the routed top with each tile's own power and the SRAM estimates. On the grid of run 018 sign-off's check read 2.0% to 2.3% at the SRAMs and 2.4% on VDD beside the tally SRAMs, and our own check with each tile's current on its straps read 2.40% on VDD and 3.00% on VSS (run 023). On the final grid, with each tile's 38.8 mW, our own check reads 1.86% on VDD and 1.64% on VSS at the cells and 1.90% and 1.58% at the SRAMs, within the top's 2% (run 027). Sign-off's check agrees at the cells and SRAMs but reads 6.86% and 7.35% at the node where it puts each tile's whole current, which signoff/pending lists as a fault of the check.
    * - R8
      - minor
      - 4,550 um2 of cells in a 60 x 120 um tile is 63%, not 68%.
      - The tile outline is derived from the synthesized area.
-     - Floorplan check in CI (utilization and aspect).
+     - Floorplan check in CI (utilization and aspect). The final tile starts at 67.7% with an aspect of 2.01 (run 027).
    * - S1
      - serious
      - A START during a capture either strands the first bank or loses its tag.
@@ -99,6 +99,6 @@ values now come from ``always_comb`` blocks and the tile's read-out is padded
 with zeros, but the ports, registers, cycle behaviour and latency are as
 before. The new synthesized netlists of both levels were proved equal to the
 old RTL wherever it gave a value. The tile's own clock
-trunk (run 019), the top's new grid and feed points (run 024) and the M4
-stubs on unused SRAM outputs (run 026) change how the layout meets the plan,
-not the plan.
+trunk (run 019), the top's new grid and feed points (run 024), the M4 stubs
+on unused SRAM outputs (run 026) and the M4 obstructions over their ends
+(run 027) change how the layout meets the plan, not the plan.
