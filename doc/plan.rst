@@ -143,8 +143,7 @@ Feed pipeline
 The latency from the sample-buffer read address to the accumulator update is
 12 cycles in every tile, against the limit of 13. The spare cycle is kept for
 closure. The netlist simulation of the routed layouts of run 027 measured 12
-cycles in each of the eight tiles (read address at edge 2,099, update at
-edge 2,110). The code window and the pass flags travel
+cycles in each of the eight tiles. The code window and the pass flags travel
 through matching stages, so the code for sample ``n`` reaches every tile in
 the same cycle as the sample.
 
