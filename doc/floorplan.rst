@@ -36,8 +36,8 @@ The core is 426.38 um by 268.92 um and the die 430.70 um by 273.24 um, with
 2.16 um between core and die on every side. The height is two tiles and the
 spine (2 x 129.60 + 9.72). The spine takes the largest whole number of row
 pairs under 10 um, because the specification holds every channel between
-tiles to 10 um at most. The tile columns are spaced on the 0.432 um grid, rounded down, which leaves 9.94 um
-between them.
+tiles to 10 um at most. The tile columns are spaced on the 0.432 um grid,
+rounded down, which leaves 9.94 um between them.
 
 The feeder strip is at least 30 um wide, enough for stage A at the west end of
 the spine and for the 16 lane pipelines next to it. The stage widens it only
@@ -48,7 +48,7 @@ the 0.432 um grid and the tile columns are placed from the east edge, so the
 0.43 um of rounding falls to the feeder strip. The macros take 72% of the
 core, so the logic is sparse. The synthesized cells fill 16.5% of the
 32,538 um2 left around the macros, and the 48,718 placed cells (7,458 um2)
-23% (run 027).
+fill 23% (run 027).
 
 SRAM field
 ----------
