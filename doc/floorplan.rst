@@ -306,6 +306,16 @@ hierarchy stays near 400 ps. A spine of our own along the centre line, with a
 tap a column, brought the eight pins within 2 ps of each other, but 75 to
 120 ps later than the builder's tree, so it is not used.
 
+Run 029 looked at the limit itself on the layout of run 027. The tree
+reaches the pins of columns 0 and 1 about 190 ps after the clock port and
+those of columns 2 and 3 about 224 ps after it, and the tile's registers sit
+194 to 220 ps behind its pin, so a tile register meets 347 ps only if its
+pin is reached within about 127 ps. No tree of runs 019 and 029 came near
+that, including a chain of BUFx24 along the spine, because a BUFx24 costs
+42 to 47 ps at SS and the last tile column is 396 um from the clock port.
+The insertion limit therefore cannot be met with this floorplan, and the
+flow keeps the builder's tree.
+
 The 24 SRAMs are taken off the clock net before the tree is built, so that
 the tree builder does not give them a tree of their own. Each is then hung
 on the register tree next to the leaf that clocks most of the registers
