@@ -376,10 +376,11 @@ routes the touched nets again. In run 027 the ECO left +26.2 ps of setup and
 Every unused tally SRAM output stub has an M4 obstruction over its
 end-of-line zone, so that no wire of another net ends within the deck's
 spacing of it. The router's own report of run 027 still ends with 32 M4
-markers (16 end-of-line and 16 shorts) between wires at the tally SRAMs'
-pins and those obstructions, at y = 18.0 to 18.6 um. Sign-off's routing
-check of the same layout read no violation, and its DRC found no marker
-beyond the SRAM abstracts' own gaps.
+markers (16 end-of-line and 16 shorts), each between one stub and its own
+obstruction, which abuts the stub's end at y = 18.0 to 18.6 um. The
+obstruction is no metal and is not drawn in the GDS. Sign-off's routing
+check of the same layout read no violation, and its DRC has no marker at
+the stubs, only the SRAM abstracts' own gaps 0.5 um below them.
 
 The final stage writes the DEF, the netlist, the SPEF and an abstract LEF,
 and the GDS is merged from the kit's cell layouts and the tile's own GDS.
