@@ -249,12 +249,20 @@ dict for {source insts} $cloned {
         set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
     }
 
+    # The kept copy's scan successor can be another copy of its own set,
+    # whose pins go with it below, so loads on the removed copies are dropped.
     set keep {}
     foreach inst $insts {
         foreach load [dict get $copy_loads $inst] {
             lassign $load term parity
-            set scan [expr {![string match *BTerm* $term] && [[$term getMTerm] getName] eq "SI"}]
             $term disconnect
+            if {[string match *BTerm* $term]} {
+                lappend keep $load
+                continue
+            }
+            set load_inst [$term getInst]
+            if {$load_inst ne $kept && $load_inst in $insts} continue
+            set scan [expr {[[$term getMTerm] getName] eq "SI"}]
             if {$inst eq $kept || !$scan} { lappend keep $load }
         }
     }
