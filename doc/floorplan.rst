@@ -348,14 +348,16 @@ top, stage A flags        4 sets of 4             +213.6 ps +174.2 ps +144.7 ps
 top, stage B sample       128 sets of 8           +162.1 ps +66.9 ps  -228.5 ps
 top, stage B code         56 sets of 2            +325.7 ps +231.3 ps +20.7 ps
 top, stage B flags        4 sets of 8             +125.1 ps +109.2 ps -47.8 ps
+tile, input sample        128 sets of 5           +9.8 ps   +12.5 ps  -828.2 ps
 tile, input code          39 sets of 2 to 3       +13.3 ps  +12.5 ps  -2358.2 ps
 tile, dump enable         1 set of 40             +223.0 ps +162.9 ps -24616.4 ps
 ========================= ======================= ========= ========= =========
 
 The merged figures of the tile are far below zero because one register then
-drives thousands of loads with no repair. The tile's input sample set could
-not be merged in run 027: the scratch session stopped on a pin it had
-already disconnected, and that set stays unreported (signoff/pending).
+drives thousands of loads with no repair. The tile's input sample set was
+measured on the same layout in run 028. Its kept copy can drive the scan
+input of another copy of the same set, so the merge drops every load on a
+copy that it removes.
 
 Routing and the final layout
 ----------------------------

@@ -292,6 +292,12 @@ check                            what it compares                               
                                  within 1% or 0.5 ps                                   SS and TT, miss at FF
 ================================ ===================================================== ===============================
 
+The clock-to-output arcs of the views are slightly late for setup, because
+the router's model writer keeps fewer load and clock-slew points than it
+timed and raises each late table by the largest interpolation shortfall at
+the points it left out. At the top's outputs that is 0.26 to 0.64 ps at FF
+and up to 0.98 ps at SS, and the early arcs are not raised (run 028).
+
 The ``rst_n`` arc of the top's views counts the macro's own clock insertion
 delay, because a Liberty setup arc to ``clk`` always does. Our bound on
 ``rst_n`` leaves it out, so timed with the view the pin shows about the
@@ -326,9 +332,9 @@ check, with our own checks standing in (run 027):
   in run 026).
 
 Our own checks also list the clock of the whole hierarchy against our own
-insertion and skew limits (384 to 447 ps, 62.5 ps), the clone report of
-the tile's input sample set, the top's Liberty view 0.6 ps off at three scan
-outputs at FF, and the testbench's run time near its 40 s budget.
+insertion and skew limits (384 to 447 ps, 62.5 ps), the top's Liberty view
+0.6 ps off at three scan outputs at FF, and the testbench's run time near
+its 40 s budget.
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.
