@@ -23,12 +23,18 @@ signoff-checks:
 	    "check-clones LEVEL=acq_tile" "check-clones LEVEL=acq_top" check-sram-edges acq_top-ir; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target $(ROUTED_INPUTS) || status=1; done; exit $$status
 
+# The top's run writes its figures to runs/signoff.csv, whose record check
+# it then leaves out; the tile's run keeps that check against its recorded
+# figures.
+RECORD_LEVELS ?= acq_top
+
 # Whole sign-off of each level, one at a time and the tile first, because
 # the top's levels check needs the tile's own run. A failure is reported and
 # the remaining runs and checks still go ahead.
 signoff: signoff-build
 	@status=0; for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; done; \
+	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level \
+	        $(if $(RECORD_LEVELS),$$(case " $(RECORD_LEVELS) " in *" $$level "*) echo --record;; esac)) || status=1; done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: every level and check passed"; \
 	else echo "make signoff: FAIL, see the lines above"; fi; exit $$status
