@@ -54,8 +54,14 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
 handoff-views: $(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level)))
 
-# Views, then their checks
-handoff: handoff-views
+# Layouts, views, then their checks
+# Each step is a make call of its own, because the tile's routed views and
+# the top that reads them exist only once the tile's final layout does. In
+# one call from a clean checkout, the top was built on the tile's placed
+# views and came out different from the signed-off layout.
+handoff:
+	@$(MAKE) --no-print-directory signoff-build
+	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory check-handoff
 
 # Checks of the views
