@@ -246,9 +246,13 @@ in which the top's own M4 takes part (none on the layout of run 027).
 Views
 -----
 
-``make handoff`` builds every view of both levels from their final layouts
-into ``build/handoff/acq_top/`` and ``build/handoff/acq_tile/``, and then
-checks them. Nothing built is committed. ``make signoff`` builds both
+``make handoff`` builds both layouts as ``make signoff`` does, writes every
+view of both levels from them into ``build/handoff/acq_top/`` and
+``build/handoff/acq_tile/``, and then checks them. The targets in the table
+below build single views in a build where the tile is already routed. From
+a clean checkout, a single call of ``make acq_top-final`` builds the top on
+the tile's placed views, so use ``make handoff`` or ``make signoff-build``
+first. Nothing built is committed. ``make signoff`` builds both
 layouts and the tile's views but not the top's, so the views of a signed-off
 layout come from ``make handoff`` on the same build.
 
