@@ -335,10 +335,13 @@ check, with our own checks standing in (run 027):
 * the M4 spacing markers inside the SRAM abstracts (612 in run 027, traced
   in run 026).
 
-Our own checks also list the clock of the whole hierarchy against our own
-insertion and skew limits (384 to 447 ps, 62.5 ps), the top's Liberty view
-0.6 ps off at three scan outputs at FF, and the testbench's run time near
-its 40 s budget.
+Run 031 repeated both whole runs from a clean checkout on identical layouts
+with the same verdicts. Our own checks also list the clock of the whole
+hierarchy against our own insertion and skew limits (384 to 447 ps,
+62.5 ps, which this floorplan cannot meet, run 029), the top's Liberty view
+0.6 ps late at three scan outputs at FF (run 028), the router's own markers
+at the unused SRAM output stubs, and the testbench's run time, which nears
+its 40 s budget on a busy machine.
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.
