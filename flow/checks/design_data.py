@@ -154,6 +154,7 @@ class Macro:
         self.size = None
         self.cell_class = None
         self.directions = {}     # pin -> input, output or inout
+        self.clock_pins = set()
         self.signal_boxes = []   # rectangles of signal pins, um
 
 
@@ -182,6 +183,8 @@ def read_lef(paths):
                     macro.directions[pin] = words[1].lower()
                 elif pin and words[0] == "USE":
                     use_signal = words[1] not in ("POWER", "GROUND")
+                    if words[1] == "CLOCK":
+                        macro.clock_pins.add(pin)
                 elif pin and use_signal and words[0] == "RECT":
                     macro.signal_boxes.append(tuple(float(value) for value in words[1:5]))
                 elif words[0] == "END" and words[1:2] == [pin]:
