@@ -42,7 +42,7 @@ check_lefs = $(CELL_LEFS) $(if $(filter acq_top,$(1)),$(SRAM_LEFS) $(CHECK_TILE_
 check_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" REPORTS=$(CHECKS)/$(1)/reports PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: checks check-placed check-floorplan check-pin-order check-slvt check-clock check-flat-timing check-scan check-reset-x check-latency \
-    check-clones check-sram-edges
+    check-clones check-sram-edges power-breakdown
 
 # Run-time copies of the kit's cell models, one set per flavour
 $(CELL_MODELS): flow/checks/cell_models.py
@@ -150,3 +150,23 @@ checks:
 CHECK_GDS_acq_top ?= build/acq_top/final.gds
 check-sram-edges:
 	python3 flow/checks/sram_edge_drc.py --gds $(CHECK_GDS_acq_top) --cells fakeram_256x64 fakeram7_256x32
+
+# Power by cell group, register unit and register activity, from a level's
+# sign-off run and the layout that run read. The top counts each tile with
+# the tile's own run, and its hierarchy table needs the tile's breakdown.
+POWER_SIGNOFF_acq_tile ?= build/signoff/acq_tile
+POWER_SIGNOFF_acq_top ?= build/signoff/acq_top
+POWER_BLOCKS_acq_top = --block acq_tile=$(POWER_SIGNOFF_acq_tile)/report.json \
+    --block-breakdown acq_tile=$(CHECKS)/power/acq_tile.json
+
+$(CHECKS)/power/acq_top.json: $(CHECKS)/power/acq_tile.json
+
+$(CHECKS)/power/%.json: FORCE
+	@mkdir -p $(@D)
+	python3 flow/checks/power_breakdown.py --level $* \
+	    --instances $(POWER_SIGNOFF_$*)/power/instances.tsv --activity $(POWER_SIGNOFF_$*)/activity/activity.tcl \
+	    --report $(POWER_SIGNOFF_$*)/report.json --def $(POWER_SIGNOFF_$*)/layout/final.def \
+	    --lef $(call check_lefs,$*) --estimates $(wildcard signoff/$*.limits.toml signoff/$*.toml) \
+	    $(POWER_BLOCKS_$*) --out $(basename $@)
+
+power-breakdown: $(CHECKS)/power/$(LEVEL).json
