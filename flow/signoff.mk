@@ -23,10 +23,10 @@ signoff-checks:
 	    "check-clones LEVEL=acq_tile" "check-clones LEVEL=acq_top" check-sram-edges acq_top-ir; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target $(ROUTED_INPUTS) || status=1; done; exit $$status
 
-# The top's run writes its figures to runs/signoff.csv, whose record check
-# it then leaves out; the tile's run keeps that check against its recorded
-# figures.
-RECORD_LEVELS ?= acq_top
+# Both levels' runs write their figures to runs/signoff.csv and leave their
+# record check out, as a release run does. Later runs of the tile are then
+# checked against the figures of its own release, like those of the top.
+RECORD_LEVELS ?= acq_tile acq_top
 
 # Whole sign-off of each level, one at a time and the tile first, because
 # the top's levels check needs the tile's own run. A failure is reported and
