@@ -99,6 +99,15 @@ share of the 3% to the chip. The drop from the supply to the bump pads
 (package, bumps and any redistribution layer) is the chip's own budget, on
 top of the 3%.
 
+Sign-off's power figure of the top, 538.07 mW at the workload (run 031),
+counts the SRAMs from two sources. Each SRAM first gets the power of its
+Liberty model, which is almost all clock energy, about 4.06 mW for each
+fakeram_256x64 and 4.0 mW for each fakeram7_256x32 in the run's instance
+file. Sign-off then adds the specification's estimates of 4 mW and 2 mW per
+SRAM on top of it. So the 24 SRAMs make about 177 mW of the 538.07 mW, where
+the estimates alone would give 80 mW. This errs high for power and for the
+drop computed from it, and we leave it as it is.
+
 Sign-off's drop check gives each tile its whole power as one current at a
 node in the tile's centre. That node reads 6.86% on VDD and 7.35% on VSS
 (run 027), although the tile draws its 55 mA over all its M5 straps. Our own
