@@ -1,5 +1,5 @@
 # Worst setup slack through one group of cloned registers, as built and with
-# each set of copies merged back into one unbuffered register
+# each set of copies merged back into one register and repaired
 
 proc fail {message} {
     puts "FAIL: $message"
@@ -133,20 +133,32 @@ set tree_built [expr {[llength [lmap term [$clock_net getITerms] \
 set ::clock_tree_built $tree_built
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal [dict get {acq_tile M2-M5 acq_top M2-M7} $level] -clock M4-M5
+set_wire_rc -clock -layers {M4 M5}
 if {$tree_built} { set_propagated_clock [all_clocks] }
 
 # Paths into a copy end at its D pin and paths out of it start at its QN,
 # so the worse of the two slacks is that of every path through it.
-proc worst_through {insts} {
+proc worst_through {insts {pins {D QN}}} {
     set worst {}
     foreach inst $insts {
-        foreach pin {D QN} {
+        foreach pin $pins {
             set slack [get_property [get_pins "[$inst getName]/$pin"] slack_max]
             if {[string is double -strict $slack] && abs($slack) < 1e6} { lappend worst $slack }
         }
     }
     if {![llength $worst]} { fail "$::label: no timed path through the copies" }
     tcl::mathfunc::min {*}$worst
+}
+
+proc cell_area {block} {
+    set area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    expr {$area / pow([$block getDbUnitsPerMicron], 2)}
 }
 
 set figures {}
@@ -159,6 +171,7 @@ if {$spef ne ""} {
 }
 estimate_parasitics -placement
 lappend figures "estimated" [worst_through $flops]
+set built_area [cell_area $block]
 
 # Loads of a copy, through the buffers and inverters after it
 proc loads {net parity} {
@@ -300,18 +313,113 @@ dict for {source insts} $cloned {
     }
 }
 
+# Repair of the merged sets
+# The merged sets are repaired as the clock tree stage repairs any placed
+# net, with its cell lists and the tree as built. The fillers come out
+# first, or legalizing and repair find no free site.
+remove_fillers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* HB*_ASAP7_75t_L}
+
+# Kept nets
+# At the top the nets that the flow keeps stay kept, but for those of the
+# merged registers, which would otherwise be left unbuffered.
+if {$level eq "acq_top"} {
+    source flow/top/kept_nets.tcl
+}
+set merged_nets {}
+foreach kept $merged_flops {
+    set net [[$kept findITerm QN] getNet]
+    lappend merged_nets $net
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [string match clone_merge_inverter_* [$inst getName]]} {
+            lappend merged_nets [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+foreach net $merged_nets {
+    unset_dont_touch [get_nets [$net getName]]
+}
+
+detailed_placement
 estimate_parasitics -placement
-lappend figures "merged" [worst_through $merged_flops]
+set unrepaired [worst_through $merged_flops]
+
+if {[catch {
+    repair_design
+    repair_timing -setup
+    detailed_placement
+    check_placement
+} message]} {
+    fail "$label: the merged sets were not repaired: $message"
+}
+estimate_parasitics -placement
+lappend figures "repaired" [worst_through $merged_flops]
+set area_change [expr {[cell_area $block] - $built_area}]
+
+# Limits on the repaired nets
+# A merged register's nets must meet the slew, load and fanout limits after
+# repair, or their slack is read off the ends of the cell tables. The pins
+# are those from each kept register through the buffers and inverters after
+# it to its loads.
+set cone {}
+foreach kept $merged_flops {
+    dict set cone "[plain $kept]/QN" 1
+    lassign [loads [[$kept findITerm QN] getNet] 0] found passed
+    foreach cell $passed {
+        foreach term [$cell getITerms] {
+            if {[$term isInputSignal] || [$term isOutputSignal]} {
+                dict set cone "[plain $cell]/[[$term getMTerm] getName]" 1
+            }
+        }
+    }
+    foreach load $found {
+        set term [lindex $load 0]
+        if {![string match *BTerm* $term]} {
+            dict set cone "[plain [$term getInst]]/[[$term getMTerm] getName]" 1
+        }
+    }
+}
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set broken {}
+foreach line [split $limits "\n"] {
+    if {[regexp {^\s*(\S+)\s.*VIOLATED} $line -> pin] && [dict exists $cone $pin]} { lappend broken $pin }
+}
+puts "repaired nets: [dict size $cone] pins, [llength $broken] of them over a slew, load or fanout limit"
+if {[llength $broken]} {
+    fail "$label: [llength $broken] pins of the repaired sets over a slew, load or fanout limit, such as [lrange $broken 0 4]"
+}
+
+# Each set alone, and the worst path through the worst set
+set meeting 0
+set worst_flop ""
+set worst_slack inf
+foreach kept $merged_flops {
+    set slack [worst_through [list $kept]]
+    if {$slack >= 0} { incr meeting }
+    if {$slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_flop $kept
+    }
+}
+puts [format "merged and not repaired: %+.1f ps" $unrepaired]
+puts [format "merged and repaired: %+.1f ps into the registers, %+.1f ps out of them" \
+    [worst_through $merged_flops D] [worst_through $merged_flops QN]]
+puts "worst repaired set: [plain $worst_flop]"
+foreach pin {D QN} {
+    report_checks -path_delay max -through [get_pins "[$worst_flop getName]/$pin"] \
+        -fields {slew cap fanout} -digits 1
+}
 
 # Result
 # The copies pass when every path through them meets setup as built. The
-# merged figure is the slack that one register would have without its
-# copies and buffers, and it has no limit.
+# repaired figure is the slack that one register per set would have after
+# the flow's own repair, and it has no limit.
 set built [lindex $figures 1]
 set verdict [expr {$built >= 0 ? "pass" : "MISS"}]
 set shape [expr {[llength $sizes] == 1 ? $sizes : "[lindex $sizes 0] to [lindex $sizes end]"}]
-puts [format "clones %s %-16s %4d %s of %s copies, %d registers; worst setup slack %s; merged: %d loads on %d registers, %d copies removed  %s" \
+puts [format "clones %s %-16s %4d %s of %s copies, %d registers; worst setup slack %s; merged: %d loads on %d registers, %d copies removed, cell area %+.1f um2 after repair, %d of %d sets meet setup as one register  %s" \
     $level $label [dict size $cloned] [expr {[dict size $cloned] == 1 ? "set" : "sets"}] $shape [llength $flops] \
     [join [lmap {source slack} $figures { format "%s %+.1f ps" $source $slack }] ", "] \
-    $moved [llength $merged_flops] $removed $verdict]
+    $moved [llength $merged_flops] $removed $area_change $meeting [llength $merged_flops] $verdict]
 exit [expr {$verdict eq "pass" ? 0 : 1}]
