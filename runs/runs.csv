@@ -47,3 +47,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 030,acq_top,CI routed checks on a clean clone (CI PASS in 52.0 minutes),26.0,0.0,6.2,0,0,,44fdf7f
 031,acq_tile,make signoff from a clean checkout (whole sign-off passes; layout identical to run 027),16.2,0.0,7.5,,0,6320,1a4a1bf
 031,acq_top,make signoff from a clean checkout (whole sign-off open on the check's tile nodes and SRAM abstract gaps; layout identical to run 027),26.0,0.0,6.2,0,612,7458,1a4a1bf
+034,acq_tile,cloned sets on the routed layout of run 031 (each merged set repaired; all 168 sets meet setup as one register),9.8,,,,,,ef3f7cd
+034,acq_top,cloned sets on the routed layout of run 031 (each merged set repaired; all 344 sets meet setup as one register),125.1,,,,,,ef3f7cd
