@@ -42,7 +42,7 @@ check_lefs = $(CELL_LEFS) $(if $(filter acq_top,$(1)),$(SRAM_LEFS) $(CHECK_TILE_
 check_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" REPORTS=$(CHECKS)/$(1)/reports PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: checks check-placed check-floorplan check-pin-order check-slvt check-clock check-flat-timing check-scan check-reset-x check-latency \
-    check-clones check-sram-edges power-breakdown
+    check-clones check-sram-edges power-breakdown power-estimate
 
 # Run-time copies of the kit's cell models, one set per flavour
 $(CELL_MODELS): flow/checks/cell_models.py
@@ -170,3 +170,20 @@ $(CHECKS)/power/%.json: FORCE
 	    $(POWER_BLOCKS_$*) --out $(basename $@)
 
 power-breakdown: $(CHECKS)/power/$(LEVEL).json
+
+# Power of a layout at the workload's activity, for judging a change at
+# placement or after the tree. The activity is that of an earlier sign-off
+# run of the level, so only layouts that keep its gate names compare well.
+POWER_ACTIVITY ?= $(POWER_SIGNOFF_$(LEVEL))/activity/activity.tcl
+POWER_DEF ?= $(call latest_def,$(LEVEL))
+POWER_SPEF ?= $(if $(filter %final.def,$(POWER_DEF)),$(basename $(POWER_DEF)).spef)
+power_libs_acq_tile = $(TT_LIBS)
+power_libs_acq_top = $(TT_LIBS) $(MACRO_LIBS_acq_top)
+
+power-estimate:
+	@mkdir -p $(CHECKS)/power
+	@test -f $(POWER_ACTIVITY) || { echo "FAIL: no activity file $(POWER_ACTIVITY)"; exit 1; }
+	@$(call layout_env,$(LEVEL)) LIBS="$(power_libs_$(LEVEL))" IN=$(POWER_DEF) SPEF=$(POWER_SPEF) \
+	    ACTIVITY=$(POWER_ACTIVITY) $(PNR) flow/power_estimate.tcl > $(CHECKS)/power/$(LEVEL)_estimate.log 2>&1 \
+	    || { echo "FAIL: see $(CHECKS)/power/$(LEVEL)_estimate.log"; exit 1; }
+	@grep '^power:' $(CHECKS)/power/$(LEVEL)_estimate.log
