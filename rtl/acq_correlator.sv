@@ -31,24 +31,30 @@ module acq_correlator (
     end
   end
 
-  // Quad sums (edge 10)
-  logic [5:0] quad_i_next [4];
-  logic [5:0] quad_q_next [4];
+  // Quad sums
   logic [5:0] quad_i [4];
   logic [5:0] quad_q [4];
 
   always_comb begin
     for (int quad = 0; quad < 4; quad++) begin
-      quad_i_next[quad] = term_i[4*quad] + term_i[4*quad+1] + term_i[4*quad+2] + term_i[4*quad+3]
-                        + 6'(code[4*quad]) + 6'(code[4*quad+1]) + 6'(code[4*quad+2]) + 6'(code[4*quad+3]);
-      quad_q_next[quad] = term_q[4*quad] + term_q[4*quad+1] + term_q[4*quad+2] + term_q[4*quad+3]
-                        + 6'(code[4*quad]) + 6'(code[4*quad+1]) + 6'(code[4*quad+2]) + 6'(code[4*quad+3]);
+      quad_i[quad] = term_i[4*quad] + term_i[4*quad+1] + term_i[4*quad+2] + term_i[4*quad+3]
+                   + 6'(code[4*quad]) + 6'(code[4*quad+1]) + 6'(code[4*quad+2]) + 6'(code[4*quad+3]);
+      quad_q[quad] = term_q[4*quad] + term_q[4*quad+1] + term_q[4*quad+2] + term_q[4*quad+3]
+                   + 6'(code[4*quad]) + 6'(code[4*quad+1]) + 6'(code[4*quad+2]) + 6'(code[4*quad+3]);
     end
   end
 
+  // Half sums (edge 10)
+  // Two sign-extended quads always fit in seven bits, so the pipeline keeps
+  // 28 bits here where four quads took 48.
+  logic [6:0] half_i [2];
+  logic [6:0] half_q [2];
+
   always_ff @(posedge despread_clk) begin
-    quad_i <= quad_i_next;
-    quad_q <= quad_q_next;
+    for (int half = 0; half < 2; half++) begin
+      half_i[half] <= {quad_i[2*half][5], quad_i[2*half]} + {quad_i[2*half+1][5], quad_i[2*half+1]};
+      half_q[half] <= {quad_q[2*half][5], quad_q[2*half]} + {quad_q[2*half+1][5], quad_q[2*half+1]};
+    end
   end
 
   // Lane sum (edge 11)
@@ -56,10 +62,8 @@ module acq_correlator (
   logic [7:0] sum_q;
 
   always_ff @(posedge tree_clk) begin
-    sum_i <= {{2{quad_i[0][5]}}, quad_i[0]} + {{2{quad_i[1][5]}}, quad_i[1]}
-           + {{2{quad_i[2][5]}}, quad_i[2]} + {{2{quad_i[3][5]}}, quad_i[3]};
-    sum_q <= {{2{quad_q[0][5]}}, quad_q[0]} + {{2{quad_q[1][5]}}, quad_q[1]}
-           + {{2{quad_q[2][5]}}, quad_q[2]} + {{2{quad_q[3][5]}}, quad_q[3]};
+    sum_i <= {half_i[0][6], half_i[0]} + {half_i[1][6], half_i[1]};
+    sum_q <= {half_q[0][6], half_q[0]} + {half_q[1][6], half_q[1]};
   end
 
   // Dump enable copy
