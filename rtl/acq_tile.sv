@@ -1,6 +1,6 @@
 // Correlator tile: CORRELATORS correlators at adjacent half-chip phases, one
 // shared squarer, the noncoherent sums and a result buffer. Every input is
-// registered at the ports, the wide ones once per group of eight correlators.
+// registered at the ports, the code once per group of eight correlators.
 // A sample on the ports in cycle c reaches the accumulators at the edge that
 // ends cycle c + 3, and after each dump the squarer walks the correlators in
 // order while the next segment accumulates.
@@ -130,8 +130,16 @@ module acq_tile #(
   assign dump_enable = tree_dump | walking | reset_active;
   assign dump_next = despread_dump | ~reset_n;
 
+  // Sample register
+  // One register feeds every correlator: the placed tile meets timing from
+  // it, and each copy more costs 128 registers clocked every cycle.
+  logic [127:0] in_sample;
+
+  always_ff @(posedge clk) begin
+    in_sample <= bc_sample;
+  end
+
   // Correlator groups
-  (* keep *) logic [127:0] bc_sample_clone [GROUPS];
   logic despread_clk [GROUPS];
   logic tree_clk [GROUPS];
   logic accumulate_clk [GROUPS];
@@ -148,7 +156,6 @@ module acq_tile #(
     (* keep *) logic [SIZE+14:0] bc_code_clone;
 
     always_ff @(posedge clk) begin
-      bc_sample_clone[group] <= bc_sample;
       bc_code_clone <= bc_code[CODE_LOW +: SIZE + 15];
     end
 
@@ -199,7 +206,7 @@ module acq_tile #(
       .accumulate_clk (accumulate_clk[index / GROUP_SIZE]),
       .dump_clk       (dump_clk[index / GROUP_SIZE]),
       .dump_next      (dump_next),
-      .sample         (bc_sample_clone[index / GROUP_SIZE]),
+      .sample         (in_sample),
       .code           (correlator_code[index]),
       .dump_in        (dump_chain[index+1]),
       .dump_out       (dump_chain[index])

@@ -25,7 +25,6 @@ set level [$block getName]
 # code chip held by two columns or two correlator groups forms one set.
 set groups {
     acq_tile {
-        sample {{tile input sample} {^bc_sample_clone\[}}
         code {{tile input code} {^g_group\[\d+\]\.bc_code_clone\[}}
         dump {{dump enable} {^g_correlator\[\d+\]\.u_correlator\.dump_clone\$}}
     }
