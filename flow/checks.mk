@@ -121,7 +121,7 @@ check-latency: $(CELL_MODELS) $(CHECK_NETLIST_acq_top) $(CHECK_NETLIST_acq_tile)
 
 # Worst setup slack through each group of cloned registers, as built and
 # merged into one register, at SS in functional mode, one session a group
-CLONE_GROUPS_acq_tile := code dump
+CLONE_GROUPS_acq_tile := dump
 CLONE_GROUPS_acq_top := a_sample a_code a_flags b_sample b_code b_flags
 CLONE_LIBS_acq_top := $(SRAM_LIBS) $(CHECK_TILE_LIB)
 

@@ -1,6 +1,6 @@
 // Correlator tile: CORRELATORS correlators at adjacent half-chip phases, one
 // shared squarer, the noncoherent sums and a result buffer. Every input is
-// registered at the ports, the code once per group of eight correlators.
+// registered once at the ports.
 // A sample on the ports in cycle c reaches the accumulators at the edge that
 // ends cycle c + 3, and after each dump the squarer walks the correlators in
 // order while the next segment accumulates.
@@ -130,13 +130,15 @@ module acq_tile #(
   assign dump_enable = tree_dump | walking | reset_active;
   assign dump_next = despread_dump | ~reset_n;
 
-  // Sample register
+  // Sample and code registers
   // One register feeds every correlator: the placed tile meets timing from
-  // it, and each copy more costs 128 registers clocked every cycle.
+  // it, and each copy more costs a register clocked every cycle.
   logic [127:0] in_sample;
+  logic [CORRELATORS+14:0] in_code;
 
   always_ff @(posedge clk) begin
     in_sample <= bc_sample;
+    in_code <= bc_code;
   end
 
   // Correlator groups
@@ -151,16 +153,9 @@ module acq_tile #(
     localparam int SIZE = CORRELATORS - FIRST < GROUP_SIZE ? CORRELATORS - FIRST : GROUP_SIZE;
     localparam int CODE_LOW = CORRELATORS - FIRST - SIZE;
 
-    // Correlator i uses code bits CORRELATORS - 1 - i + lane, so the group
-    // needs SIZE + 15 bits of the window.
-    (* keep *) logic [SIZE+14:0] bc_code_clone;
-
-    always_ff @(posedge clk) begin
-      bc_code_clone <= bc_code[CODE_LOW +: SIZE + 15];
-    end
-
+    // Correlator i uses code bits CORRELATORS - 1 - i + lane.
     for (genvar member = 0; member < SIZE; member++) begin : g_code
-      assign correlator_code[FIRST+member] = bc_code_clone[SIZE-1-member +: 16];
+      assign correlator_code[FIRST+member] = in_code[CODE_LOW+SIZE-1-member +: 16];
     end
 
     acq_clock_gate u_despread_gate (

@@ -22,10 +22,9 @@ set level [$block getName]
 # Cloned registers
 # Each group is found by its RTL register name. The copies of one bit are
 # told apart from the other bits by what drives their D input, so that a
-# code chip held by two columns or two correlator groups forms one set.
+# code chip held by two columns forms one set.
 set groups {
     acq_tile {
-        code {{tile input code} {^g_group\[\d+\]\.bc_code_clone\[}}
         dump {{dump enable} {^g_correlator\[\d+\]\.u_correlator\.dump_clone\$}}
     }
     acq_top {
