@@ -29,11 +29,11 @@ $(TILE)/10_route.def: $(TILE)/9_groute.def FORCE
 	@$(tile_env) IN=$< OUT=$@ GUIDES=$(TILE)/9_groute.guide \
 	$(call tile_stage,$< $(TILE)/9_groute.guide flow/tile/detail_route.tcl,$(PNR_TILE_ROUTE) flow/tile/detail_route.tcl)
 
-# ECO on the routed layout: repair on extracted wires and an incremental
-# route of the nets it touched
+# ECO on the routed layout: repair on extracted wires, an incremental
+# route of the nets it touched, and the threshold recovery
 $(TILE)/11_eco.def: $(TILE)/10_route.def FORCE
 	@$(tile_env) IN=$< OUT=$@ \
-	$(call tile_stage,$< flow/tile/eco.tcl,$(PNR_TILE_ROUTE) flow/tile/eco.tcl)
+	$(call tile_stage,$< flow/tile/eco.tcl flow/tile/threshold_recovery.tcl,$(PNR_TILE_ROUTE) flow/tile/eco.tcl)
 
 # Fill cells, then the final layout, its netlist and parasitics. ASAP7 has
 # one set of extraction rules, so one SPEF serves every corner.

@@ -52,13 +52,25 @@ if {$setup < 0 || $hold < $hold_margin} {
     check_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
-    write_def $::env(OUT)
     extract_parasitics -for_timing -ext_model_file $rules
     report_scenes "after the ECO"
 } else {
     puts "eco: nothing to repair"
-    write_def $::env(OUT)
 }
+
+# Threshold recovery
+# SLVT cells are swapped for LVT where setup keeps 10 ps on the extracted
+# wires, which sign-off read 6 ps better than this stage on run 035's tile.
+set limits_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set recovery_floors {100 60 40 30 20}
+set recovery_margin 10
+source flow/tile/threshold_recovery.tcl
+set limits_after [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+if {[lindex $limits_after 0] > [lindex $limits_before 0] || [lindex $limits_after 1] > [lindex $limits_before 1]} {
+    error "eco: threshold recovery broke slew or capacitance limits ($limits_before before, $limits_after after)"
+}
+report_scenes "after threshold recovery"
+write_def $::env(OUT)
 
 report_checks -path_delay min_max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
     > $::env(REPORTS)/eco_after.txt
