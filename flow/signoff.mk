@@ -28,13 +28,18 @@ signoff-checks:
 # checked against the figures of its own release, like those of the top.
 RECORD_LEVELS ?= acq_tile acq_top
 
+# The tile's run applies the release bars as well, so that one run gives
+# both its record and its release verdict. The top has open items.
+RELEASE_LEVELS ?= acq_tile
+level_flags = $$(case " $(1) " in *" $$level "*) echo $(2);; esac)
+
 # Whole sign-off of each level, one at a time and the tile first, because
 # the top's levels check needs the tile's own run. A failure is reported and
 # the remaining runs and checks still go ahead.
 signoff: signoff-build
 	@status=0; for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level \
-	        $(if $(RECORD_LEVELS),$$(case " $(RECORD_LEVELS) " in *" $$level "*) echo --record;; esac)) || status=1; done; \
+	        $(call level_flags,$(RECORD_LEVELS),--record) $(call level_flags,$(RELEASE_LEVELS),--release) || status=1; done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: every level and check passed"; \
 	else echo "make signoff: FAIL, see the lines above"; fi; exit $$status
