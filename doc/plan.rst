@@ -159,9 +159,9 @@ edge stage                                                        place
 6    rounding, saturation, feeder output register                 feeder east edge
 7    broadcast stage A, one copy per tile column                  top, west end of the spine
 8    broadcast stage B, one copy per tile                         top, spine beside each tile
-9    tile input register, one copy per correlator group           tile
-10   despread and first adder levels                              tile
-11   rest of the 16-sample adder tree                             tile
+9    tile input register, one copy for all correlators            tile
+10   despread, quad sums and the two half sums of eight lanes     tile
+11   lane sum of the two halves                                   tile
 12   accumulator add with its dump mux                            tile
 ==== =========================================================== =========================
 

@@ -49,3 +49,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 031,acq_top,make signoff from a clean checkout (whole sign-off open on the check's tile nodes and SRAM abstract gaps; layout identical to run 027),26.0,0.0,6.2,0,612,7458,1a4a1bf
 034,acq_tile,cloned sets on the routed layout of run 031 (each merged set repaired; all 168 sets meet setup as one register),9.8,,,,,,ef3f7cd
 034,acq_top,cloned sets on the routed layout of run 031 (each merged set repaired; all 344 sets meet setup as one register),125.1,,,,,,ef3f7cd
+035,acq_tile,routed tile of layout C (clustered tree; half sums; one sample and one code register); sign-off slack check,26.6,0.0,8.2,,,,e17b5cc
+035,acq_tile,routed tile of layout D (layout C with threshold recovery); sign-off slack check,13.0,0.0,8.2,,,,06c65aa
