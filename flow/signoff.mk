@@ -1,6 +1,6 @@
 # Sign-off of every level, outside CI
 
-.PHONY: signoff signoff-build signoff-checks
+.PHONY: signoff signoff-build signoff-checks signoff-release
 
 # Both levels to GDS
 # The tile's routed views need a make call that starts after its final
@@ -27,10 +27,6 @@ signoff-checks:
 # record check out, as a release run does. Later runs of the tile are then
 # checked against the figures of its own release, like those of the top.
 RECORD_LEVELS ?= acq_tile acq_top
-
-# The tile's run applies the release bars as well, so that one run gives
-# both its record and its release verdict. The top has open items.
-RELEASE_LEVELS ?= acq_tile
 level_flags = $$(case " $(1) " in *" $$level "*) echo $(2);; esac)
 
 # Whole sign-off of each level, one at a time and the tile first, because
@@ -39,7 +35,13 @@ level_flags = $$(case " $(1) " in *" $$level "*) echo $(2);; esac)
 signoff: signoff-build
 	@status=0; for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level \
-	        $(call level_flags,$(RECORD_LEVELS),--record) $(call level_flags,$(RELEASE_LEVELS),--release) || status=1; done; \
+	        $(call level_flags,$(RECORD_LEVELS),--record) || status=1; done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: every level and check passed"; \
 	else echo "make signoff: FAIL, see the lines above"; fi; exit $$status
+
+# The tile's release run, after make signoff has recorded its figures. Sign-off
+# refuses --release and --record in one run, since a release compares its
+# figures with the record. The top has open items and gets no release run.
+signoff-release:
+	signoff run signoff/acq_tile.toml -j $(THREADS) --release --out build/signoff/acq_tile_release
