@@ -36,7 +36,7 @@ clustered tree, one sample register    36.40 4.85  14.24      17.32         035 
 clustered tree, half sums              37.39 4.67  13.08      19.64         035 A
 both, layout B                         35.38 4.37  11.53      19.48         035 B
 one code register, layout C            34.75 4.61  11.76      18.38         035 C
-threshold recovery, layout D           34.61 (flow estimate with C's activity) 035 D
+threshold recovery, layout D           34.22 4.61  11.76      17.85         036
 ====================================== ===== ===== ========== ============= ======
 
 - Clock tree leaf clusters. The tree builder gave the tile 431 buffers,
@@ -60,9 +60,11 @@ threshold recovery, layout D           34.61 (flow estimate with C's activity) 0
 - Threshold recovery. After the half sums the tile held 10,574 SLVT cells
   (29% of its cells, 12.2 mW). The ECO stage now swaps each SLVT cell for
   its LVT twin where setup keeps 10 ps on the extracted wires. 5,029 cells
-  go over, setup on the flow's extraction falls from 20.8 to 10.3 ps, and
-  power by only 0.14 mW, because the cells that stay SLVT are the busy ones
-  on the first stage's adder paths.
+  go over, and setup on the flow's extraction falls from 20.8 to 10.3 ps.
+  The flow's estimate gave 0.14 mW for it, and sign-off's power check of
+  the same layout in run 036 gave 0.54 mW (34.75 to 34.22 mW), mostly in
+  the logic and the buffers. The cells that stay SLVT are the busy ones on
+  the first stage's adder paths.
 
 Sign-off's slack check of layout C read +26.6 ps setup and +8.2 ps hold at
 the tile (release 1.0: +16.2 and +7.5 ps), and that of layout D +13.0 ps
@@ -88,13 +90,13 @@ need 16, and the width stays as the specification gives it.
 What limits the target
 ----------------------
 
-The tile's remaining 34.6 mW is the correlators' datapath: registers
+The tile's remaining 34.2 mW is the correlators' datapath: registers
 clocked in 97% of the cycles and toggling 0.2 to 0.5 times a cycle, the
 despread and adder logic, and the buffer trees that carry each sample and
 code bit to 40 correlators. With the top's own cells near release 1.0's
-50.9 mW, the logic of the hierarchy comes to about 8 x 34.6 + 51 = 328 mW
-by these figures, 9% below release 1.0's 361.0 mW and about 3 mW over the
-target of 325 mW. Release 1.1's run gives the measured figure.
+50.9 mW, the logic of the hierarchy comes to about 8 x 34.2 + 51 = 325 mW
+by these figures, right at the target of 325 mW (10% below release 1.0's
+361.0 mW). Release 1.1's run (run 036) gives the measured figure.
 
 Not checked here: equivalence, the bench, coverage and mutants of the new
 RTL, and the own checks; release 1.1's whole run covers them.
