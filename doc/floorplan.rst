@@ -1,27 +1,30 @@
 Top floorplan, power grid and back end
 ======================================
 
-The top is a block of about 431 um by 273 um. Its west third holds the port
+The top is a block of about 420 um by 261 um. Its west third holds the port
 registers, the 24 SRAMs and the logic that feeds the tiles, and its east two
 thirds hold the eight correlator tiles in two rows of four. A 9.7 um spine runs
 east between the two tile rows and carries the broadcast to every tile. The
 numbers below come from the floorplan stage (``flow/top/floorplan.py``), which
 derives them from the SRAM and tile LEFs and from the synthesized area, so
-they move when the tile does. They are those of run 027, the final layout,
-whose tile is 65.664 um by 129.600 um with its pins on the south edge.
+they move when the tile does. They are those of run 036, the layout of
+release 1.1, whose tile is 63.072 um by 123.660 um with its pins on the south
+edge. Release 1.0 (runs 027 and 031) is given where the text compares.
 
 .. image:: acq_top_routed.png
    :width: 100%
 
-The picture is the routed top of run 027 without its M8 and M9 mesh, made by
-``make acq_top-picture``. The broadcast buses show as the light blue bands of M6 over the tile
-rows on either side of the spine.
+The picture is the routed top of release 1.1 without its M8 and M9 mesh,
+made by ``make acq_top-picture``. Drawn again from a copy of run 036's
+layout, it matches the committed picture pixel for pixel. The broadcast
+buses show as the light blue bands of M6 over the tile rows on either side
+of the spine.
 
 Outline
 -------
 
 From west to east the core is cut into four strips. The height is set by the
-tile rows. The widths are those of run 027.
+tile rows. The widths are those of run 036.
 
 ================ ========= =====================================================
 strip            width um  holds
@@ -29,12 +32,13 @@ strip            width um  holds
 port strip       15.12     port registers, configuration and capture logic
 SRAM field       88.13     16 sample SRAMs, 8 tally SRAMs and their channels
 feeder strip     30.67     lane pipeline, derotators, stage A of the broadcast
-tile block       292.46    4 tile columns 75.60 um apart, 9.94 um channels
+tile block       282.10    4 tile columns 73.01 um apart, 9.94 um channels
 ================ ========= =====================================================
 
-The core is 426.38 um by 268.92 um and the die 430.70 um by 273.24 um, with
+The core is 416.02 um by 257.04 um and the die 420.34 um by 261.36 um, with
 2.16 um between core and die on every side. The height is two tiles and the
-spine (2 x 129.60 + 9.72). The spine takes the largest whole number of row
+spine (2 x 123.66 + 9.72). Release 1.0's taller and wider tile gave a die of
+430.70 um by 273.24 um. The spine takes the largest whole number of row
 pairs under 10 um, because the specification holds every channel between
 tiles to 10 um at most. The tile columns are spaced on the 0.432 um grid,
 rounded down, which leaves 9.94 um between them.
@@ -42,13 +46,14 @@ rounded down, which leaves 9.94 um between them.
 The feeder strip is at least 30 um wide, enough for stage A at the west end of
 the spine and for the 16 lane pipelines next to it. The stage widens it only
 where the synthesized area at 60% would not fit the other strips and
-channels. With the 37,055 synthesized cells (5,360 um2) of run 027 it does
+channels. With the 36,100 synthesized cells (5,293 um2) of run 036 it does
 not, and the stage gives it 30.24 um. The core width is then rounded up to
 the 0.432 um grid and the tile columns are placed from the east edge, so the
-0.43 um of rounding falls to the feeder strip. The macros take 72% of the
-core, so the logic is sparse. The synthesized cells fill 16.5% of the
-32,538 um2 left around the macros, and the 48,718 placed cells (7,458 um2)
-fill 23% (run 027).
+0.43 um of rounding falls to the feeder strip. The macros take 71% of the
+core, so the logic is sparse. The synthesized cells fill 17.4% of the
+30,492 um2 left around the macros, and the 48,560 placed cells (7,459 um2)
+fill 24% (run 036). In release 1.0 the same figures were 37,055
+synthesized cells, 16.5% of 32,538 um2, and 48,718 placed cells (run 031).
 
 SRAM field
 ----------
@@ -68,12 +73,14 @@ against 140 on a sample SRAM, and the tally logic sits in the channel above
 the row. The tally pairs set the field width at 88.13 um. The sample columns
 spread to the same width, which gives their two channels 10.50 um each.
 
-Between the rows there are three horizontal channels. The 28.37 um channel
-between the banks is level with the spine and holds the capture and search
-control logic, and the 28.32 um channel under bank 1 holds the tally,
-threshold and hand-off logic near the hof pins. Both heights are those of
-run 027 and follow the tile's height. Rows keep 1.08 um from every macro,
-and the 1.08 um gaps inside a bank hold no rows.
+The height that the SRAMs leave is split between two horizontal channels,
+one above bank 1 and one below it. The 22.46 um channel between the banks
+holds the capture and search control logic. Its south edge is 16.1 um north
+of the spine, whose mouth is level with the north row of bank 1. The
+22.37 um channel under bank 1 holds the tally, threshold and hand-off logic
+near the hof pins. Both heights follow the tile's height (28.37 and
+28.32 um with release 1.0's tile). Rows keep 1.08 um from every macro, and
+the 1.08 um gaps inside a bank hold no rows.
 
 Tiles and spine
 ---------------
@@ -172,9 +179,12 @@ VDD and 38 for VSS, and each net's nearest bumps are 56.6 um apart on the
 diagonal. Each bump has a 16 um pad, which lands on the M9 straps of its net
 that it covers over their whole 16 um. The grid stage writes the pads
 (``bumps_VDD.vsrc``, ``bumps_VSS.vsrc``) and a feed point every micron along
-each covered strap in sign-off's form (``power_sources.toml``, 2,108 points
-a net in run 027) into the top's reports, which the top's sign-off
-configuration includes.
+each covered strap in sign-off's form (``power_sources.toml``) into the
+top's reports, which the top's sign-off configuration includes. Run 036 has
+1,878 points for VDD and 1,862 for VSS. The pads of the north row, centred
+at y = 260 um, now reach past the ends of the M9 straps at the shorter die's
+edge and feed 8 points a strap in place of 17, so release 1.0 had 2,108 a
+net.
 
 The top's share of the static drop is 2% of the supply, 14 mV at 0.7 V.
 The grid carries these loads, which are the workload's power in the
@@ -254,27 +264,39 @@ of that. The rest is evened out by sizing each tap in turn, from BUFx2 to
 BUFx24, to the size that leaves the least spread between the taps' mean
 arrivals.
 
-============================= ================== ================== ==================
-routed tile, SS               stock tree (018)   own trunk (019)    own trunk (027)
-============================= ================== ================== ==================
-insertion delay               238.9 to 255.1 ps  196.2 to 217.6 ps  193.7 to 220.4 ps
-mean insertion delay          248.4 ps           207.5 ps           204.5 ps
-skew                          16.2 ps            21.4 ps            26.7 ps
-============================= ================== ================== ==================
+Below the gates and the taps the builder clusters the leaves, up to 64
+registers within 50 um each, from BUFx4, BUFx8, BUFx12f and BUFx16f. Its
+own clusters were mostly BUFx12f leaves of about 30 registers. On release
+1.0's placement the larger clusters took the tree from 431 to 348 buffers
+and its power from 6.0 to 5.4 mW (run 035).
 
-The first two columns are on the RTL before the rewrite of run 020, and the
-third is the final layout. All three are our clock check (``make
-check-clock LEVEL=acq_tile``) on the routed tile. The tile's tree has 431
-buffers and inverters and 24 clock gates for its 7,833 registers (run 027).
+============================= ================== ================== ================== ==================
+routed tile, SS               stock tree (018)   own trunk (019)    release 1.0 (027)  release 1.1 (036)
+============================= ================== ================== ================== ==================
+insertion delay               238.9 to 255.1 ps  196.2 to 217.6 ps  193.7 to 220.4 ps  182.6 to 210.3 ps
+mean insertion delay          248.4 ps           207.5 ps           204.5 ps           198.7 ps
+skew                          16.2 ps            21.4 ps            26.7 ps            27.7 ps
+buffers and inverters                                               431                346
+registers                                                           7,833              6,461
+============================= ================== ================== ================== ==================
+
+The first two columns are on the RTL before the rewrite of run 020. All
+four are our clock check (``make check-clock LEVEL=acq_tile``) on the routed
+tile, the last one on a copy of run 036's build. Each release has 24 clock
+gates. Release 1.1 has 1,372 registers fewer, from the half sums and from
+the single sample and code registers.
 
 The top's clock enters at the middle of the west edge, on the spine's centre
 line. Its tree is built by the tree builder from LVT buffers (BUFx24 at the
 root, BUFx4 to BUFx16f below), with the clock wires estimated on M4 and M5,
 the layers its trunks are held to, so that they keep clear of the M6 tracks
 of the buses. The tiles' clk pins are sinks with the tile's own insertion
-delay from its Liberty view (201.5 ps for a sharp edge at the slow corner
-in run 027), and the tree reaches them that much earlier than the top's
-registers, so that the tiles' registers and the top's are clocked together.
+delay from its Liberty view (191.9 ps for a sharp edge at the slow corner
+in run 036, 201.5 ps in release 1.0), and the tree reaches them that much
+earlier than the top's registers, so that the tiles' registers and the
+top's are clocked together. The builder's report of run 036 counts 285
+buffers in the top's tree, against 352 in release 1.0, besides the 24
+buffers that hang the SRAMs on it.
 
 Our clock check of the whole hierarchy (``make check-clock LEVEL=acq_top``)
 on the routed layouts of run 027 reads these late arrivals at SS:
@@ -366,23 +388,44 @@ Signals route on M2 to M7 and the clock trunks on M4 and M5. The global
 route takes half of M2's capacity and 30% of M3's away for the cells' own
 pins, and 20% of the layers above. Its congestion map
 (``groute_congestion.ppm`` in the top's reports) is drawn from the router's
-own demand and capacity. Since run 024 global routing ends with no overflow,
-and in run 027 its fullest layer was M3 at 16.5% of its capacity.
+own demand and capacity. From run 024 to release 1.0 global routing ended
+with no overflow, and in run 027 its fullest layer was M3 at 16.5% of its
+capacity. In run 036 it ends with two gcell edges over their adjusted
+capacity by one track each, one on M4 and one on M6 by the final congestion
+report. Both lie in the spine between tiles 0 and 1, about 29 um east of
+its mouth (x = 165.3 um, y = 128.3 and 131.1 um), among the nets of column
+0's stage A sample bus. The router reports free tracks on both, because the
+extra track comes out of the 20% that the adjustment holds back, and the
+detailed route leaves no marker there. The fullest layer is M3 at 17.7%.
+
 The detailed route and the antenna check follow (the kit's LEF gives no
 antenna rules), then an ECO on the extracted wires and fillers of both
 flavours. The ECO mends hold first and then repairs setup to a margin of
 8 ps, so that the setup pass wins back what the hold buffers take, and it
-routes the touched nets again. In run 027 the ECO left +26.2 ps of setup and
-+6.4 ps of hold in its own timing.
+routes the touched nets again. In run 036 the ECO left +29.3 ps of setup and
++6.3 ps of hold in its own timing (+26.2 and +6.4 ps in release 1.0).
+
+The tile's ECO does the same repair with 8 ps of hold margin and then
+recovers threshold voltage. It swaps each SLVT cell for its LVT twin, in
+rounds from 100 ps of slack down to 20 ps, and swaps back any cell of a
+round that leaves a path under 10 ps on the extracted wires. The twins share
+footprint and pins, so no wire changes, and the stage stops if a slew or
+capacitance limit is broken. In run 036 it moved 5,029 of the tile's 10,574
+SLVT cells to LVT (3,247 of them in the 60 ps round), and setup in its own
+timing fell from +20.8 to +10.3 ps, with hold at +8.8 ps. The cells that
+stay SLVT lie mostly on the first stage's adder paths, which carry the most
+activity, so the gain in power is small (34.75 to 34.61 mW by the flow's
+estimate, run 035).
 
 Every unused tally SRAM output stub has an M4 obstruction over its
 end-of-line zone, so that no wire of another net ends within the deck's
-spacing of it. The router's own report of run 027 still ends with 32 M4
-markers (16 end-of-line and 16 shorts), each between one stub and its own
-obstruction, which abuts the stub's end at y = 18.0 to 18.6 um. The
-obstruction is no metal and is not drawn in the GDS. Sign-off's routing
-check of the same layout read no violation, and its DRC has no marker at
-the stubs, only the SRAM abstracts' own gaps 0.5 um below them.
+spacing of it. The router's own report of run 036 still ends with 32 M4
+markers (16 end-of-line and 16 shorts), as in release 1.0, each between one
+stub and its own obstruction, which abuts the stub's end at y = 18.0 to
+18.6 um. The obstruction is no metal and is not drawn in the GDS. Sign-off's
+routing check of release 1.0's layout read no violation, and its DRC had no
+marker at the stubs, only the SRAM abstracts' own gaps 0.5 um below them
+(run 027).
 
 The final stage writes the DEF, the netlist, the SPEF and an abstract LEF,
 and the GDS is merged from the kit's cell layouts and the tile's own GDS.
