@@ -354,32 +354,46 @@ Hold repair may take setup slack, and a last setup pass wins it back (run
 Cloned fanouts
 --------------
 
-The broadcast registers, the code window and the accumulators' dump enable
-are cloned in the RTL, so that no register drives more than a tile's share of
-its loads. ``make check-clones`` reports each cloned set on the routed layout
-of run 027: the worst setup slack of the set's paths as routed (extracted),
-as estimated from the placement, and with the copies merged back into one
-register in a scratch session, which shows what the cloning buys.
+The broadcast registers and the accumulators' dump enable are cloned in the
+RTL, so that no register drives more than a tile's share of its loads.
+``make check-clones`` reports each cloned set on a routed layout: the worst
+setup slack of the set's paths as routed (extracted), and with the copies
+merged back into one register in a scratch session and repaired as the
+clock tree stage repairs a placed net, which shows what the cloning buys.
+The merged figures are placement estimates.
 
-========================= ======================= ========= ========= =========
-set                       copies                  extracted estimated merged
-========================= ======================= ========= ========= =========
-top, stage A sample       128 sets of 4           +216.0 ps +167.5 ps +61.2 ps
-top, stage A code         24 sets of 2            +332.3 ps +241.7 ps +133.7 ps
-top, stage A flags        4 sets of 4             +213.6 ps +174.2 ps +144.7 ps
-top, stage B sample       128 sets of 8           +162.1 ps +66.9 ps  -228.5 ps
-top, stage B code         56 sets of 2            +325.7 ps +231.3 ps +20.7 ps
-top, stage B flags        4 sets of 8             +125.1 ps +109.2 ps -47.8 ps
-tile, input sample        128 sets of 5           +9.8 ps   +12.5 ps  -828.2 ps
-tile, input code          39 sets of 2 to 3       +13.3 ps  +12.5 ps  -2358.2 ps
-tile, dump enable         1 set of 40             +223.0 ps +162.9 ps -24616.4 ps
-========================= ======================= ========= ========= =========
+Release 1.0's tile also held five group copies of its input sample register
+and two or three overlapping copies of each code window bit. Run 034 merged
+and repaired every set of release 1.0, and each of the 168 sets of the tile
+and 344 of the top met setup as one register, the tile's sample and code
+sets at +12.8 ps. The tile's sample and code copies were removed in release
+1.1 because they met setup as one repaired register, and one sample
+register and one code register now feed all 40 correlators. Their paths are
+now ordinary paths of the tile, whose worst setup slack after the ECO is
++10.3 ps in the flow's own timing (run 036). The tile keeps only the dump
+enable copies, and the top's sets are unchanged.
 
-The merged figures of the tile are far below zero because one register then
-drives thousands of loads with no repair. The tile's input sample set was
-measured on the same layout in run 028. Its kept copy can drive the scan
-input of another copy of the same set, so the merge drops every load on a
-copy that it removes.
+========================= ================= ========= ========= ================= ========= =========
+set                       copies, 1.0       routed    merged    copies, 1.1       routed    merged
+========================= ================= ========= ========= ================= ========= =========
+top, stage A sample       128 sets of 4     +216.0 ps +192.7 ps 128 sets of 4     +258.6 ps +193.7 ps
+top, stage A code         24 sets of 2      +332.3 ps +209.2 ps 24 sets of 2      +259.0 ps +147.4 ps
+top, stage A flags        4 sets of 4       +213.6 ps +211.2 ps 4 sets of 4       +226.3 ps +171.0 ps
+top, stage B sample       128 sets of 8     +162.1 ps +90.6 ps  128 sets of 8     +317.1 ps +187.3 ps
+top, stage B code         56 sets of 2      +325.7 ps +223.7 ps 56 sets of 2      +212.1 ps +155.8 ps
+top, stage B flags        4 sets of 8       +125.1 ps +184.4 ps 4 sets of 8       +133.4 ps +78.2 ps
+tile, input sample        128 sets of 5     +9.8 ps   +12.8 ps  one register
+tile, input code          39 sets of 2, 3   +13.3 ps  +12.8 ps  one register
+tile, dump enable         1 set of 40       +223.0 ps +247.5 ps 1 set of 40       +174.0 ps +202.3 ps
+========================= ================= ========= ========= ================= ========= =========
+
+Release 1.0's columns are the layout of run 031 (identical to run 027's),
+with its merged figures from run 034, and release 1.1's are run 036's own
+checks. Every set of release 1.1 again meets setup as one repaired register.
+The merged figures are placement estimates after a repair that also sizes
+cells on paths outside the set (run 034), so they compare only roughly with
+the routed ones, and a difference of a few tens of picoseconds says little.
+The merged sets were not routed.
 
 Routing and the final layout
 ----------------------------
