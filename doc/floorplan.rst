@@ -299,34 +299,41 @@ buffers in the top's tree, against 352 in release 1.0, besides the 24
 buffers that hang the SRAMs on it.
 
 Our clock check of the whole hierarchy (``make check-clock LEVEL=acq_top``)
-on the routed layouts of run 027 reads these late arrivals at SS:
+on the routed layouts of run 036 reads these late arrivals at SS:
 
-==================== ========== ===================== ====================
-registers            count      insertion delay       mean
-==================== ========== ===================== ====================
-top's own            8,862      394.9 to 441.6 ps     411.1 ps
-tiles 0 to 3         7,833 each 384.4 to 411.6 ps     395.3 to 395.5 ps
-tiles 4 to 7         7,833 each 418.8 to 446.9 ps     429.7 to 430.8 ps
-all                  71,526     384.4 to 446.9 ps     412.6 ps
-==================== ========== ===================== ====================
+========================= ========== ===================== ====================
+registers                 count      insertion delay       mean
+========================= ========== ===================== ====================
+top's own                 8,862      396.2 to 447.1 ps     414.6 ps
+tiles 0 and 1 (column 0)  6,461 each 425.7 to 453.6 ps     441.8 to 441.9 ps
+tiles 2 and 3 (column 1)  6,461 each 424.3 to 452.1 ps     440.4 ps
+tiles 4 and 5 (column 2)  6,461 each 412.9 to 440.7 ps     429.0 ps
+tiles 6 and 7 (column 3)  6,461 each 417.1 to 445.0 ps     433.2 to 433.4 ps
+all                       60,550     396.2 to 453.6 ps     433.0 ps
+========================= ========== ===================== ====================
 
-That is 62.5 ps of skew, against our own limits of 347 ps of insertion delay
-and 35 ps of skew, and the miss is listed in signoff/pending. The tiles in
-columns 2 and 3 are clocked about 35 ps after those in columns 0 and 1,
-because the tree builder may spend up to 35 ps of skew where it helps setup.
+That is 57.4 ps of skew, against our own limits of 347 ps of insertion delay
+and 35 ps of skew, and the miss is listed in signoff/pending. Every tile's
+mean lies 14 to 27 ps after that of the top's own registers, and the tiles
+of columns 0 and 1 come 7 to 13 ps after those of columns 2 and 3. In
+release 1.0 the same check read 384.4 to 446.9 ps and 62.5 ps of skew over
+71,526 registers (run 027), with columns 2 and 3 about 35 ps after columns
+0 and 1, because the tree builder may spend up to 35 ps of skew where it
+helps setup. We have not traced why the order of the columns turned round
+in release 1.1.
 Sign-off measured 374 ps of latency and 40.1 ps of skew over the top's own
 registers in run 027, with the port registers within 15.3 ps of their mean.
-With registers near 410 ps of latency, the 5% derates cost up to about 40 ps
+With registers near 430 ps of latency, the 5% derates cost up to about 43 ps
 on every path whose clocks part early in the tree.
 
 The other trees were tried in run 019. Without the skew allowance the eight
 pins came within 9 ps of each other at the tree stage, but the top's
 registers came about 35 ps later. The builder's hops of 100 to 150 um on M4
 and M5 cost 60 to 85 ps each, and we found no tree that reaches the east
-tiles much sooner than 200 ps, so with the tile's own 204.5 ps (run 027) the
-hierarchy stays near 400 ps. A spine of our own along the centre line, with a
-tap a column, brought the eight pins within 2 ps of each other, but 75 to
-120 ps later than the builder's tree, so it is not used.
+tiles much sooner than 200 ps, so with the tile's own 198.7 ps (run 036) the
+hierarchy stays near 400 ps or above. A spine of our own along the centre
+line, with a tap a column, brought the eight pins within 2 ps of each
+other, but 75 to 120 ps later than the builder's tree, so it is not used.
 
 Run 029 looked at the limit itself on the layout of run 027. The tree
 reaches the pins of columns 0 and 1 about 190 ps after the clock port and
@@ -336,7 +343,10 @@ pin is reached within about 127 ps. No tree of runs 019 and 029 came near
 that, including a chain of BUFx24 along the spine, because a BUFx24 costs
 42 to 47 ps at SS and the last tile column is 396 um from the clock port.
 The insertion limit therefore cannot be met with this floorplan, and the
-flow keeps the builder's tree.
+flow keeps the builder's tree. In release 1.1 the tile's registers sit 183
+to 210 ps behind its pin, so the pin would have to be reached within about
+137 ps, and the last column's pin is 387 um from the clock port, which
+leaves the same conclusion.
 
 The 24 SRAMs are taken off the clock net before the tree is built, so that
 the tree builder does not give them a tree of their own. Each is then hung
