@@ -7,11 +7,13 @@ contains eight placed copies of the hardened correlator tile ``acq_tile`` and
 These notes are for the chip team that places, powers, clocks and times the
 macro. What the ports do is specified in the interface description, and the
 floorplan and grid are derived in "Top floorplan, power grid and back end".
-The figures are those of run 027, the final layouts of commit a660b5d. They
-were read from the hand-off views that ``make handoff`` wrote in the build of
-that run, from the checks of those views, and from both levels' reports.
-Figures of earlier runs are given only where they explain a choice, and say
-so.
+The figures are those of run 036, the layouts of release 1.1 (commit
+04f0175). They were read from both levels' reports and from the views of
+that build. Run 036 builds the tile's views but not the top's, so the top's
+Liberty views and SDC files were written from run 036's layouts in a copy of
+its build, with the same make targets, and the view checks below ran there.
+Release 1.0 (runs 027 and 031) is given where the text compares, and
+figures of earlier runs only where they explain a choice.
 
 Outline and pins
 ----------------
@@ -35,16 +37,17 @@ south   M5     33   ``scan_in[c]`` and ``scan_out[c]`` side by side in chain
 ======= ====== ==== ===========================================================
 
 Pins of one band stand 1.08 um apart on average, each centred on an M4 track
-(1.056 um and 1.104 um apart in turn in the LEF of run 027). The north and
-east edges have no pins. The LEF of run 027 has 166 signal pins (85 inputs
+(1.056 um and 1.104 um apart in turn in the LEF of run 036). The north and
+east edges have no pins. The LEF of run 036 has 166 signal pins (85 inputs
 and 81 outputs) and holds the order of the pin-order files.
 
-The macro is 430.704 um wide and 273.240 um tall (run 027). It was
-432.432 um by 274.320 um in run 022, before the tile of the current RTL
-shrank it, so the outline must always be taken from the LEF of the layout
-that is handed over. The tile's LEF (65.664 um by 129.600 um in run 027)
-has its 220 signal pins on M3 along its south edge and its supply pins on
-twelve M5 straps of each net.
+The macro is 420.336 um wide and 261.360 um tall (run 036). It was
+430.704 um by 273.240 um in release 1.0 and 432.432 um by 274.320 um in
+run 022, because it follows the tile, so the outline must always be taken
+from the LEF of the layout that is handed over. The tile's LEF (63.072 um by
+123.660 um in run 036, 65.664 um by 129.600 um in release 1.0) has its 220
+signal pins on M3 along its south edge and its supply pins on M5 straps,
+eleven of VDD and twelve of VSS.
 
 Pin order
 ---------
@@ -74,8 +77,8 @@ Power
 -----
 
 The supply pins are the macro's M9 straps of VDD and VSS, 1.7 um wide, each
-net's straps 5.4 um apart with the other net's halfway between (78 straps of
-VDD and 79 of VSS in the LEF of run 027). An M8 mesh of the same pitch lies
+net's straps 5.4 um apart with the other net's halfway between (77 straps of
+each net in the LEF of run 036). An M8 mesh of the same pitch lies
 under them. Stacks join it to M5 straps, which run 2.7 um apart for each net
 over the logic and 2.16 um apart over each SRAM, and to the tiles' own M5
 straps. The chip must connect every M9 strap.
@@ -86,8 +89,8 @@ whole macro, VDD and VSS alternating in a checkerboard that starts with a
 VDD bump at (20, 20) um from the macro's origin, which gives 39 VDD and 38
 VSS bumps on this outline. Each bump has a 16 um pad, which lands on every
 M9 strap of its own net that it covers, and the analysis feeds each such
-strap at a point every micron along the pad, 2,108 points a net in run
-027. The grid stage writes the pads and the feed points into the top's
+strap at a point every micron along the pad, 1,878 points for VDD and
+1,862 for VSS in run 036. The grid stage writes the pads and the feed points into the top's
 reports (``bumps_VDD.vsrc``, ``bumps_VSS.vsrc`` and ``power_sources.toml``).
 A chip whose bumps sit elsewhere, or further apart, needs a new drop
 analysis.
@@ -139,19 +142,21 @@ shift. The macro builds its own tree from the ``clk`` pin to its registers
 and to the tiles, so the chip's tree treats the pin as one sink. That sink
 has an insertion delay of its own, which the top's Liberty views give as
 their clock tree paths. For a rising edge with an ideal slew on the pin
-(run 027):
+(run 036, with release 1.0 for comparison):
 
-====== =================== ===================
-corner min clock tree, ps  max clock tree, ps
-====== =================== ===================
-SS     324.8               405.4
-TT     251.4               322.6
-FF     209.6               279.5
-====== =================== ===================
+====== =================== =================== ===================
+corner min clock tree, ps  max clock tree, ps  release 1.0, ps
+====== =================== =================== ===================
+SS     344.5               411.6               324.8 to 405.4
+TT     270.6               331.4               251.4 to 322.6
+FF     228.7               288.9               209.6 to 279.5
+====== =================== =================== ===================
 
-These are about 50 ps below the views of run 022 (380.2 and 453.4 ps at
-SS), which still held the tile's stock tree. Our clock check reads later
-arrivals on the same layout (384.4 to 446.9 ps over the registers at SS),
+The earliest register is about 20 ps later than in release 1.0 and the
+latest about 6 to 9 ps later. Both releases are well below the views of
+run 022 (380.2 and 453.4 ps at SS), which still held the tile's stock tree. Our clock check reads later
+arrivals on the same layout (396.2 to 453.6 ps over the registers at SS in
+run 036),
 because it times with the constraints' late derate and their driving cell on
 ``clk``. We have not traced how much of the difference each accounts for.
 
@@ -165,7 +170,8 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the macro's registers.
 The SDC of each mode names the register nearest that mean as its reference
-pin (``u_code_generator.first_window[135]`` in both modes of run 027).
+pin (``u_feeder.g_lane[6].lane_sample[1]`` in both modes of run 036, and
+``u_code_generator.first_window[135]`` in release 1.0).
 
 ============================== ================ ================ ==========================================
 ports                          functional mode  scan shift       note
@@ -190,7 +196,7 @@ view then read 50 to 53 ps more setup slack and 27 to 77 ps more hold slack
 at its ports than the macro's own figures, which launch and capture at one
 register with the derates on its clock path. That comparison was made in
 scratch sessions outside ``make handoff`` and was not repeated on the views
-of run 027, so no current figure exists. Time the macro with a propagated
+of release 1.0 or 1.1, so no current figure exists. Time the macro with a propagated
 clock, or keep at least that much margin.
 
 Scan
@@ -201,24 +207,24 @@ Scan is full and mux-D, with 16 chains from ``scan_in[c]`` to
 ``c mod 2`` of tile ``c / 2`` and returns to the top's flops. ``scan_en``
 selects shift and is also the test enable of every clock gate. The kit's
 scan flop has only an inverted output, so the data invert at every flop, and
-the patterns must follow each chain's parity. The chain lengths of run 027,
-from the stitch stage's report and our scan shift simulation of the routed
-netlists:
+the patterns must follow each chain's parity. The chain lengths of run 036,
+from the stitch stages' reports of both levels:
 
 ========================== ========= ========== ========== ======
 chains                     top flops tile chain tile flops total
 ========================== ========= ========== ========== ======
-0, 2, 4, 6, 8, 10, 12, 14  552       0          3,917      4,469
-1, 3, 5, 7, 9, 11          553       1          3,916      4,469
-13, 15                     552       1          3,916      4,468
+0, 2, 4, 6, 8, 10, 12, 14  552       0          3,231      3,783
+1, 3, 5, 7, 9, 11          553       1          3,230      3,783
+13, 15                     552       1          3,230      3,782
 ========================== ========= ========== ========== ======
 
-At 100 MHz one load of a 4,469-flop chain takes 44.7 us. The stitch stage
-writes the flops of every chain in order into
-``build/acq_top/reports/scan_chains.txt``. In run 027 the simulation shifted
-512 bits through each of the sixteen chains and saw every one at
-``scan_out``, inverted on the chains of 4,469 flops and not inverted on
-chains 13 and 15.
+At 100 MHz one load of a 3,783-flop chain takes 37.8 us. Release 1.0's
+chains held 4,469 flops, because its tile had 7,833 registers against
+6,461. The stitch stage writes the flops of every chain in order into
+``build/acq_top/reports/scan_chains.txt``. In run 036 our scan shift
+simulation of the routed netlists shifted 512 bits through each of the
+sixteen chains and saw every one at ``scan_out``, inverted on the chains of
+3,783 flops and not inverted on chains 13 and 15.
 
 Reset
 -----
@@ -245,12 +251,13 @@ DRC and LVS must treat them as black boxes.
 The kit's SRAM abstracts break the deck's M4 spacing inside themselves. Each
 signal pin is a 24 nm square at the macro's edge, and where it shares a track
 with an M4 supply row the two stand 24 nm apart, under the deck's 40 nm.
-Our check finds 712 such gaps on the die (runs 026 and 027), sign-off's DRC
-reports 612 M4.S.2 markers there (run 027), and a DRC of the chip will report
-them with any layout that uses these abstracts. The two unused read-data pins of each
-tally SRAM get an M4 stub, so that they do not stand alone under the deck's
+Our check finds 712 such gaps on the die (runs 026, 027 and 036), sign-off's
+DRC reported 612 M4.S.2 markers there in release 1.0 (run 027), and a DRC
+of the chip will report them with any layout that uses these abstracts. The
+two unused read-data pins of each tally SRAM get an M4 stub, so that they do not stand alone under the deck's
 width, and ``make check-sram-edges`` fails on any marker at an SRAM's edge
-in which the top's own M4 takes part (none on the layout of run 027).
+in which the top's own M4 takes part (none on the layout of run 036, with
+the same 712 gaps of the abstracts).
 
 Views
 -----
@@ -280,11 +287,10 @@ Each corner's Liberty view is written in a session of its own, from the
 functional SDC without its driving cells, so that a driving cell on the
 clock port cannot be counted into every arc. In run 022 a view written with
 them came out the same, but the rule stays for other versions of the router.
-The views of run 027 carry the corners SS (0.63 V, 100 C), TT (0.70 V,
+The views of run 036 carry the corners SS (0.63 V, 100 C), TT (0.70 V,
 25 C) and FF (0.77 V, 0 C), and each of the top's views was written with the
-tile's view of the same corner.
-ASAP7 has one set of extraction rules,
-so one SPEF serves every corner. The SDC of each mode is written from the
+tile's view of the same corner. ASAP7 has one set of extraction rules, so
+one SPEF serves every corner. The SDC of each mode is written from the
 routed layout at SS with the reference register named, so it reads without
 the lookup that the committed constraints use. The top's netlist
 instantiates ``acq_tile``, whose own netlist, SPEF and views stand beside it.
@@ -294,38 +300,45 @@ The views are checked against the layouts they came from. The LEF and
 Liberty checks take the level as ``LEVEL=acq_tile`` or ``LEVEL=acq_top``.
 
 ================================ ===================================================== ===============================
-check                            what it compares                                      run 027
+check                            what it compares                                      run 036
 ================================ ===================================================== ===============================
 ``make check-lef``               outline, signal pins with their layer, place and      pass at both levels
                                  edge, supply pins and obstructions, LEF against DEF
 ``make check-lef-pin-order``     the top's LEF pins on the west and south edges        pass
                                  against the pin-order files
 ``make check-liberty-ports``     worst setup and hold slack of every port, Liberty     tile pass at every corner
-                                 view against the routed layout, at SS, TT and FF,     (at most 0.30 ps), top pass at
-                                 within 1% or 0.5 ps                                   SS and TT, miss at FF
+                                 view against the routed layout, at SS, TT and FF,     (at most 0.25 ps), top pass at
+                                 within 1% or 0.5 ps                                   every corner (at most 1.04 ps)
 ================================ ===================================================== ===============================
+
+The run 036 column comes from the copy of its build that holds the top's
+views. In release 1.0 the top missed at FF, where three scan outputs read
+0.57 to 0.62 ps less setup slack in the view (run 027).
 
 The clock-to-output arcs of the views are slightly late for setup, because
 the router's model writer keeps fewer load and clock-slew points than it
 timed and raises each late table by the largest interpolation shortfall at
-the points it left out. At the top's outputs that is 0.26 to 0.64 ps at FF
-and up to 0.98 ps at SS, and the early arcs are not raised (run 028).
+the points it left out. At the top's outputs that was 0.26 to 0.64 ps at FF
+and up to 0.98 ps at SS in release 1.0, and the early arcs are not raised
+(run 028). In run 036 the largest difference is 1.04 ps at SS
+(``scan_out[1]``), 0.74 ps at TT and 0.50 ps at FF, all within the
+tolerance.
 
 The ``rst_n`` arc of the top's views counts the macro's own clock insertion
 delay, because a Liberty setup arc to ``clk`` always does. Our bound on
 ``rst_n`` leaves it out, so timed with the view the pin shows about the
-insertion delay more setup slack than the macro was built to (336.5 ps at SS,
-266.8 ps at TT and 226.8 ps at FF in run 027). The check therefore compares
+insertion delay more setup slack than the macro was built to (346.5 ps at SS,
+273.2 ps at TT and 231.4 ps at FF in run 036). The check therefore compares
 ``rst_n`` with the latency counted on both sides, and there the view and the
-layout agree within 0.01 ps at every corner (run 027).
+layout agree within 0.01 ps at every corner (run 036).
 
 The bound that the macro was closed against is one period (694.4 ps) from
 the ``rst_n`` pin to the first synchronizer stage, with the clock latency
 left out, so that a change of ``rst_n`` is seen within one cycle. Inside the
-macro the path takes 173.5 ps of it at SS, with the flop's setup time
-included, 118.8 ps at TT and 91.8 ps at FF (run 027). To keep the whole
-path from the chip's reset register within that cycle, the chip's part must
-stay within 520.9 ps at SS, timed without clock latency, for example with a
+macro the path takes 192.2 ps of it at SS, with the flop's setup time
+included, 131.9 ps at TT and 100.9 ps at FF (run 036, against 173.5 ps at
+SS in release 1.0). To keep the whole path from the chip's reset register
+within that cycle, the chip's part must stay within 502.2 ps at SS, timed without clock latency, for example with a
 ``set_max_delay -ignore_clock_latency`` of its own to the macro's ``rst_n``
 pin. The view's arc alone would accept a path longer by about the insertion
 delay.
