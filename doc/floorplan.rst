@@ -321,8 +321,10 @@ release 1.0 the same check read 384.4 to 446.9 ps and 62.5 ps of skew over
 0 and 1, because the tree builder may spend up to 35 ps of skew where it
 helps setup. We have not traced why the order of the columns turned round
 in release 1.1.
-Sign-off measured 374 ps of latency and 40.1 ps of skew over the top's own
-registers in run 027, with the port registers within 15.3 ps of their mean.
+Sign-off's clock check, run alone on a copy of run 036's build, measured
+376.5 ps of latency and 28.3 ps of skew over the top's own registers, with
+the port registers within 8.5 ps of their mean (374 ps, 40.1 ps and
+15.3 ps in release 1.0, run 027).
 With registers near 430 ps of latency, the 5% derates cost up to about 43 ps
 on every path whose clocks part early in the tree.
 
