@@ -346,10 +346,10 @@ delay.
 What is not signed off
 ----------------------
 
-The tile is signed off: its whole run from a clean checkout gives SIGNOFF
-PASS with the release bars (run 027). The top is not: its whole run gives
-SIGNOFF OPEN on two items that ``signoff/pending`` lists as faults of the
-check, with our own checks standing in (run 027):
+Release 1.0 has a signed-off tile: its whole run from a clean checkout gave
+SIGNOFF PASS with the release bars (run 027). Its top does not: its whole
+run gave SIGNOFF OPEN on two items that ``signoff/pending`` lists as faults
+of the check, with our own checks standing in (run 027):
 
 * the static drop at the node where the check puts each tile's whole
   current (6.86% and 7.35%), while every cell and SRAM is within the 2%
@@ -358,12 +358,23 @@ check, with our own checks standing in (run 027):
   in run 026).
 
 Run 031 repeated both whole runs from a clean checkout on identical layouts
-with the same verdicts. Our own checks also list the clock of the whole
-hierarchy against our own insertion and skew limits (384 to 447 ps,
-62.5 ps, which this floorplan cannot meet, run 029), the top's Liberty view
-0.6 ps late at three scan outputs at FF (run 028), the router's own markers
-at the unused SRAM output stubs, and the testbench's run time, which nears
-its 40 s budget on a busy machine.
+with the same verdicts.
+
+Release 1.1 has no sign-off verdict in these notes. The whole runs of
+run 036 had not given one for either level when they were written, so the
+drop and power figures above are still those of release 1.0 where they say
+so. Our own checks of run 036 pass but for two. The clock of the whole
+hierarchy misses our own insertion and skew limits (396.2 to 453.6 ps and
+57.4 ps against 347 ps and 35 ps), which this floorplan cannot meet
+(run 029). Our drop check (``make acq_top-ir``) did not run, because it
+takes each tile's currents from the tile's own sign-off power run, and
+there was none yet. Flat timing of the hierarchy passes with +0.1 ps of
+setup at SS in functional mode (+9.6 ps in release 1.0) and +3.3 ps of hold
+at FF. The read address to accumulator update takes 12 cycles in every
+tile. The router's own markers at the unused SRAM output stubs stay, and so
+does the testbench's run time, which nears its 40 s budget on a busy
+machine (40 s in the top's bench check of run 036). The top's Liberty view now agrees with the layout at FF, where it
+missed by 0.6 ps at three scan outputs in release 1.0 (run 028).
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.
