@@ -188,17 +188,21 @@ net.
 
 The top's share of the static drop is 2% of the supply, 14 mV at 0.7 V.
 The grid carries these loads, which are the workload's power in the
-sign-off runs of run 027 (538.1 mW in all):
+sign-off power checks of release 1.1 (501.5 mW in all). The tile's figure
+is its own whole run of run 036, and the top's come from sign-off's power
+check run alone on a copy of run 036's build with that tile run beside it.
 
 =================== ======== ======= ==========================================
 load                mW       mA      basis
 =================== ======== ======= ==========================================
-24 SRAMs            177      253     their Liberty's own 97.0 mW, and the
+24 SRAMs            177      253     their Liberty's own 97.1 mW, and the
                                      specification's estimates (4 mW a 256x64,
                                      2 mW a 256x32) added
-8 tiles             310      443     38.8 mW each, the tile's own sign-off run
-top logic           51       73      the workload's activity on the routed top
+8 tiles             274      391     34.2 mW each, the tile's own sign-off run
+top logic           51       72      the workload's activity on the routed top
 =================== ======== ======= ==========================================
+
+Release 1.0 drew 538.1 mW, with 38.8 mW in each tile (runs 027 and 031).
 
 The SRAM field is the densest load, about 250 mA on 24,000 um2, fed by about
 ten bumps of each net, so 25 to 30 mA a bump. Sign-off's check uses 0.4 ohm
@@ -212,13 +216,16 @@ share the rest of the budget.
 
 Sign-off's check gives each hardened tile its own run's power as one
 current at one node at the tile's centre. There the figure is the spreading
-drop of 55 mA around a point of the tile's M5 straps, 6.86% on VDD and
-7.35% on VSS in run 027, where the tile really draws its current over its
-twelve straps of each net. We do not size the grid for that node. Our own
-check (``make acq_top-ir``) solves the same grid with the check's
-resistances and feed points and spreads each tile's current over its M5
-straps. On the layout of run 027 it reads 1.86% on VDD and 1.64% on VSS at
-the cells, within the top's 2%.
+drop of 49 mA around a point of the tile's M5 straps, 7.01% on VDD and
+6.52% on VSS on release 1.1's layout (6.86% and 7.35% with 55 mA in
+release 1.0, run 027), where the tile really draws its current over its
+straps, eleven of VDD and twelve of VSS. The check was run alone on a copy
+of run 036's build for these figures. We do not size the grid for that
+node. Our own check (``make acq_top-ir``) solves the same grid with the
+check's resistances and feed points and spreads each tile's current over
+its M5 straps. On the same copy it reads 1.81% on VDD and 1.58% on VSS at
+the cells and 1.92% and 1.59% at the SRAMs, within the top's 2% (1.86% and
+1.64% at the cells in release 1.0, run 027).
 
 Scan chains
 -----------
