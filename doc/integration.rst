@@ -102,34 +102,44 @@ share of the 3% to the chip. The drop from the supply to the bump pads
 (package, bumps and any redistribution layer) is the chip's own budget, on
 top of the 3%.
 
-Sign-off's power figure of the top, 538.07 mW at the workload (run 031),
-counts the SRAMs from two sources. Each SRAM first gets the power of its
-Liberty model, which is almost all clock energy, about 4.06 mW for each
-fakeram_256x64 and 4.0 mW for each fakeram7_256x32 in the run's instance
-file. Sign-off then adds the specification's estimates of 4 mW and 2 mW per
-SRAM on top of it. So the 24 SRAMs make about 177 mW of the 538.07 mW, where
-the estimates alone would give 80 mW. This errs high for power and for the
-drop computed from it, and we leave it as it is.
+Sign-off's power figure of the top, 501.45 mW at the workload on release
+1.1's layout, counts each tile with the 34.22 mW of the tile's own whole
+run of run 036. The top's figure comes from sign-off's power check run
+alone on a copy of run 036's build, because run 036's own top run had not
+reached it. Release 1.0 drew 538.07 mW with 38.77 mW a tile (run 031).
+
+The figure counts the SRAMs from two sources. Each SRAM first gets the
+power of its Liberty model, which is almost all clock energy, about 4.06 mW
+for each fakeram_256x64 and 4.0 mW for each fakeram7_256x32 in the run's
+instance file. Sign-off then adds the specification's estimates of 4 mW and
+2 mW per SRAM on top of it. So the 24 SRAMs make about 177 mW of the
+501.45 mW, where the estimates alone would give 80 mW. This errs high for
+power and for the drop computed from it, and we leave it as it is.
 
 Sign-off's drop check gives each tile its whole power as one current at a
-node in the tile's centre. That node reads 6.86% on VDD and 7.35% on VSS
-(run 027), although the tile draws its 55 mA over all its M5 straps. Our own
+node in the tile's centre. That node reads 7.01% on VDD and 6.52% on VSS on
+release 1.1's layout (6.86% and 7.35% in release 1.0, run 027), although
+the tile draws its 49 mA over all its M5 straps. Our own
 check (``make acq_top-ir``) solves the same grid with sign-off's resistances, feed
 points and instance powers, and spreads each tile's current over its straps
 by its cells' powers. With each tile at one node instead, it gives sign-off's
-voltages (run 023). On the layout of run 027:
+voltages (run 023). On release 1.1's layout, with both checks run on a copy
+of run 036's build and the tile's power from its own run of run 036:
 
 ================= ================================ ================================
 worst drop        own check, tiles on their        sign-off's check, tiles at one
                   straps (``make acq_top-ir``)     node
 ================= ================================ ================================
-cells, VDD        1.86%                            1.85%
-cells, VSS        1.64%                            1.64%
-SRAMs, VDD        1.90%                            1.90%
-SRAMs, VSS        1.58%                            1.58%
-tiles, VDD        1.32% (straps)                   6.86% (node)
-tiles, VSS        1.39% (straps)                   7.35% (node)
+cells, VDD        1.81%                            1.81%
+cells, VSS        1.58%                            1.59%
+SRAMs, VDD        1.92%                            1.92%
+SRAMs, VSS        1.59%                            1.59%
+tiles, VDD        1.44% (straps)                   7.01% (node)
+tiles, VSS        1.40% (straps)                   6.52% (node)
 ================= ================================ ================================
+
+In release 1.0 the own check read 1.86% and 1.64% at the cells and 1.32%
+and 1.39% at the tile straps (run 027).
 
 The chip's own grid and bumps take the rest of the 3% budget, 1% in each
 tile included.
@@ -360,15 +370,18 @@ of the check, with our own checks standing in (run 027):
 Run 031 repeated both whole runs from a clean checkout on identical layouts
 with the same verdicts.
 
-Release 1.1 has no sign-off verdict in these notes. The whole runs of
-run 036 had not given one for either level when they were written, so the
-drop and power figures above are still those of release 1.0 where they say
-so. Our own checks of run 036 pass but for two. The clock of the whole
-hierarchy misses our own insertion and skew limits (396.2 to 453.6 ps and
-57.4 ps against 347 ps and 35 ps), which this floorplan cannot meet
-(run 029). Our drop check (``make acq_top-ir``) did not run, because it
-takes each tile's currents from the tile's own sign-off power run, and
-there was none yet. Flat timing of the hierarchy passes with +0.1 ps of
+Release 1.1's tile gives SIGNOFF PASS in its whole run of run 036, which
+ran without the release bars. The top's whole run of run 036 had not given
+a verdict when these notes were written. Sign-off's drop check, run alone
+on a copy of that build, reads the same open item at the tiles' nodes
+(7.01% and 6.52%) with every cell and SRAM within 2%. Our own checks of run
+036 pass but for two. The clock of the whole hierarchy misses our own
+insertion and skew limits (396.2 to 453.6 ps and 57.4 ps against 347 ps
+and 35 ps), which this floorplan cannot meet (run 029). Our drop check
+(``make acq_top-ir``) did not run in run 036, because it takes each tile's
+currents from the tile's own sign-off power run, which came later. On a
+copy of that build with the tile's run beside it, it passes (1.81% and
+1.58% at the cells). Flat timing of the hierarchy passes with +0.1 ps of
 setup at SS in functional mode (+9.6 ps in release 1.0) and +3.3 ps of hold
 at FF. The read address to accumulator update takes 12 cycles in every
 tile. The router's own markers at the unused SRAM output stubs stay, and so
