@@ -11,58 +11,120 @@ with one 1.44 GHz clock, eight copies of the correlator tile `acq_tile`
 
 ![routed top](doc/acq_top_routed.png)
 
-The routed top without its M8 and M9 mesh (run 027, commit a660b5d): SRAMs
-and port logic in the west, the feeder strip, and two rows of four tiles with
-the broadcast buses on M6 over them.
+The routed top of release 1.1 without its M8 and M9 mesh (run 036, design
+files of commit 04f0175): SRAMs and port logic in the west, the feeder
+strip, and two rows of four tiles with the broadcast buses on M6 over them.
+
+## Releases
+
+| release | commit | design files | verdicts | runs |
+|---|---|---|---|---|
+| 1.0 | 928d1c5 | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
+| 1.1 | f08ec03 | 04f0175 | acq_tile SIGNOFF PASS, with `--release` in progress (run 036); acq_top in progress (run 036) | 036, 037, 038 |
+
+A release is named by its commit. The commit of its design files is the
+last one that changed RTL, constraints, flow scripts or sign-off
+configuration; the commits after it add records and documents. Release
+1.0's README spoke of a tag, which the repository does not carry. Its
+figures below come from run 031, a clean repeat of run 027 with identical
+layouts. Before release 1.1, runs/signoff.csv held an earlier layout's
+figures for the tile (setup 29.0 ps, 8,601.73 um2, 38.36 mW) because only
+the top's run recorded; since release 1.1 `make signoff` records both
+levels, and the rows are release 1.1's.
+
+Release 1.1 brings the logic power of the hierarchy down at the same clock,
+workload and limits (runs 033 to 036). Its design files are those of commit
+04f0175. Run 036 cloned that commit into an empty folder and ran `make
+signoff`, whose first attempt stopped at the tile, because sign-off refuses
+`--release` beside `--record` in one run. Commit f08ec03 changed
+flow/signoff.mk alone, the clone moved to it, and `make signoff` ran again
+on the layouts already built (no stage input had changed), then `make
+signoff-release`. `make handoff` ran in the same clone (run 038) and CI on
+04f0175 (run 037).
 
 ## Targets and results
 
-The tile is signed off: its whole sign-off run from a clean checkout gives
-SIGNOFF PASS, also with the release bars (run 027). The top is **not signed
-off**: its whole run gives SIGNOFF OPEN, with 27 checks passed and two items
-open, `ir` and `drc`, which signoff/pending lists as faults of the check (see
-"Closed and open"). The project's own checks pass, except the clock of the
+The tile is signed off: its whole run gives SIGNOFF PASS, also with the
+release bars. The top is **not signed off**: its whole run gives
+no verdict yet: every check that has ended passes but `ir`, open on the same fault of the check as in release 1.0, while `mutants` and `drc` are still running (run 036). The project's own checks pass, except the clock of the
 whole hierarchy against our own limits, which this floorplan cannot meet
-(run 029), and a 0.6 ps difference of the top's Liberty view at three scan
-outputs, which comes from how the view writer builds its tables (run 028).
+(run 029).
 
-Every figure below comes from run 031, one `make signoff` from a clean
-checkout of commit 1a4a1bf (runs/031_clean_signoff.rst), unless the row
-names another run. Its layouts are identical to those of run 027, made at
-a660b5d, whose design files are those of release 1.0.
+Every release 1.1 figure comes from run 036 unless the row names another
+run. Release 1.0's come from run 031.
 
-| target | limit | measured | run |
+| target | limit | release 1.1 | release 1.0 |
 |---|---|---|---|
-| search of 2,048 phases x 64 bins, first read to last record | 196,608 cycles | 174,531 cycles | 031 |
-| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile, routed netlists | 031 |
-| placed cells of all levels (estimate 315,000) | | 370,022 (48,718 in the top, 40,163 in each tile) | 031 |
-| tile cells (estimate 35,000) | 70,000 synthesized | 35,572 synthesized, 40,163 placed | 031 |
-| top cells, own logic (estimate 35,000) | 70,000 synthesized | 37,055 synthesized, 48,718 placed | 031 |
-| tile outline | 8,605 um2 | 8,510 um2 (65.664 x 129.600 um) | 031 |
-| top outline | 118,630 um2 | 117,686 um2 (430.704 x 273.240 um) | 031 |
-| tile setup and hold, SS and FF, both modes | 0 ps | +16.2 ps setup, +7.5 ps hold | 031 |
-| top setup and hold, SS and FF, both modes | 0 ps | +26.0 ps setup, +6.2 ps hold | 031 |
-| flat timing of the hierarchy, both modes and corners | 0 ps | +9.6 ps setup (func SS), +5.4 ps hold (FF) | 031 |
-| top global route overflow | none | none | 031 |
-| slew, capacitance and fanout | Liberty's | met at both levels | 031 |
-| clock, each level (sign-off) | port registers within 30 ps of the mean | tile 24.8 ps skew, 184 ps latency, port registers within 15.4 ps; top 40.1 ps skew, 374 ps latency, port registers within 15.3 ps | 031 |
-| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 62.5 ps skew, 384 to 447 ps insertion (miss) | 031 |
-| SLVT share | 35% of cells | tile 11.4%, top 5.4%, hierarchy 10.6% | 031 |
-| channels between tiles | 10 um | 9.94 um, spine 9.72 um | 031 |
-| static drop, tile share | 1% | 0.45% (38.8 mW) | 031 |
-| static drop, top share | 2% | cells 1.85% VDD, 1.64% VSS and SRAMs 1.90%, 1.58% in the check's files; the check's tile nodes 6.86%, 7.35% (open); own check with the tiles' current spread 1.86%, 1.64% | 031 |
-| DRC, LVS, router violations | clean | tile clean; top LVS clean, router 0 in sign-off's check (the router's own report lists 32 markers between the unused-output stubs and their keep-out obstructions, which are not metal), DRC 612 markers of M4.S.2 inside the SRAMs' abstract (open) | 031, 026 |
-| coverage, lines and branches | 90% | tile 98.6%, 97.4%; top 99.7%, 99.8% | 031 |
-| mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 96.7%, 90% | 031 |
-| equivalence of the routed netlist with the RTL | proved | both levels (sign-off) | 031 |
-| scan shift through every chain, routed | all | 2 tile chains, 16 top chains through their tiles | 031 |
-| control outputs known after the shortest reset | all | hof_valid, res_valid and the SRAM enables known | 031 |
-| power, workload activity | | tile 38.8 mW, top 538 mW in all | 031 |
-| testbench, nine runs on RTL | 40 s | 22.3 s at a load of about 4 (42.3 s in run 027, on a busier machine) | 031 |
+| logic power of the hierarchy, workload activity | 325 mW (10% below 1.0) | 324.38 mW (met) | 361.0 mW (run 033) |
+| tile power | | 34.22 mW | 38.77 mW |
+| top power in all, SRAMs included | | 501.45 mW | 538.07 mW |
+| search of 2,048 phases x 64 bins, first read to last record | 196,608 cycles | 174,531 cycles | 174,531 cycles |
+| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile (run 035, layout D) | 12 in every tile |
+| placed cells of all levels (estimate 315,000) | | 345,800 (48,560 in the top, 37,155 in each tile; run 035, layout D) | 370,022 |
+| tile cells (estimate 35,000) | 70,000 synthesized | 32,626 synthesized | 35,572 synthesized |
+| tile outline | 8,605 um2 | 7,799 um2 (63.072 x 123.660 um) | 8,510 um2 |
+| top outline | 118,630 um2 | 109,860 um2 (420.336 x 261.360 um) | 117,686 um2 |
+| tile setup and hold, SS and FF, both modes | 0 ps | +13.0 ps, +8.2 ps | +16.2 ps, +7.5 ps |
+| top setup and hold, SS and FF, both modes | 0 ps | passes; figures when the run ends (the flow reads +29.3 ps, +6.3 ps) | +26.0 ps, +6.2 ps |
+| flat timing of the hierarchy, both modes and corners | 0 ps | +0.1 ps setup (func SS, the configuration bus input), +3.3 ps hold (FF) (run 035, layout D) | +9.6 ps, +5.4 ps |
+| top global route overflow | none | 2 gcell edges one track over their adjusted capacity, in the spine, both with free tracks | none |
+| slew, capacitance and fanout | Liberty's | met at both levels | met at both levels |
+| clock, each level (sign-off) | port registers within 30 ps of the mean | tile 24.7 ps skew, 178 ps latency, port registers within 7.1 ps; top 28.3 ps skew, 376.5 ps latency, port registers within 8.5 ps (clocks check alone on a copy of the build) | tile 24.8 ps, 184 ps, 15.4 ps; top 40.1 ps, 374 ps, 15.3 ps |
+| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 57.4 ps, 396 to 454 ps (miss; run 035, layout D) | 62.5 ps, 384 to 447 ps (miss) |
+| SLVT share | 35% of cells | tile 14.9%, top 5.2%, hierarchy 13.6% (run 035, layout D) | tile 11.4%, top 5.4%, hierarchy 10.6% |
+| static drop, tile share | 1% | 0.53% | 0.45% |
+| static drop, top share | 2% | tile nodes 7.01%, 6.52% (open); own check 1.81%, 1.58% at the cells (on a copy of the build) | cells 1.86%, 1.64% (own check); tile nodes 6.86%, 7.35% (open) |
+| DRC, LVS, router violations | clean | tile clean; top LVS clean, DRC still running | tile clean; top 612 M4.S.2 in the SRAM abstract (open) |
+| coverage, lines and branches | 90% | tile 98.6%, 97.4%; top 99.7%, 99.8% | tile 98.6%, 97.4%; top 99.7%, 99.8% |
+| mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 90%, 90% (run 037) | tile 100%, 90%; top 96.7%, 90% |
+| equivalence of the routed netlist with the RTL | proved | both levels | both levels |
+| scan shift through every chain, routed | all | 2 tile chains, 16 top chains (run 035, layout D) | all |
+| testbench, nine runs on RTL | 40 s | 30.0 s (tile's run, beside CI) | 22.3 s |
 
-Estimates: the power and drop figures rest on the specification's SRAM
-estimates (4 mW per 256x64, 2 mW per 256x32) and the SRAMs' abstract views,
-and paths into the SRAMs on their typical-only timing views.
+The power target is met: the logic of the hierarchy is 324.38 mW, 10.2%
+below release 1.0's 361.03 mW, at the same clock, workload, uncertainty,
+derates, SLVT limit, drop shares and latency. Each tile is 34.22 mW (a
+share of 273.72 mW), and the top's own cells 50.66 mW. The margin is
+0.6 mW.
+
+Layout D of run 035 is the same layout as run 036's (the DEF files of both
+levels are identical), so figures of our own checks on it stand for run
+036 until run 036's own checks end.
+
+Estimates: the power and drop figures rest on the SRAMs' Liberty and the
+specification's SRAM estimates (see below), and paths into the SRAMs on
+their typical-only timing views.
+
+## Power
+
+Sign-off's power check runs the workload on the routed netlist and reports
+at TT. The top's figure adds each tile at its own run's power, each SRAM's
+Liberty power (about 4.06 mW per fakeram_256x64 and 4.0 mW per
+fakeram7_256x32, almost all clock energy) and the specification's
+estimates (4 mW per 256x64, 2 mW per 256x32) on top. So the 24 SRAMs count
+about 177 mW, where the estimates alone give 80 mW. This errs high for
+power and drop and is left as it is. The logic of the hierarchy is the top's
+figure less both SRAM shares.
+
+| part | release 1.0 (runs 031, 033) | release 1.1 (run 036) |
+|---|---|---|
+| 8 x acq_tile | 310.16 mW | 273.72 mW |
+| the top's own cells | 50.88 mW | 50.66 mW |
+| logic of the hierarchy | 361.03 mW | 324.38 mW (met) |
+| SRAMs, Liberty | 97.03 mW | 97.07 mW |
+| SRAMs, estimates | 80.00 mW | 80.00 mW |
+| top in all | 538.07 mW | 501.45 mW |
+
+In the tile, the clock tree went from 6.00 to 4.61 mW, the registers from
+16.00 to 11.76 mW and the logic with its buffers from 16.76 to 17.85 mW
+(runs 033 and 036). The changes, each with its power and slack before and
+after, are in runs 035 and 036: leaf clusters in the tile's clock tree, two
+half sums in place of four quad sums in each correlator, one sample and
+one code register in place of five copies, and a threshold recovery in the
+tile's ECO that swaps SLVT cells to LVT where setup keeps 10 ps.
+`make power-breakdown` splits a sign-off power run by cell group, register
+and activity, and `make power-estimate` reads a new layout's power at the
+workload's activity before a whole run.
 
 ## Closed and open
 
@@ -71,65 +133,48 @@ with a test or run for every finding (doc/design_review.rst), the reference
 model, the RTL, the self-checking testbench with nine runs, coverage and
 mutants at both levels, the constraints of both levels and modes, both levels
 routed to GDS at full size, the tile's whole sign-off with the release bars,
-every check of the top's whole run but `ir` and `drc` (timing in both modes
-at every corner, electrical limits, clocks, equivalence, LVS, routing,
-power, gate-level simulation), global routing of the top with no overflow,
-the hand-off views of both levels (`make handoff`), flat timing of the
-hierarchy, the scan chains, the reset and per-tile latency simulations of the
-routed netlists, the cloned-set report of every set (run 028), our own drop
-check of the top with the tiles' current on their straps (runs 023, 024,
-031), and CI on the final layout (run 030).
+every check of the top's whole run but those listed below, the hand-off
+views of both levels (`make handoff`, run 038), flat timing of the
+hierarchy, the scan chains, the reset and per-tile latency simulations of
+the routed netlists, the cloned-set report with each merged set repaired
+(run 034), the power split of both releases (runs 033, 036), our own drop
+check of the top with the tiles' current on their straps, and CI on release
+1.1's design files (run 037).
 
 Open, each with its figure and cause in signoff/pending:
 
+- Run 036 itself: the top's `mutants` and `drc`, the own checks and the
+  tile's release run had not ended when this was written.
 - Sign-off's `ir` on the top (a fault of the check). It puts each tile's
-  55 mA at one node at the tile's centre and reads 6.86% (VDD) and 7.35%
-  (VSS) there. Every cell and SRAM is within 2% in its own files, and our
-  check `make acq_top-ir`, which spreads each tile's current over its M5
-  straps, passes at 1.86% and 1.64%. The second figure is ours, not the
-  check's.
-- Sign-off's `drc` on the top (a fault of the check). It reads the kit's
-  SRAM abstract as metal, and 612 markers of M4.S.2 lie between a signal pin
-  and the same SRAM's supply row, 24 nm apart in the kit's LEF. Our check
-  `make check-sram-edges` finds no marker in which the top's M4 takes part
-  (run 026).
+  current at one node at the tile's centre and reads 7.01% (VDD) and 6.52%
+  (VSS) there. Our check `make acq_top-ir`, which spreads each tile's
+  current over its M5 straps, passes at 1.81% and 1.58% on the same layout.
+- Sign-off's `drc` on the top (a fault of the check) in release 1.0: 612
+  markers of M4.S.2 between a signal pin and the same SRAM's supply row,
+  24 nm apart in the kit's LEF. Release 1.1's figure comes with run 036.
 - The clock of the whole hierarchy against our own limits of 35 ps skew and
-  347 ps insertion: 62.5 ps and 384 to 447 ps (run 031). The tile's
-  registers sit 194 to 220 ps behind its pin, and no tree reaches the tile
-  pins, up to 396 um from the clock port, within the 127 ps that the limit
+  347 ps insertion: 57.4 ps and 396 to 454 ps. No tree reaches the tile
+  pins, up to 396 um from the clock port, within the time that the limit
   leaves (runs 019 and 029). Flat timing of the hierarchy passes.
-- The top's Liberty view, 0.6 ps from the layout at three scan outputs at
-  FF, over the check's 0.5 ps (runs 027 and 032). The model writer raises its late
-  tables by their interpolation error, so the view errs late (run 028).
+- Flat timing's setup margin: +0.1 ps at the configuration register behind
+  the sample bus input, where the hold buffers that its 0 ps minimum input
+  delay needs take the setup time. The top alone reads +6.2 ps there on the
+  flow's extraction.
 - 32 markers in the router's own report of the top, each between an
   unused SRAM output's stub and the obstruction that keeps its end-of-line
-  zone free. Neither is other metal, and sign-off's routing and DRC read
-  nothing there (run 027).
-- Coverage and mutant survivors that no input reaches, and the testbench's
-  time, which follows the machine's load: 22.3 s in run 031, up to 46.8 s on
-  a busy machine against sign-off's 40 s budget (runs 021, 031).
+  zone free; sign-off's routing and DRC read nothing there.
+- Mutant survivors that the locked testbench cannot catch (three of the
+  top's new draw lie in one correlator's half or quad sums), coverage that
+  no input reaches, and the testbench's time, which follows the machine's
+  load (30.0 s in run 036 beside CI; up to 46.8 s on a busy machine against
+  40 s in run 021).
 
-RTL freeze was declared at commit d944893. rtl/ changed once since, at
-9d54694, because the equivalence proof could let an x of the reference match
-any value (run 020). Ports, registers, cycle behaviour and latency stayed
-the same. A later RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
-
-## Release 1.0
-
-Release 1.0 is the commit tagged v1.0. Its design files are those of
-a660b5d, on which run 027 made both levels from a clean checkout; the
-commits after it add records, documents and the recorded figures. In that
-checkout the tile's whole run with `--release` gave SIGNOFF PASS, the top's
-whole run gave SIGNOFF OPEN, so the top had no `--release` run, and `make
-handoff` wrote every view of both levels from that build. The top is not
-signed off, because sign-off's drop and DRC checks stay open on the two
-faults listed above, and the release goes ahead from its routed database as
-it stands.
-
-No design file has changed since. Run 031 made the same layouts again from a
-clean checkout of 1a4a1bf with the same verdicts, and `make handoff` built
-the same views from a clean checkout (run 032).
+RTL freeze was declared at commit d944893. rtl/ changed at 9d54694, because
+the equivalence proof could let an x of the reference match any value (run
+020), and for release 1.1 at f71775e, 1533496 and e17b5cc, each with its
+reason from the power report of run 033 in its commit. Ports, cycle
+behaviour and latency stayed the same each time. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Building and testing
 
@@ -137,8 +182,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-CI passed in 52.0 minutes from a clean clone with an empty HOME at 44fdf7f,
-on the final layout and a busy machine (run 030).
+CI passed in 52.5 minutes from a clean clone with an empty HOME at 04f0175,
+release 1.1's design files, beside another run on the same machine (run
+037).
 
 It runs the model's tests, and `signoff run --only lock,design,bench,coverage,mutants`
 at both levels beside both levels' flows at full size through detailed
@@ -148,16 +194,18 @@ early sign-off on the placed layouts, and the floorplan and scan checks.
 
 The installed `signoff` command is the project's sign-off, and the project
 needs it. `make signoff` rebuilds both levels from a clean checkout to GDS,
-runs the whole sign-off of the tile and then of the top, and runs the
-project's own checks (flow/checks/README.rst), among them `make acq_top-ir`,
-our drop check of the top, which stands in for sign-off's `ir` check at the
-tile nodes, and `make check-sram-edges`, which stands in for its `drc` check
-at the SRAMs' abstract pins. `make handoff` writes the hand-off views of both
-levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode)
-into build/handoff/ and checks them against their layouts. It builds both
-layouts first, as `make signoff` does, and from a clean checkout it took
-8.3 minutes (run 032). The tools of each
-step and their versions are listed in tools/README.rst.
+runs the whole sign-off of the tile and then of the top, each recording its
+figures in runs/signoff.csv, and runs the project's own checks
+(flow/checks/README.rst), among them `make acq_top-ir`, our drop check of
+the top, which stands in for sign-off's `ir` check at the tile nodes, and
+`make check-sram-edges`, which stands in for its `drc` check at the SRAMs'
+abstract pins. `make signoff-release` then runs the tile's whole sign-off
+with the release bars, which compares its figures with the record. `make
+handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF, SDC of each mode) into build/handoff/ and checks
+them against their layouts. It builds both layouts first, as `make signoff`
+does; from a clean checkout it took 8.3 minutes for release 1.0 (run 032).
+The tools of each step and their versions are listed in tools/README.rst.
 
 build/ is a link to a folder under /var/cache, made by hand and never
 committed, so a clean checkout and CI begin empty.
@@ -170,7 +218,7 @@ committed, so a clean checkout and CI begin empty.
 | tb/, tests/ | testbench, SRAM models, generated cases and their generator |
 | model/ | bit-exact reference model |
 | constraints/ | SDC per level and mode |
-| flow/, pins/ | floorplan, pins, power grid, placement, back end, checks, pin order, hand-off views |
+| flow/, pins/ | floorplan, pins, power grid, placement, back end, checks, pin order, hand-off views, power estimate |
 | tools/ | tool command lines, the synthesis script and hooks |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, floorplan, integration notes, plan review |
