@@ -54,8 +54,44 @@ target of 325 mW by 0.6 mW.
 Top
 ---
 
-When this record was first written, the top's run had passed every check
-that had ended but ``ir``, which is open on the fault of the check listed
-in signoff/pending (7.01% on VDD and 6.52% on VSS at the tile nodes), while
-``mutants`` and ``drc`` were still running. The own checks and the tile's
-release run follow the top's run.
+::
+
+    fail drop/VDD: 7.0063 % (at most 2), 49 mV at u_tile_1 (165.852, 63.99) [open: tool: ...]
+    fail drop/VSS: 6.5236 % (at most 2), 45.7 mV at u_tile_0 (168.36, 197.37) [open: tool: ...]
+    fail rule/M4.S.2: 572 of 'Min. horizontal spacing between M4 : 40nm' at (88.61, 174.16) in acq_top, ... [open: tool: ...]
+    figures: ... synth_cells=36100 die_area_um2=1.0986e+05 core_area_um2=1.0693e+05 cell_area_um2=7459.3 wire_length_um=5.019e+05 power_mw=501.45 period_ns=0.6944 setup_slack_ns=0.01715 hold_slack_ns=0.006109 timed_endpoints=41588 exceptions=4 excepted_endpoints=2 max_delays_ns=0.6944
+    SIGNOFF OPEN acq_top (not signed off): 27 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The verdicts are those of release 1.0 at both levels: the tile passes, and
+the top is open on the same two rows whose reasons start with "tool:",
+tried again here on sign-off 1.6d. The top's clock: skew 28.3 ps, latency
+377 ps, port registers within 8.5 ps of their mean (release 1.0: 40.1 ps,
+374 ps, 15.3 ps). Mutants 90% and 90% (three new survivors in the half and
+quad sums, listed), coverage 99.7% of lines and 99.8% of branches.
+
+Own checks
+----------
+
+All pass but the hierarchy clock against our own limits, as in release 1.0,
+so ``make signoff`` ended with FAIL and exit 2 after 10,746 s::
+
+    insertion delay: 396.2 to 453.6 ps, mean 433.0 ps over 60550 registers, 347 ps at most  MISS
+    skew (latest minus earliest arrival): 57.4 ps, 35 ps at most  MISS
+    flat func  ss worst setup     0.1 ps, worst hold    21.4 ps  pass
+    flat func  ff worst setup   134.3 ps, worst hold     3.3 ps  pass
+    read address to accumulator update: 12 cycles, equal in every tile and 13 at most: pass
+    SLVT share of hierarchy (top and 8 tiles)     13.6% (46880 of 345800 cells)  35% at most  pass
+    24 SRAMs: 712 markers between shapes of a kit abstract alone, 0 where the top's M4 takes part
+    VDD  standard cell   12.68 mV   1.81%  within  clkbuf_leaf_182_clk (51.192, 8.910)
+    VSS  standard cell   11.08 mV   1.58%  within  hold2201 (93.123, 19.980)
+    PASS: static drop within 2% on VDD and VSS
+
+Scan shift passes through the tile's 2 chains and the top's 16 chains
+(3,782 to 3,783 flops each), control outputs are known after the shortest
+reset, and every cloned set of both levels reports. Flat setup is thin:
++0.1 ps at u_config.word, behind the sample bus input smp_valid, where five
+hold buffers pad the 0 ps minimum input delay (release 1.0's worst flat path
+was a tile path at +9.6 ps). It is listed in signoff/pending.
+
+The tile's release run (``make signoff-release``) started after the own
+checks.

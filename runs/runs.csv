@@ -52,3 +52,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 035,acq_tile,routed tile of layout C (clustered tree; half sums; one sample and one code register); sign-off slack check,26.6,0.0,8.2,,,,e17b5cc
 035,acq_tile,routed tile of layout D (layout C with threshold recovery); sign-off slack check,13.0,0.0,8.2,,,,06c65aa
 036,acq_tile,make signoff from a clean clone of 04f0175 at f08ec03 (whole sign-off passes; layout D of run 035),13.0,0.0,8.2,,0,5734,f08ec03
+036,acq_top,make signoff from a clean clone of 04f0175 at f08ec03 (whole sign-off open on the check's tile nodes and SRAM abstract gaps),17.2,0.0,6.1,2,572,7459,f08ec03

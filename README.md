@@ -20,7 +20,7 @@ strip, and two rows of four tiles with the broadcast buses on M6 over them.
 | release | commit | design files | verdicts | runs |
 |---|---|---|---|---|
 | 1.0 | 928d1c5 | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
-| 1.1 | f08ec03 | 04f0175 | acq_tile SIGNOFF PASS, with `--release` in progress (run 036); acq_top in progress (run 036) | 036, 037, 038 |
+| 1.1 | f08ec03 | 04f0175 | acq_tile SIGNOFF PASS, with `--release` running (run 036); acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
 
 A release is named by its commit. The commit of its design files is the
 last one that changed RTL, constraints, flow scripts or sign-off
@@ -46,9 +46,11 @@ signoff-release`. `make handoff` ran in the same clone (run 038) and CI on
 
 The tile is signed off: its whole run gives SIGNOFF PASS, also with the
 release bars. The top is **not signed off**: its whole run gives
-no verdict yet: every check that has ended passes but `ir`, open on the same fault of the check as in release 1.0, while `mutants` and `drc` are still running (run 036). The project's own checks pass, except the clock of the
-whole hierarchy against our own limits, which this floorplan cannot meet
-(run 029).
+SIGNOFF OPEN, with 27 checks passed and two items open, `ir` and `drc`,
+which signoff/pending lists as faults of the check, as in release 1.0. The
+project's own checks pass, except the clock of the whole hierarchy against
+our own limits, which this floorplan cannot meet (run 029), so `make
+signoff` ends with FAIL on that listed item, as it did for release 1.0.
 
 Every release 1.1 figure comes from run 036 unless the row names another
 run. Release 1.0's come from run 031.
@@ -59,37 +61,33 @@ run. Release 1.0's come from run 031.
 | tile power | | 34.22 mW | 38.77 mW |
 | top power in all, SRAMs included | | 501.45 mW | 538.07 mW |
 | search of 2,048 phases x 64 bins, first read to last record | 196,608 cycles | 174,531 cycles | 174,531 cycles |
-| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile (run 035, layout D) | 12 in every tile |
-| placed cells of all levels (estimate 315,000) | | 345,800 (48,560 in the top, 37,155 in each tile; run 035, layout D) | 370,022 |
+| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile | 12 in every tile |
+| placed cells of all levels (estimate 315,000) | | 345,800 (48,560 in the top, 37,155 in each tile) | 370,022 |
 | tile cells (estimate 35,000) | 70,000 synthesized | 32,626 synthesized | 35,572 synthesized |
 | tile outline | 8,605 um2 | 7,799 um2 (63.072 x 123.660 um) | 8,510 um2 |
 | top outline | 118,630 um2 | 109,860 um2 (420.336 x 261.360 um) | 117,686 um2 |
 | tile setup and hold, SS and FF, both modes | 0 ps | +13.0 ps, +8.2 ps | +16.2 ps, +7.5 ps |
-| top setup and hold, SS and FF, both modes | 0 ps | passes; figures when the run ends (the flow reads +29.3 ps, +6.3 ps) | +26.0 ps, +6.2 ps |
-| flat timing of the hierarchy, both modes and corners | 0 ps | +0.1 ps setup (func SS, the configuration bus input), +3.3 ps hold (FF) (run 035, layout D) | +9.6 ps, +5.4 ps |
+| top setup and hold, SS and FF, both modes | 0 ps | +17.2 ps, +6.1 ps | +26.0 ps, +6.2 ps |
+| flat timing of the hierarchy, both modes and corners | 0 ps | +0.1 ps setup (func SS, the configuration bus input), +3.3 ps hold (FF) | +9.6 ps, +5.4 ps |
 | top global route overflow | none | 2 gcell edges one track over their adjusted capacity, in the spine, both with free tracks | none |
 | slew, capacitance and fanout | Liberty's | met at both levels | met at both levels |
-| clock, each level (sign-off) | port registers within 30 ps of the mean | tile 24.7 ps skew, 178 ps latency, port registers within 7.1 ps; top 28.3 ps skew, 376.5 ps latency, port registers within 8.5 ps (clocks check alone on a copy of the build) | tile 24.8 ps, 184 ps, 15.4 ps; top 40.1 ps, 374 ps, 15.3 ps |
-| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 57.4 ps, 396 to 454 ps (miss; run 035, layout D) | 62.5 ps, 384 to 447 ps (miss) |
-| SLVT share | 35% of cells | tile 14.9%, top 5.2%, hierarchy 13.6% (run 035, layout D) | tile 11.4%, top 5.4%, hierarchy 10.6% |
+| clock, each level (sign-off) | port registers within 30 ps of the mean | tile 24.7 ps skew, 178 ps latency, port registers within 7.1 ps; top 28.3 ps skew, 377 ps latency, port registers within 8.5 ps | tile 24.8 ps, 184 ps, 15.4 ps; top 40.1 ps, 374 ps, 15.3 ps |
+| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 57.4 ps, 396 to 454 ps (miss) | 62.5 ps, 384 to 447 ps (miss) |
+| SLVT share | 35% of cells | tile 14.9%, top 5.2%, hierarchy 13.6% | tile 11.4%, top 5.4%, hierarchy 10.6% |
 | static drop, tile share | 1% | 0.53% | 0.45% |
-| static drop, top share | 2% | tile nodes 7.01%, 6.52% (open); own check 1.81%, 1.58% at the cells (on a copy of the build) | cells 1.86%, 1.64% (own check); tile nodes 6.86%, 7.35% (open) |
-| DRC, LVS, router violations | clean | tile clean; top LVS clean, DRC still running | tile clean; top 612 M4.S.2 in the SRAM abstract (open) |
+| static drop, top share | 2% | cells 1.81% VDD, 1.58% VSS (own check); tile nodes 7.01%, 6.52% (open) | cells 1.86%, 1.64% (own check); tile nodes 6.86%, 7.35% (open) |
+| DRC, LVS, router violations | clean | tile clean; top LVS clean, router 0 in sign-off's check, DRC 572 M4.S.2 inside the SRAM abstract (open) | tile clean; top 612 M4.S.2 in the SRAM abstract (open) |
 | coverage, lines and branches | 90% | tile 98.6%, 97.4%; top 99.7%, 99.8% | tile 98.6%, 97.4%; top 99.7%, 99.8% |
-| mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 90%, 90% (run 037) | tile 100%, 90%; top 96.7%, 90% |
+| mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 90%, 90% | tile 100%, 90%; top 96.7%, 90% |
 | equivalence of the routed netlist with the RTL | proved | both levels | both levels |
-| scan shift through every chain, routed | all | 2 tile chains, 16 top chains (run 035, layout D) | all |
-| testbench, nine runs on RTL | 40 s | 30.0 s (tile's run, beside CI) | 22.3 s |
+| scan shift through every chain, routed | all | 2 tile chains, 16 top chains through their tiles | all |
+| testbench, nine runs on RTL | 40 s | 30.0 s (tile), 37.4 s (top), on a busy machine | 22.3 s |
 
 The power target is met: the logic of the hierarchy is 324.38 mW, 10.2%
 below release 1.0's 361.03 mW, at the same clock, workload, uncertainty,
 derates, SLVT limit, drop shares and latency. Each tile is 34.22 mW (a
 share of 273.72 mW), and the top's own cells 50.66 mW. The margin is
 0.6 mW.
-
-Layout D of run 035 is the same layout as run 036's (the DEF files of both
-levels are identical), so figures of our own checks on it stand for run
-036 until run 036's own checks end.
 
 Estimates: the power and drop figures rest on the SRAMs' Liberty and the
 specification's SRAM estimates (see below), and paths into the SRAMs on
@@ -143,15 +141,17 @@ check of the top with the tiles' current on their straps, and CI on release
 
 Open, each with its figure and cause in signoff/pending:
 
-- Run 036 itself: the top's `mutants` and `drc`, the own checks and the
-  tile's release run had not ended when this was written.
+- The tile's release run (`make signoff-release`) of run 036 was still
+  running when this was written.
 - Sign-off's `ir` on the top (a fault of the check). It puts each tile's
   current at one node at the tile's centre and reads 7.01% (VDD) and 6.52%
   (VSS) there. Our check `make acq_top-ir`, which spreads each tile's
   current over its M5 straps, passes at 1.81% and 1.58% on the same layout.
-- Sign-off's `drc` on the top (a fault of the check) in release 1.0: 612
-  markers of M4.S.2 between a signal pin and the same SRAM's supply row,
-  24 nm apart in the kit's LEF. Release 1.1's figure comes with run 036.
+- Sign-off's `drc` on the top (a fault of the check). It reads the kit's
+  SRAM abstract as metal, and 572 markers of M4.S.2 (612 in release 1.0)
+  lie between a signal pin and the same SRAM's supply row, 24 nm apart in
+  the kit's LEF. Our check `make check-sram-edges` finds no marker in which
+  the top's M4 takes part.
 - The clock of the whole hierarchy against our own limits of 35 ps skew and
   347 ps insertion: 57.4 ps and 396 to 454 ps. No tree reaches the tile
   pins, up to 396 um from the clock port, within the time that the limit
