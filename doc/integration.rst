@@ -9,9 +9,10 @@ macro. What the ports do is specified in the interface description, and the
 floorplan and grid are derived in "Top floorplan, power grid and back end".
 The figures are those of run 036, the layouts of release 1.1 (commit
 04f0175). They were read from both levels' reports and from the views of
-that build. Run 036 builds the tile's views but not the top's, so the top's
-Liberty views and SDC files were written from run 036's layouts in a copy of
-its build, with the same make targets, and the view checks below ran there.
+that build. ``make handoff`` in the same clone wrote the views of both
+levels from those layouts and checked them (run 038); the figures of the
+views below were first read from a copy of that build, made with the same
+make targets, and run 038's view checks gave the same results.
 Release 1.0 (runs 027 and 031) is given where the text compares, and
 figures of earlier runs only where they explain a choice.
 
@@ -104,9 +105,7 @@ top of the 3%.
 
 Sign-off's power figure of the top, 501.45 mW at the workload on release
 1.1's layout, counts each tile with the 34.22 mW of the tile's own whole
-run of run 036. The top's figure comes from sign-off's power check run
-alone on a copy of run 036's build, because run 036's own top run had not
-reached it. Release 1.0 drew 538.07 mW with 38.77 mW a tile (run 031).
+run of run 036, and run 036's own top run gave the same figure. Release 1.0 drew 538.07 mW with 38.77 mW a tile (run 031).
 
 The figure counts the SRAMs from two sources. Each SRAM first gets the
 power of its Liberty model, which is almost all clock energy, about 4.06 mW
@@ -262,7 +261,8 @@ The kit's SRAM abstracts break the deck's M4 spacing inside themselves. Each
 signal pin is a 24 nm square at the macro's edge, and where it shares a track
 with an M4 supply row the two stand 24 nm apart, under the deck's 40 nm.
 Our check finds 712 such gaps on the die (runs 026, 027 and 036), sign-off's
-DRC reported 612 M4.S.2 markers there in release 1.0 (run 027), and a DRC
+DRC reported 612 M4.S.2 markers there in release 1.0 (run 027) and 572 in
+release 1.1 (run 036), and a DRC
 of the chip will report them with any layout that uses these abstracts. The
 two unused read-data pins of each tally SRAM get an M4 stub, so that they do not stand alone under the deck's
 width, and ``make check-sram-edges`` fails on any marker at an SRAM's edge
@@ -370,23 +370,19 @@ of the check, with our own checks standing in (run 027):
 Run 031 repeated both whole runs from a clean checkout on identical layouts
 with the same verdicts.
 
-Release 1.1's tile gives SIGNOFF PASS in its whole run of run 036, which
-ran without the release bars. The top's whole run of run 036 had not given
-a verdict when these notes were written. Sign-off's drop check, run alone
-on a copy of that build, reads the same open item at the tiles' nodes
-(7.01% and 6.52%) with every cell and SRAM within 2%. Our own checks of run
-036 pass but for two. The clock of the whole hierarchy misses our own
+Release 1.1's tile gives SIGNOFF PASS in its whole run of run 036, and the
+tile's release run followed. The top's whole run gives SIGNOFF OPEN on the
+same two items: the drop at the tiles' nodes (7.01% and 6.52%) with every
+cell and SRAM within 2%, and 572 M4 spacing markers inside the SRAM
+abstracts. Our own checks of run 036 pass but for one. The clock of the whole hierarchy misses our own
 insertion and skew limits (396.2 to 453.6 ps and 57.4 ps against 347 ps
 and 35 ps), which this floorplan cannot meet (run 029). Our drop check
-(``make acq_top-ir``) did not run in run 036, because it takes each tile's
-currents from the tile's own sign-off power run, which came later. On a
-copy of that build with the tile's run beside it, it passes (1.81% and
-1.58% at the cells). Flat timing of the hierarchy passes with +0.1 ps of
+(``make acq_top-ir``) passes at 1.81% and 1.58% at the cells. Flat timing of the hierarchy passes with +0.1 ps of
 setup at SS in functional mode (+9.6 ps in release 1.0) and +3.3 ps of hold
 at FF. The read address to accumulator update takes 12 cycles in every
 tile. The router's own markers at the unused SRAM output stubs stay, and so
 does the testbench's run time, which nears its 40 s budget on a busy
-machine (40 s in the top's bench check of run 036). The top's Liberty view now agrees with the layout at FF, where it
+machine (37.4 s in the top's bench check of run 036). The top's Liberty view now agrees with the layout at FF, where it
 missed by 0.6 ps at three scan outputs in release 1.0 (run 028).
 
 Until these close, the views are those of the best routed layout, and
