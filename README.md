@@ -22,9 +22,10 @@ strip, and two rows of four tiles with the broadcast buses on M6 over them.
 | 1.0 | 928d1c5 | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
 | 1.1 | f08ec03 | 04f0175 | acq_tile SIGNOFF PASS, with `--release` running (run 036); acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
 
-A release is named by its commit. The commit of its design files is the
-last one that changed RTL, constraints, flow scripts or sign-off
-configuration; the commits after it add records and documents. Release
+A release is named by the commit that its whole runs were made from. The
+commit of its design files is the last one that changed the RTL, the
+constraints or the layout flow; the commits after it change how the runs
+are called, records and documents. Release
 1.0's README spoke of a tag, which the repository does not carry. Its
 figures below come from run 031, a clean repeat of run 027 with identical
 layouts. Before release 1.1, runs/signoff.csv held an earlier layout's
@@ -52,8 +53,9 @@ project's own checks pass, except the clock of the whole hierarchy against
 our own limits, which this floorplan cannot meet (run 029), so `make
 signoff` ends with FAIL on that listed item, as it did for release 1.0.
 
-Every release 1.1 figure comes from run 036 unless the row names another
-run. Release 1.0's come from run 031.
+Every release 1.1 figure comes from run 036, made at commit f08ec03 on the
+design files of 04f0175, unless the row names another run. Release 1.0's
+come from run 031.
 
 | target | limit | release 1.1 | release 1.0 |
 |---|---|---|---|
@@ -160,6 +162,9 @@ Open, each with its figure and cause in signoff/pending:
   the sample bus input, where the hold buffers that its 0 ps minimum input
   delay needs take the setup time. The top alone reads +6.2 ps there on the
   flow's extraction.
+- The top's global route ends with 2 gcell edges one track over their
+  adjusted capacity in the spine, with free tracks on both (none in release
+  1.0). Detailed routing and sign-off's routing check are clean there.
 - 32 markers in the router's own report of the top, each between an
   unused SRAM output's stub and the obstruction that keeps its end-of-line
   zone free; sign-off's routing and DRC read nothing there.
