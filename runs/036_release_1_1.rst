@@ -93,5 +93,12 @@ reset, and every cloned set of both levels reports. Flat setup is thin:
 hold buffers pad the 0 ps minimum input delay (release 1.0's worst flat path
 was a tile path at +9.6 ps). It is listed in signoff/pending.
 
-The tile's release run (``make signoff-release``) started after the own
-checks.
+Tile release run
+----------------
+
+``make signoff-release`` then ran the tile's whole sign-off with the release
+bars, which compares its figures with the record that the first run wrote.
+It took 3,884 s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

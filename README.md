@@ -20,7 +20,7 @@ strip, and two rows of four tiles with the broadcast buses on M6 over them.
 | release | commit | design files | verdicts | runs |
 |---|---|---|---|---|
 | 1.0 | 928d1c5 | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
-| 1.1 | f08ec03 | 04f0175 | acq_tile SIGNOFF PASS, with `--release` running (run 036); acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
+| 1.1 | f08ec03 | 04f0175 | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
 
 A release is named by the commit that its whole runs were made from. The
 commit of its design files is the last one that changed the RTL, the
@@ -143,8 +143,6 @@ check of the top with the tiles' current on their straps, and CI on release
 
 Open, each with its figure and cause in signoff/pending:
 
-- The tile's release run (`make signoff-release`) of run 036 was still
-  running when this was written.
 - Sign-off's `ir` on the top (a fault of the check). It puts each tile's
   current at one node at the tile's centre and reads 7.01% (VDD) and 6.52%
   (VSS) there. Our check `make acq_top-ir`, which spreads each tile's
