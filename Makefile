@@ -146,3 +146,6 @@ include flow/signoff.mk
 
 # Hand-off views and their checks
 include flow/handoff.mk
+
+# ECO 1 on the routed top
+include flow/eco1.mk
