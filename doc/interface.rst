@@ -7,6 +7,9 @@ wherever two requests meet. All timing is in cycles of ``clk`` (694.4 ps). A
 signal is sampled at a rising edge, and "cycle c" is the clock period that
 ends with the edge that samples it.
 
+This description is of release 1.2, which is release 1.1 with ECO 1. Text
+that is new in release 1.2 says so, and the last section lists the changes.
+
 Ports
 -----
 
@@ -75,12 +78,21 @@ address name       bits    meaning and reset value
                    54:48   BINS, number of bins, reset 64
 0x02    THRESHOLD  15:0    detection threshold as a multiple of the mean, 8.8
                            unsigned, reset 16'h0800 (8.0)
+                   17:16   RECORDS, the most records a search sends, 1 to 3,
+                           where 0 means 4, reset 2'd0 (new in release 1.2)
 ======= ========== ======= ====================================================
 
 Other bits are ignored. Every START keeps its own copy of all three registers,
 so a WRITE during a capture or a search changes only later bursts. BINS is
 clamped when the copy is taken: 0 searches one bin, and values above 64 search
 64.
+
+RECORDS is new in release 1.2, and release 1.1 ignores bits 17:16. A WRITE
+that leaves them at 0, and an engine whose THRESHOLD is never written, behave
+exactly as in release 1.1, because RECORDS of 0 allows four records. Every
+WRITE to THRESHOLD sets both fields, so a new threshold must be written
+together with the RECORDS that is wanted. A WRITE of the threshold with bits
+17:16 at 0 returns RECORDS to 0 (four records).
 
 Hand-off records
 ----------------
@@ -100,11 +112,12 @@ bits    field
 23:0    energy (for a dropped record: bits 23:8 zero, bits 7:0 the lost count)
 ======= ==============================================================
 
-Every START ends in exactly one of two outcomes:
+In what follows, ``R`` is the RECORDS value of a START's copy, read as 4 where
+RECORDS is 0. Every START ends in exactly one of two outcomes:
 
-* It is searched. The search sends one to four records with its tag, rank 0
+* It is searched. The search sends one to ``R`` records with its tag, rank 0
   first. If its best local maximum passes the threshold, one record goes out
-  for each of the up to four largest local maxima that pass, with the
+  for each of the up to ``R`` largest local maxima that pass, with the
   detection flag set. Otherwise one record goes out for the best local
   maximum with the detection flag clear. The last record has ``last`` set.
 * It is dropped. It is then counted in a dropped record, whose tag is the
@@ -114,6 +127,15 @@ Every START ends in exactly one of two outcomes:
 Records of one search leave in rank order. A dropped record leaves ahead of
 search records that are still waiting. Otherwise records leave in the order
 they were formed.
+
+The cap ``R`` is new in release 1.2. Release 1.1 behaves as ``R = 4``, the
+value after reset. Because the maxima are ranked by energy, the ones
+that pass are always the top ranks, and ranks ``R`` to 3 are never sent. A
+dropped record is not a search record, so ``R`` does not apply to it.
+Example: a search with RECORDS = 2 whose three largest maxima pass sends
+ranks 0 and 1 with the detection flag set and ``last`` on rank 1. Rank 2 is
+not sent. With RECORDS = 1 and no maximum passing, the search still sends its
+one record for rank 0 with the detection flag clear.
 
 Where requests meet
 -------------------
@@ -134,6 +156,20 @@ hof_ready low                      records wait. Once the queue is full, the
                                    scan of the finished search waits, so the
                                    next search waits too, and new STARTs are
                                    dropped as banks fill
+WRITE of RECORDS during a capture  takes effect for later STARTs. The burst
+                                   being captured keeps the RECORDS of its own
+                                   START (new in release 1.2)
+WRITE of RECORDS during a search   takes effect for later STARTs only. The
+                                   running search, and a burst that waits in
+                                   its bank, keep the RECORDS of their STARTs
+                                   (new in release 1.2)
+more passing maxima than ``R``     the ``R`` largest are sent, rank ``R - 1``
+                                   with ``last`` set, and the others are not
+                                   sent (new in release 1.2)
+drop while a capped search sends   the dropped record leaves ahead of the
+                                   search records still waiting, as in release
+                                   1.1, and does not count toward ``R`` (new
+                                   in release 1.2)
 reset                              see below
 ================================== ============================================
 
@@ -164,3 +200,17 @@ hof_ready held high, sends its last record about ``B * G * 384 + 2,400`` cycles
 after its last word, where ``G = ceil(2048 / 8N)``. At N = 40 (the design's
 size) and 64 bins that is about 174,500 cycles, within one preamble time of
 524,288 cycles, so the engine keeps pace with back-to-back bursts.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is ECO 1 on release 1.1. It adds RECORDS in bits 17:16 of the
+THRESHOLD register, so that the records of a search can be capped below four
+for beams on which tracking has fewer channels free. The ports, the packet
+and record formats and every other rule are those of release 1.1. These
+sections changed:
+
+* Registers: the RECORDS field with its reset value, and how a WRITE to
+  THRESHOLD sets it.
+* Hand-off records: the cap ``R`` on the records of a search, with examples.
+* Where requests meet: four rows on RECORDS.
