@@ -13,7 +13,9 @@ twelve of these engines. Each is an ASAP7 hard macro with one compute clock of
 This document is the specification. What is visible at the ports and
 registers, including every case where requests meet, is in "Balcony-ACQ
 interface". The findings of the plan review and their tests are in "Plan
-review".
+review". It describes release 1.2, which is release 1.1 with ECO 1. Text that
+is new in release 1.2 says so, and the section "Release 1.2" lists the
+changes.
 
 Rates and search arithmetic
 ---------------------------
@@ -250,10 +252,21 @@ is a detection if
 
     E_k * 256 > T * mean
 
-The search sends one record for each detection, best first, the last with its
-``last`` flag set. If the best candidate is not a detection, it sends one
-record for that candidate with the detection flag clear. So a search sends one
-to four records.
+The search sends one record for each of its first ``R`` detections, best
+first, the last with its ``last`` flag set. ``R`` is the RECORDS field of the
+search's snapshot (1 to 3, and 4 where RECORDS is 0). The candidates are
+ranked by energy, so the detections are always the top ranks, and
+detections of ranks ``R`` to 3 are not sent. If the best candidate is not a
+detection, the search sends one record for that candidate with the detection
+flag clear. So a search sends one to ``R`` records.
+
+The cap ``R`` is new in release 1.2. It keeps the records of a search below
+four for beams on which tracking has fewer channels free. The scan still
+keeps the four largest local maxima, and the cap acts only when the
+detections are judged. Release 1.1 behaves as ``R = 4``, and so does release
+1.2 after reset.
+For example, with RECORDS = 2 and three detections, ranks 0 and 1 are sent
+with the detection flag set and ``last`` on rank 1, and rank 2 is not sent.
 
 The record layout:
 
@@ -293,9 +306,10 @@ Configuration packets share the sample bus ("Balcony-ACQ interface" gives the
 word formats and registers). A START is accepted only if no capture is in
 progress, a bank is free and no dropped record waits. An accepted START takes
 a snapshot of the configuration registers for its bank (seeds, Doppler start
-and step, clamped bin count, threshold, tag), and the next 2,048 sample words
-are written into the lowest-numbered free bank. Packet headers and the data
-word of a WRITE are never stored or counted. Any other START is dropped.
+and step, clamped bin count, threshold, RECORDS from release 1.2, and tag),
+and the next 2,048 sample words are written into the lowest-numbered free
+bank. Packet headers and the data word of a WRITE are never stored or
+counted. Any other START is dropped.
 
 Each bank is free, capturing, full or searched. Search control starts a search
 when it is idle and a bank is full, taking banks in the order their captures
@@ -433,6 +447,7 @@ collect_first_bin search control collector the pass belongs to bin 0, valid with
 collect_last      search control collector the last pass of the search, valid with the pulse
 search_tag        search control threshold  tag of the running search, stable until the next search starts
 search_threshold  search control threshold  its 8.8 threshold, stable likewise
+search_records    search control threshold  its RECORDS (2 bits), stable likewise, new in release 1.2
 scan_done         threshold      search     pulse, the last record of a scan is in the hand-off queue
 drop_valid        capture        hand-off  pulse, one START was dropped
 drop_tag          capture        hand-off  its tag, valid with the pulse
@@ -441,3 +456,23 @@ res_read[7:0]     collector      tiles     one per tile
 res_valid[7:0]    tiles          collector one per tile
 res_energy        tiles          collector 8 x 24 bits, one field per tile
 ================= ============== ========= ==============================================
+
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 on release 1.1. It adds RECORDS in bits 17:16 of the
+THRESHOLD register, which caps the records of a search. Release 1.1 ignores
+these bits. A WRITE that leaves them at 0, and an engine whose THRESHOLD is
+never written, behave exactly as in release 1.1. The ports and every other
+function are those of release 1.1. These sections changed:
+
+* Threshold and hand-off records: the cap ``R`` and its example.
+* Capture, banks and search control: RECORDS in the snapshot of a START.
+* Unit interfaces inside the top: ``search_records``.
+
+The register, the record rules at the ports and the outcomes where RECORDS
+meets other requests are in "Balcony-ACQ interface", sections Registers,
+Hand-off records and Where requests meet. The RTL, testbench and model in
+the repository stay at release 1.1, so that release 1.1 rebuilds unchanged.
+ECO 1's changes to these files are patches in ``eco/eco1/``, which ``make
+eco1-src`` applies to a copy in ``build/acq_top_eco1/src/``.
