@@ -14,8 +14,7 @@ This document is the specification. What is visible at the ports and
 registers, including every case where requests meet, is in "Balcony-ACQ
 interface". The findings of the plan review and their tests are in "Plan
 review". It describes release 1.2, which is release 1.1 with ECO 1. Text that
-is new in release 1.2 says so, and the section "Release 1.2" lists the
-changes.
+is new in release 1.2 says so, and the last section lists the changes.
 
 Rates and search arithmetic
 ---------------------------
@@ -457,8 +456,8 @@ res_valid[7:0]    tiles          collector one per tile
 res_energy        tiles          collector 8 x 24 bits, one field per tile
 ================= ============== ========= ==============================================
 
-Release 1.2
------------
+Changes in release 1.2
+----------------------
 
 Release 1.2 is ECO 1 on release 1.1. It adds RECORDS in bits 17:16 of the
 THRESHOLD register, which caps the records of a search. Release 1.1 ignores
