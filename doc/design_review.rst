@@ -93,8 +93,8 @@ checked the same way, by the worked example in the specification ("Rates and
 search arithmetic") and by model tests that recompute the alignment, the
 sample range and the phase coverage for every even N.
 
-No later change has altered the architecture, so the table has no rows after
-S6. The RTL was rewritten without x after the freeze (run 020). Its next
+Until ECO 1 no later change altered the architecture, so the first table ends
+at S6. The RTL was rewritten without x after the freeze (run 020). Its next
 values now come from ``always_comb`` blocks and the tile's read-out is padded
 with zeros, but the ports, registers, cycle behaviour and latency are as
 before. The new synthesized netlists of both levels were proved equal to the
@@ -102,3 +102,42 @@ old RTL wherever it gave a value. The tile's own clock
 trunk (run 019), the top's new grid and feed points (run 024), the M4 stubs
 on unused SRAM outputs (run 026) and the M4 obstructions over their ends
 (run 027) change how the layout meets the plan, not the plan.
+
+ECO 1 review
+------------
+
+ECO 1 (release 1.2) adds RECORDS to the THRESHOLD register. Its changed
+sections of the specification, the interface description, the integration
+notes and the model notes were reviewed against the requirements and the
+changed text alone. We worked these cases through them: RECORDS of 0 to 3, a
+WRITE of RECORDS during a capture and during a search, more detections than
+RECORDS allows, a search with no detection, a dropped record that waits while
+a capped search sends, reset, a WRITE that sets the threshold only,
+back-to-back STARTs with different RECORDS, and the last, rank and detection
+fields of each record. The other cases gave one outcome that agrees across the
+four documents and with the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - finding
+     - severity
+     - failing case against the changed text
+     - fix
+     - test or run
+   * - E1
+     - moderate
+     - Release 1.1 ignores bits 17:16 of THRESHOLD, so its software may set them. A driver that writes 0x0001_0800 gets up to four records from release 1.1 and one from release 1.2, against the integration notes' statement that software written for release 1.1 leaves these bits at 0.
+     - The integration notes say that such software keeps release 1.1's behaviour only if it writes bits 17:16 as 0, and that it must be checked for this, with the example.
+     - Release 1.1's nine bench runs on the ECO'd netlist, whose THRESHOLD words (0x0400 to 0x4000) all leave bits 17:16 at 0. The RECORDS bench cases must write one THRESHOLD word with bits 17:16 nonzero and bits 63:18 set, and check that the search is capped at that RECORDS.
+   * - E2
+     - minor
+     - The integration notes send a record for each of "its up to RECORDS largest maxima", which at RECORDS = 0 reads as none, where the interface gives four.
+     - The notes use ``R``, which is RECORDS, or four where RECORDS is 0.
+     - Release 1.1's nine bench runs on the ECO'd netlist, all at RECORDS = 0, with four detections a burst in test=workload, test=stall and test=random.
+   * - E3
+     - minor
+     - The model notes take release 1.2's expected records from the copy that ``make eco1-src`` makes, but the copy holds ``tests/*.py`` without ``tests/cases/``. Its case check compares the regenerated cases with a folder that is not there. ``gen_cases.py --check`` in the copy (RTL patch only) reports 19 files differ and exits 1, where the same check in the project passes.
+     - The model patch makes the copy's generator read and write the project's ``tests/cases/``, run from the project root, so the RECORDS cases are checked beside release 1.1's.
+     - The patched test_model.py (test_cases_are_current) on the copy, run from the project root. It must pass with the RECORDS cases and fail once with one record of a RECORDS case's expect.hex changed.
