@@ -359,20 +359,23 @@ Release 1.2 (ECO 1)
 Release 1.2 is ECO 1 on release 1.1. It adds one field for tracking, RECORDS
 in bits 17:16 of the THRESHOLD register (address 0x02), which caps the
 records of a search at 1 to 3, where 0 means four. RECORDS is 0 after reset.
-It shares its register with the threshold, so software sets both in one
-WRITE and must write the threshold with the RECORDS it wants. Software
-written for release 1.1 leaves bits 17:16 at 0 and sees release 1.1's
-behaviour. A new value applies from the next accepted START, and a burst
-already being captured, searched or waiting in its bank keeps the value of
-its own START.
+It shares its register with the threshold, so software sets both in one WRITE
+and must write the threshold with the RECORDS it wants. Release 1.1 ignores
+bits 17:16, so software written for it may set them. It keeps release 1.1's
+behaviour only if it writes them as 0, and must be checked for this before it
+runs on release 1.2. A THRESHOLD word of 0x0001_0800, for example, allows
+four records in release 1.1 and one in release 1.2. A new value applies from
+the next accepted START, and a burst already being captured, searched or
+waiting in its bank keeps the value of its own START.
 
 A search whose best local maximum passes the threshold sends one record for
-each of its up to RECORDS largest maxima that pass, rank 0 first, and
-``last`` is set on the final record sent. Tracking should therefore end a
-burst on the ``last`` flag, not on a count of four. A search without a
-detection still sends its one record, and dropped records are as in release
-1.1. The exact rules are in "Balcony-ACQ interface", sections Registers,
-Hand-off records and Where requests meet.
+each of its largest maxima that pass, up to ``R`` of them, where ``R`` is
+RECORDS, or four where RECORDS is 0. Rank 0 goes first, and ``last`` is set
+on the final record sent. Tracking should therefore end a burst on the
+``last`` flag, not on a count of four. A search without a detection still
+sends its one record, and dropped records are as in release 1.1. The exact
+rules are in "Balcony-ACQ interface", sections Registers, Hand-off records
+and Where requests meet.
 
 For chip integration, the ECO keeps the pins, the pin order and the outline
 of release 1.1. The tiles and the SRAMs are unchanged.
