@@ -4,7 +4,7 @@ ECO1 := build/acq_top_eco1
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/models/*.sv) $(wildcard model/*.py) $(wildcard tests/*.py)
 
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-synth eco1-patch eco1-repair eco1-final
 
 # Patched copy of the RTL, model and bench
 # The released files stay as they are, so release 1.1 rebuilds exactly.
@@ -18,3 +18,66 @@ $(ECO1)/src/applied.txt: $(ECO1_PATCHES) FORCE
 	    && mv $(ECO1)/src.new $(ECO1)/src && rm -rf $(ECO1)/src.old && ls $(ECO1_PATCHES) > $@'
 
 eco1-src: $(ECO1)/src/applied.txt
+
+# Synthesis of the patched RTL, as for the top
+RTL_acq_top_eco1 := $(call design_files,acq_top_eco1)
+
+$(ECO1)/1_synth.v: $(ECO1)/src/applied.txt $(TILE_VIEWS) FORCE
+	@SYNTH_TOP=acq_top SYNTH_RTL="$(RTL_acq_top_eco1)" SYNTH_SDC=constraints/acq_top.func.sdc \
+	SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS_acq_top)" SYNTH_BLACKBOX="$(BLACKBOX_acq_top)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+	SYNTH_OUT=$(@D)/synth SYNTH_NETLIST=$@ SYNTH_VERSION="$(SYNTH_VERSION)" THREADS=$(THREADS) \
+	SYNTH_DERATE="$(SYNTH_DERATE_acq_top)" \
+	python3 flow/stage.py --out $@ --log $(ECO1)/logs/1_synth.log \
+	    --in designs/acq_top_eco1.json $(RTL_acq_top_eco1) constraints/acq_top.func.sdc tools/synth.tcl $(MACRO_LIBS_acq_top) \
+	    --env SYNTH_LIBS SYNTH_BLACKBOX SYNTH_VERSION SYNTH_DERATE -- $(SYNTH)
+
+eco1-synth: $(ECO1)/1_synth.v
+
+# Functional patch
+# The registers whose next state differs from release 1.1's netlist, and
+# the gates of their new cones that the routed top lacks
+$(ECO1)/patch.tcl: $(ECO1)/1_synth.v build/acq_top/1_synth.v build/acq_top/final.def flow/eco/cone_diff.py FORCE
+	@mkdir -p $(ECO1)/reports
+	@python3 flow/stage.py --out $@ --log $(ECO1)/logs/patch.log \
+	    --in $(ECO1)/1_synth.v build/acq_top/1_synth.v build/acq_top/final.def flow/eco/cone_diff.py $(MACRO_LEFS_acq_top) -- \
+	    python3 flow/eco/cone_diff.py --old build/acq_top/1_synth.v --new $(ECO1)/1_synth.v --def build/acq_top/final.def \
+	    --top acq_top --lef $(CELL_LEFS) $(MACRO_LEFS_acq_top) --lib $(SS_LIBS) --tcl $@ --report $(ECO1)/reports/patch.txt
+
+# Stages on the routed top, each reading the last one's layout
+eco1_env = $(top_env) REPORTS=$(ECO1)/reports FILLERS=$(ECO1)/12_fillers.txt START_CELLS=$(ECO1)/12_start_cells.txt
+eco1_stage = python3 flow/stage.py --out $@ --log $(ECO1)/logs/$(basename $(@F)).log \
+    --in $(1) $(call layout_inputs,acq_top) flow/top/load_scenes.tcl flow/top/kept_nets.tcl flow/top/eco1_place.tcl \
+    constraints/acq_top.shift.sdc $(MACRO_LIBS_FF_acq_top) --env LIBS LIBS_FF PNR_VERSION -- $(2)
+
+# New cells placed, stitched and routed
+$(ECO1)/12_patch.def: $(ECO1)/patch.tcl build/acq_top/final.def FORCE
+	@$(eco1_env) IN=build/acq_top/final.def PATCH=$< OUT=$@ \
+	TOP_CHAINS=build/acq_top/reports/scan_chains.txt TILE_CHAINS=build/acq_tile/reports/scan_chains.txt \
+	$(call eco1_stage,$< build/acq_top/final.def build/acq_top/reports/scan_chains.txt build/acq_tile/reports/scan_chains.txt \
+	    flow/top/eco1_patch.tcl flow/top/eco1_stitch.tcl,$(PNR_ROUTE) flow/top/eco1_patch.tcl)
+
+eco1-patch: $(ECO1)/12_patch.def
+
+# Timing repair and incremental route
+$(ECO1)/13_repair.def: $(ECO1)/12_patch.def FORCE
+	@$(eco1_env) IN=$< OUT=$@ \
+	$(call eco1_stage,$< flow/top/eco1_repair.tcl flow/top/eco1_flat.tcl,$(PNR_ROUTE) flow/top/eco1_repair.tcl)
+
+eco1-repair: $(ECO1)/13_repair.def
+
+# Fillers back, netlist, parasitics and abstract
+$(ECO1)/final.def: $(ECO1)/13_repair.def FORCE
+	@$(eco1_env) IN=$< OUT=$@ NETLIST=$(ECO1)/final.v \
+	$(call eco1_stage,$< $(ECO1)/12_fillers.txt $(ECO1)/12_start_cells.txt flow/top/eco1_final.tcl,$(PNR) flow/top/eco1_final.tcl)
+
+# GDS as for the release
+$(ECO1)/final.gds: $(ECO1)/final.def flow/top/gds.py FORCE
+	@python3 flow/stage.py --out $@ --log $(ECO1)/logs/final_gds.log \
+	    --in $< flow/top/gds.py $(TILE_GDS) $(MACRO_LEFS_acq_top) -- \
+	    python3 flow/top/gds.py --def $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS_acq_top) \
+	    --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(TILE_GDS) \
+	    --allow-empty fakeram_256x64 fakeram7_256x32 --out $@
+
+eco1-final: $(ECO1)/final.gds

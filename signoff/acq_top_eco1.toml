@@ -43,3 +43,55 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by two stages inside"
+
+# Release 1.1's routed top is the start, and only the ECO's own cells change.
+[frozen]
+start = "build/acq_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 on release 1.1's routed top: pins, pin order and outline kept, every start cell, tile and SRAM in place; the exceptions are the change's own cells and the flat-path repair's, by group below"
+except = [
+    # RECORDS: the register, one copy per bank and the search's copy, all
+    # new flops on the clock tree
+    "u_config.records*", "u_capture.g_snapshot*.kept_records*", "u_search_control.search_records*",
+    # RECORDS: gates of the old next-state cones of detect[1] to detect[3],
+    # which lost their loads when the new cones took over
+    "_41533_", "_41491_", "_41489_", "_41447_", "_41445_", "_41421_",
+    # Flat-path repair: hold buffers taken out of the chains after the
+    # configuration word's enable muxes (run 040)
+    "hold27", "hold34", "hold47", "hold69", "hold70", "hold77", "hold132", "hold134",
+    "hold137", "hold146", "hold150", "hold157", "hold159", "hold169", "hold170", "hold173",
+    "hold177", "hold367", "hold771", "hold772", "hold1246", "hold1251", "hold1256", "hold1261",
+    "hold1266", "hold1274", "hold1292", "hold1298", "hold1301", "hold1310", "hold1320", "hold1324",
+    "hold1346", "hold1370", "hold1378", "hold1383", "hold1386", "hold1399", "hold1420", "hold1795",
+    "hold1801", "hold1829", "hold1832", "hold1877", "hold1879", "hold1890", "hold2155", "hold2164",
+    "hold2173", "hold2176", "hold2187", "hold2190", "hold2191", "hold2203", "hold2278", "hold2281",
+    # Flat-path repair: hold buffers of the same chains made smaller
+    "hold23", "hold25", "hold28", "hold62", "hold63", "hold65", "hold68", "hold1416",
+    "hold1884", "hold1885", "hold1886", "hold1892", "hold1893",
+]
+
+# Targets of the ECO's size, from the sizes of the change and of the repair
+# (run 041), not from the result: 11 register inputs with new cones of up to
+# three gates, 8 new flops and up to two hold buffers on each new scan hop;
+# the three old detect cones of up to three gates each and up to two
+# buffers of each of the 64 word chains removed; one resize a chain; no
+# start cell moved; up to three nets for each cell added or removed
+[[goal]]
+figure = "cells_added"
+max = 57
+
+[[goal]]
+figure = "cells_removed"
+max = 137
+
+[[goal]]
+figure = "cells_resized"
+max = 64
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
