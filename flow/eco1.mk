@@ -4,7 +4,7 @@ ECO1 := build/acq_top_eco1
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/models/*.sv) $(wildcard model/*.py) $(wildcard tests/*.py)
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1-repair eco1-final
+.PHONY: eco1-src eco1-synth eco1-patch eco1-repair eco1-final eco1-checks eco1-ir
 
 # Patched copy of the RTL, model and bench
 # The released files stay as they are, so release 1.1 rebuilds exactly.
@@ -81,3 +81,29 @@ $(ECO1)/final.gds: $(ECO1)/final.def flow/top/gds.py FORCE
 	    --allow-empty fakeram_256x64 fakeram7_256x32 --out $@
 
 eco1-final: $(ECO1)/final.gds
+
+# Own checks on the hierarchy with the ECO'd top, as for the release
+ECO1_CHECK_INPUTS := CHECKS=build/checks_eco1 CHECK_DEF_acq_tile=build/acq_tile/final.def CHECK_DEF_acq_top=$(ECO1)/final.def \
+    CHECK_NETLIST_acq_tile=build/acq_tile/final.v CHECK_NETLIST_acq_top=$(ECO1)/final.v \
+    CHECK_ROUTED_acq_top=$(ECO1)/final.v CHECK_SPEF_acq_top=$(ECO1)/final.spef CHECK_SYNTH_acq_top=$(ECO1)/1_synth.v \
+    CHECK_GDS_acq_top=$(ECO1)/final.gds
+
+eco1-checks:
+	@status=0; for target in "check-floorplan LEVEL=acq_top" check-slvt "check-clock LEVEL=acq_top" check-flat-timing \
+	    "check-scan LEVEL=acq_top" check-reset-x check-latency "check-clones LEVEL=acq_top" check-sram-edges eco1-ir; do \
+	    echo "== $$target"; $(MAKE) --no-print-directory $$target $(ECO1_CHECK_INPUTS) || status=1; done; exit $$status
+
+# Static drop of the ECO'd top, with the powers of its own sign-off run
+ECO1_TOP_POWER := build/signoff/acq_top_eco1/power/instances.tsv
+ECO1_IR_INPUTS := $(ECO1)/final.def build/acq_top/reports/tile_currents.tsv build/acq_top/reports/power_sources.toml
+$(ECO1)/reports/ir_$(IR_MODE)_VSS.csv: $(ECO1_IR_INPUTS) FORCE
+	@LIBS= MACRO_LEFS="$(MACRO_LEFS_acq_top)" REPORTS=$(ECO1)/reports IN=$< IR_MODE=$(IR_MODE) \
+	IR_SUPPLY=$(IR_SUPPLY) TOP_POWER=$(ECO1_TOP_POWER) TILE_CURRENTS=build/acq_top/reports/tile_currents.tsv \
+	SOURCES=build/acq_top/reports/power_sources.toml \
+	python3 flow/stage.py --out $@ --log $(ECO1)/logs/ir.log --in $(ECO1_IR_INPUTS) $(ECO1_TOP_POWER) flow/top/ir.tcl flow/load.tcl \
+	    $(MACRO_LEFS_acq_top) --env IR_MODE IR_SUPPLY -- openroad -threads $(THREADS) -no_splash -exit flow/top/ir.tcl
+
+eco1-ir: $(ECO1)/reports/ir_$(IR_MODE)_VSS.csv
+	python3 flow/checks/drop.py --voltage $(ECO1)/reports/ir_$(IR_MODE)_VDD.csv $< \
+	    --parts $(ECO1)/reports/ir_$(IR_MODE)_parts.tsv --supply $(IR_SUPPLY) \
+	    --limits signoff/acq_top_eco1.limits.toml --report $(ECO1)/reports/ir_$(IR_MODE).txt
