@@ -9,6 +9,7 @@ signoff-build:
 	$(MAKE) --no-print-directory acq_tile-final
 	$(MAKE) --no-print-directory acq_tile-views
 	$(MAKE) --no-print-directory acq_top-final
+	$(MAKE) --no-print-directory eco1-final
 
 # Own checks on the routed layouts, netlists and parasitics
 # check-placed holds the floorplan check to the placed layouts, so the
@@ -26,17 +27,22 @@ signoff-checks:
 # Both levels' runs write their figures to runs/signoff.csv and leave their
 # record check out, as a release run does. Later runs of the tile are then
 # checked against the figures of its own release, like those of the top.
-RECORD_LEVELS ?= acq_tile acq_top
+RECORD_LEVELS ?= acq_tile acq_top acq_top_eco1
+
+# Release 1.1's two levels, then ECO 1 on release 1.1's routed top
+SIGNOFF_CONFIGS := $(LEVELS) acq_top_eco1
 level_flags = $$(case " $(1) " in *" $$level "*) echo $(2);; esac)
 
-# Whole sign-off of each level, one at a time and the tile first, because
-# the top's levels check needs the tile's own run. A failure is reported and
-# the remaining runs and checks still go ahead.
+# Whole sign-off of each configuration, one at a time and the tile first,
+# because the top's levels check needs the tile's own run. A failure is
+# reported and the remaining runs and checks still go ahead. The ECO's own
+# drop check reads the powers of the ECO's run, so its checks come last.
 signoff: signoff-build
-	@status=0; for level in $(LEVELS); do \
+	@status=0; for level in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level \
 	        $(call level_flags,$(RECORD_LEVELS),--record) || status=1; done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: every level and check passed"; \
 	else echo "make signoff: FAIL, see the lines above"; fi; exit $$status
 

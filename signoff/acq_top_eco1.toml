@@ -48,7 +48,7 @@ reason = "asynchronous reset pin, synchronized by two stages inside"
 [frozen]
 start = "build/acq_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 on release 1.1's routed top: pins, pin order and outline kept, every start cell, tile and SRAM in place; the exceptions are the change's own cells and the flat-path repair's, by group below"
+reason = "ECO 1 on release 1.1's routed top: pins, pin order and outline kept, every start cell, tile and SRAM in place; the exceptions are the change's own cells and the flat-path repair's, by group below. The repair's 13 smaller hold buffers stay in place and count only as cells_resized"
 except = [
     # RECORDS: the register, one copy per bank and the search's copy, all
     # new flops on the clock tree
@@ -65,9 +65,6 @@ except = [
     "hold1346", "hold1370", "hold1378", "hold1383", "hold1386", "hold1399", "hold1420", "hold1795",
     "hold1801", "hold1829", "hold1832", "hold1877", "hold1879", "hold1890", "hold2155", "hold2164",
     "hold2173", "hold2176", "hold2187", "hold2190", "hold2191", "hold2203", "hold2278", "hold2281",
-    # Flat-path repair: hold buffers of the same chains made smaller
-    "hold23", "hold25", "hold28", "hold62", "hold63", "hold65", "hold68", "hold1416",
-    "hold1884", "hold1885", "hold1886", "hold1892", "hold1893",
 ]
 
 # Targets of the ECO's size, from the sizes of the change and of the repair
