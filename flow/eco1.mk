@@ -4,7 +4,7 @@ ECO1 := build/acq_top_eco1
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/models/*.sv) $(wildcard model/*.py) $(wildcard tests/*.py)
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1-repair eco1-final eco1-checks eco1-ir
+.PHONY: eco1-src eco1-synth eco1-patch eco1-repair eco1-final eco1-checks eco1-ir eco1-handoff-views eco1-check-handoff
 
 # Patched copy of the RTL, model and bench
 # The released files stay as they are, so release 1.1 rebuilds exactly.
@@ -107,3 +107,46 @@ eco1-ir: $(ECO1)/reports/ir_$(IR_MODE)_VSS.csv
 	python3 flow/checks/drop.py --voltage $(ECO1)/reports/ir_$(IR_MODE)_VDD.csv $< \
 	    --parts $(ECO1)/reports/ir_$(IR_MODE)_parts.tsv --supply $(IR_SUPPLY) \
 	    --limits signoff/acq_top_eco1.limits.toml --report $(ECO1)/reports/ir_$(IR_MODE).txt
+
+# Hand-off views of the ECO'd top, beside release 1.1's in build/handoff
+# Each corner's Liberty is written in a session of its own, with the tile's
+# view of the same corner, as for the release.
+ECO1_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO1)/views/acq_top_$(corner).lib)
+$(ECO1_LIBS): $(ECO1)/views/acq_top_%.lib: $(ECO1)/final.def FORCE
+	@mkdir -p $(@D)
+	@$(call layout_env,acq_top) CORNER=$* IN=$< SPEF=$(ECO1)/final.spef OUT=$@ \
+	LIBS="$(call corner_liberty,$*) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib build/acq_tile/views/acq_tile_$*.lib" \
+	python3 flow/stage.py --out $@ --log $(ECO1)/logs/view_$*.log \
+	    --in $< $(ECO1)/final.spef build/acq_tile/views/acq_tile_$*.lib flow/tile/timing_view.tcl $(call layout_inputs,acq_top) \
+	    --env LIBS PNR_VERSION -- $(PNR) flow/tile/timing_view.tcl
+
+$(ECO1)/views/acq_top.lef: $(ECO1)/final.def
+	@mkdir -p $(@D)
+	cp $(ECO1)/final.lef $@
+
+$(ECO1)/views/acq_top.%.sdc: $(ECO1)/final.def constraints/acq_top.%.sdc flow/sdc_view.tcl FORCE
+	@mkdir -p $(@D)
+	@$(call layout_env,acq_top) SDC=constraints/acq_top.$*.sdc IN=$< SPEF=$(ECO1)/final.spef OUT=$@ \
+	python3 flow/stage.py --out $@ --log $(ECO1)/logs/view_$*_sdc.log \
+	    --in $< $(ECO1)/final.spef constraints/acq_top.$*.sdc flow/sdc_view.tcl $(call layout_inputs,acq_top) \
+	    --env LIBS PNR_VERSION -- $(PNR) flow/sdc_view.tcl
+
+ECO1_HANDOFF := $(HANDOFF)/acq_top_eco1
+ECO1_HANDOFF_FILES := $(ECO1_HANDOFF)/acq_top.gds $(ECO1_HANDOFF)/acq_top.lef $(ECO1_HANDOFF)/acq_top.v \
+    $(ECO1_HANDOFF)/acq_top.spef $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_HANDOFF)/acq_top_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(ECO1_HANDOFF)/acq_top.$(mode).sdc)
+$(eval $(call copy_rule,$(ECO1_HANDOFF)/acq_top.gds,$(ECO1)/final.gds,$(ECO1)/final.gds))
+$(eval $(call copy_rule,$(ECO1_HANDOFF)/acq_top.lef,$(ECO1)/views/acq_top.lef,$(ECO1)/views/acq_top.lef))
+$(eval $(call copy_rule,$(ECO1_HANDOFF)/acq_top.v,$(ECO1)/final.v,$(ECO1)/final.def))
+$(eval $(call copy_rule,$(ECO1_HANDOFF)/acq_top.spef,$(ECO1)/final.spef,$(ECO1)/final.def))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call copy_rule,$(ECO1_HANDOFF)/acq_top_$(corner).lib,$(ECO1)/views/acq_top_$(corner).lib,$(ECO1)/views/acq_top_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call copy_rule,$(ECO1_HANDOFF)/acq_top.$(mode).sdc,$(ECO1)/views/acq_top.$(mode).sdc,$(ECO1)/views/acq_top.$(mode).sdc)))
+
+eco1-handoff-views: $(ECO1_HANDOFF_FILES)
+
+# The views' checks, on the ECO's layout
+ECO1_VIEW_CHECK := CHECK_LEF_acq_top=$(ECO1_HANDOFF)/acq_top.lef CHECK_LEF_DEF_acq_top=$(ECO1)/final.def \
+    CHECK_VIEW_DIR=$(ECO1_HANDOFF) CHECK_VIEW_BUILD=$(ECO1) CHECKS=build/checks_eco1
+eco1-check-handoff:
+	@status=0; for target in "check-lef LEVEL=acq_top" check-lef-pin-order "check-liberty-ports LEVEL=acq_top"; do \
+	    echo "== $$target (ECO 1)"; $(MAKE) --no-print-directory $$target $(ECO1_VIEW_CHECK) || status=1; done; exit $$status

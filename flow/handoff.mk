@@ -61,8 +61,9 @@ handoff-views: $(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level)))
 # views and came out different from the signed-off layout.
 handoff:
 	@$(MAKE) --no-print-directory signoff-build
-	@$(MAKE) --no-print-directory handoff-views
-	@$(MAKE) --no-print-directory check-handoff
+	@$(MAKE) --no-print-directory handoff-views eco1-handoff-views
+	@status=0; $(MAKE) --no-print-directory check-handoff || status=1; \
+	$(MAKE) --no-print-directory eco1-check-handoff || status=1; exit $$status
 
 # Checks of the views
 CHECK_LEF_acq_tile ?= $(HANDOFF)/acq_tile/acq_tile.lef
@@ -71,6 +72,7 @@ CHECK_LEF_DEF_acq_tile ?= build/acq_tile/final.def
 CHECK_LEF_DEF_acq_top ?= build/acq_top/final.def
 CHECK_VIEW_CORNERS ?= $(HANDOFF_CORNERS)
 CHECK_VIEW_DIR ?= $(HANDOFF)/$(LEVEL)
+CHECK_VIEW_BUILD ?= build/$(LEVEL)
 
 # LEF pins, outline and obstructions against the DEF
 check-lef:
@@ -89,11 +91,11 @@ check-lef-pin-order:
 LATENCY_FREE_BOUND := ^[[:space:]]*set_(max|min)_delay.*-ignore_clock_latency
 check-liberty-ports:
 	@mkdir -p $(CHECKS)/views; status=0; for corner in $(CHECK_VIEW_CORNERS); do \
-	    out=$(CHECKS)/views/$(LEVEL)_$$corner; sdc=build/$(LEVEL)/views/$(LEVEL)_$$corner.sdc; \
+	    out=$(CHECKS)/views/$(LEVEL)_$$corner; sdc=$(CHECK_VIEW_BUILD)/views/$(LEVEL)_$$corner.sdc; \
 	    case $$corner in ss) cells="$(SS_LIBS)";; tt) cells="$(TT_LIBS)";; *) cells="$(FF_LIBS)";; esac; \
 	    cells="$$cells $(call handoff_macros_$(LEVEL),$$corner)"; \
 	    $(call layout_env,$(LEVEL)) LIBS="$$cells" \
-	        IN=build/$(LEVEL)/final.def SPEF=build/$(LEVEL)/final.spef SDC=$$sdc OUT=$$out.layout.txt \
+	        IN=$(CHECK_VIEW_BUILD)/final.def SPEF=$(CHECK_VIEW_BUILD)/final.spef SDC=$$sdc OUT=$$out.layout.txt \
 	        $(PNR) flow/checks/liberty_ports.tcl > $$out.layout.log 2>&1 \
 	        || { echo "FAIL: $(LEVEL) $$corner layout session, see $$out.layout.log"; status=1; continue; }; \
 	    DESIGN=$(LEVEL) VIEW=$(CHECK_VIEW_DIR)/$(LEVEL)_$$corner.lib WORK=$(CHECKS)/views SDC=$$sdc \
@@ -102,7 +104,7 @@ check-liberty-ports:
 	    counted=; \
 	    if grep -Eq "$(LATENCY_FREE_BOUND)" $$sdc; then \
 	        $(call layout_env,$(LEVEL)) LIBS="$$cells" LATENCY_COUNTED=1 \
-	            IN=build/$(LEVEL)/final.def SPEF=build/$(LEVEL)/final.spef SDC=$$sdc OUT=$$out.layout_counted.txt \
+	            IN=$(CHECK_VIEW_BUILD)/final.def SPEF=$(CHECK_VIEW_BUILD)/final.spef SDC=$$sdc OUT=$$out.layout_counted.txt \
 	            $(PNR) flow/checks/liberty_ports.tcl > $$out.layout_counted.log 2>&1 \
 	            || { echo "FAIL: $(LEVEL) $$corner latency-counted layout session, see $$out.layout_counted.log"; status=1; continue; }; \
 	        DESIGN=$(LEVEL) VIEW=$(CHECK_VIEW_DIR)/$(LEVEL)_$$corner.lib WORK=$(CHECKS)/views SDC=$$sdc LATENCY_COUNTED=1 \
