@@ -92,13 +92,15 @@ else
 endif
 
 # Flat timing in both modes at both corners, one session each
+# Top and boundary paths keep release 1.0's worst flat setup at func SS.
+FLAT_CLASS_SETUP_PS ?= 9.6
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat; status=0; for mode in func shift; do for corner in ss ff; do \
 	    libs="$(SS_LIBS)"; [ $$corner = ff ] && libs="$(FF_LIBS)"; \
 	    $(call check_env,hierarchy) MACRO_LEFS="$(SRAM_LEFS)" LIBS="$$libs $(SRAM_LIBS)" \
 	    TOP_NETLIST=$(CHECK_ROUTED_acq_top) TILE_NETLIST=$(CHECK_ROUTED_acq_tile) \
 	    TOP_SPEF=$(CHECK_SPEF_acq_top) TILE_SPEF=$(CHECK_SPEF_acq_tile) \
-	    SDC=constraints/acq_top.$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    SDC=constraints/acq_top.$$mode.sdc MODE=$$mode CORNER=$$corner CLASS_SETUP_PS=$(FLAT_CLASS_SETUP_PS) \
 	    $(PNR) flow/checks/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$${corner}.log 2>&1 || status=1; \
 	    grep -h "^flat \|^FAIL" $(CHECKS)/flat/$${mode}_$${corner}.log || { echo "FAIL: $$mode $$corner gave no result"; status=1; }; \
 	done; done; exit $$status

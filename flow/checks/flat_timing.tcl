@@ -51,6 +51,48 @@ if {![regexp {(-?[\d.]+)} $setup -> setup_slack] || ![regexp {(-?[\d.]+)} $hold 
     fail "no slack reported: $setup $hold"
 }
 set verdict [expr {$setup_slack >= 0 && $hold_slack >= 0 && $unannotated == 0 ? "pass" : "MISS"}]
+
+# Setup by the levels a path crosses
+# Paths between the top's own registers and ports, and paths into or out
+# of a tile, are the top's to repair, and must keep CLASS_SETUP_PS at func
+# SS. Paths inside a tile are the tile's and are only reported.
+proc worst_endpoint {from to} {
+    with_output_to_variable text {
+        report_checks -path_delay max -from $from -to $to -group_path_count 1 -endpoint_path_count 1 -digits 1 -format end
+    }
+    set worst {}
+    foreach {- endpoint slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \(} $text] {
+        if {$worst eq {} || $slack < [lindex $worst 1]} { set worst [list $endpoint $slack] }
+    }
+    return $worst
+}
+if {[info exists ::env(CLASS_SETUP_PS)] && $::env(MODE) eq "func" && $::env(CORNER) eq "ss"} {
+    set top_registers {}
+    set tile_registers {}
+    foreach register [all_registers] {
+        if {[string match u_tile_* [get_full_name $register]]} {
+            lappend tile_registers $register
+        } else {
+            lappend top_registers $register
+        }
+    }
+    set top_starts [concat $top_registers [all_inputs]]
+    set top_ends [concat $top_registers [all_outputs]]
+    foreach {label from to} [list "top only" $top_starts $top_ends "into a tile" $top_starts $tile_registers \
+        "out of a tile" $tile_registers $top_ends "inside a tile" $tile_registers $tile_registers] {
+        set worst [worst_endpoint $from $to]
+        if {$worst eq {}} { fail "no path reported $label" }
+        lassign $worst endpoint slack
+        set class_verdict "reported"
+        if {$label ne "inside a tile"} {
+            set class_verdict [expr {$slack >= $::env(CLASS_SETUP_PS) ? "pass" : "MISS"}]
+            if {$class_verdict eq "MISS"} { set verdict "MISS" }
+        }
+        puts [format "flat setup %-13s %7.1f ps at %s, %s ps at least  %s" $label $slack $endpoint \
+            [expr {$label eq "inside a tile" ? "-" : $::env(CLASS_SETUP_PS)}] $class_verdict]
+    }
+}
+
 puts [format "flat %-5s %-2s worst setup %7.1f ps, worst hold %7.1f ps  %s" \
     $::env(MODE) $::env(CORNER) $setup_slack $hold_slack $verdict]
 report_checks -path_delay max -group_path_count 5 -digits 1 -format end
