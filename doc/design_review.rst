@@ -130,7 +130,7 @@ four documents and with the RTL patch.
      - moderate
      - Release 1.1 ignores bits 17:16 of THRESHOLD, so its software may set them. A driver that writes 0x0001_0800 gets up to four records from release 1.1 and one from release 1.2, against the integration notes' statement that software written for release 1.1 leaves these bits at 0.
      - The integration notes say that such software keeps release 1.1's behaviour only if it writes bits 17:16 as 0, and that it must be checked for this, with the example.
-     - Release 1.1's nine bench runs on the ECO'd netlist, whose THRESHOLD words (0x0400 to 0x4000) all leave bits 17:16 at 0. The RECORDS bench cases must write one THRESHOLD word with bits 17:16 nonzero and bits 63:18 set, and check that the search is capped at that RECORDS.
+     - Release 1.1's nine bench runs on the ECO'd netlist, whose THRESHOLD words (0x0400 to 0x4000) all leave bits 17:16 at 0. test=records writes a THRESHOLD word with bits 17:16 at 1 and bits 63:18 set, and passes on the ECO'd RTL with that search capped at one record (run 039).
    * - E2
      - minor
      - The integration notes send a record for each of "its up to RECORDS largest maxima", which at RECORDS = 0 reads as none, where the interface gives four.
@@ -140,4 +140,4 @@ four documents and with the RTL patch.
      - minor
      - The model notes take release 1.2's expected records from the copy that ``make eco1-src`` makes, but the copy holds ``tests/*.py`` without ``tests/cases/``. Its case check compares the regenerated cases with a folder that is not there. ``gen_cases.py --check`` in the copy (RTL patch only) reports 19 files differ and exits 1, where the same check in the project passes.
      - The model patch makes the copy's generator read and write the project's ``tests/cases/``, run from the project root, so the RECORDS cases are checked beside release 1.1's.
-     - The patched test_model.py (test_cases_are_current) on the copy, run from the project root. It must pass with the RECORDS cases and fail once with one record of a RECORDS case's expect.hex changed.
+     - The patched test_model.py (test_cases_are_current) on the copy, run from the project root, failed once with one record of records/expect.hex changed and passed again when it was restored (run 039); CI runs the copy's model tests and case check.
