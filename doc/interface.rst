@@ -174,8 +174,12 @@ reset                              see below
 ================================== ============================================
 
 A dropped record is formed in its slot on the first drop and counted up on
-each later one until the output takes it. A drop in the cycle the output takes
-it starts a new record.
+each later one until the output takes it, which it does only in the cycle
+after hof_ready was high. While hof_ready stays low, every drop is counted
+into the one record. A drop in the cycle the output takes it starts a new
+record. In release 1.1 the output took the record as soon as the output
+register was empty, whatever hof_ready was, so drops during a stall could
+form several records and a later START could be accepted while they waited.
 
 Reset
 -----
@@ -213,4 +217,5 @@ sections changed:
 * Registers: the RECORDS field with its reset value, and how a WRITE to
   THRESHOLD sets it.
 * Hand-off records: the cap ``R`` on the records of a search, with examples.
-* Where requests meet: four rows on RECORDS.
+* Where requests meet: four rows on RECORDS, and when a dropped record
+  leaves its slot (a fix of release 1.1).

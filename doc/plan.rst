@@ -296,7 +296,11 @@ burst leave in rank order. While a dropped record waits in its slot, every
 further START is dropped and counted into it, which keeps its tags
 consecutive. hof_ready drives the load enables of the output and skid
 registers directly, because a ready registered first would let tracking take
-a record twice.
+a record twice. A dropped record leaves its slot only in the cycle after
+hof_ready was high (``ready_seen``, new in release 1.2), so a run of drops
+during a stall stays one record. In release 1.1 it left for an empty output
+register whatever hof_ready was, and a drop after it started a new record
+while the first one still waited at the output.
 
 Capture, banks and search control
 ---------------------------------
@@ -465,9 +469,16 @@ these bits. A WRITE that leaves them at 0, and an engine whose THRESHOLD is
 never written, behave exactly as in release 1.1. The ports and every other
 function are those of release 1.1. These sections changed:
 
-* Threshold and hand-off records: the cap ``R`` and its example.
+* Threshold and hand-off records: the cap ``R`` and its example, and the
+  dropped record that leaves its slot only after hof_ready was high.
 * Capture, banks and search control: RECORDS in the snapshot of a START.
 * Unit interfaces inside the top: ``search_records``.
+
+The hand-off change mends release 1.1, whose dropped record could leave its
+slot during a stall and so let later drops start records of their own and a
+later START be accepted. The RECORDS case with a dropped record waiting
+(test=records_write, run 039) found it; the model and the interface already
+kept the record in its slot.
 
 The register, the record rules at the ports and the outcomes where RECORDS
 meets other requests are in "Balcony-ACQ interface", sections Registers,
