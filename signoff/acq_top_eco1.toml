@@ -53,6 +53,9 @@ except = [
     # RECORDS: the register, one copy per bank and the search's copy, all
     # new flops on the clock tree
     "u_config.records*", "u_capture.g_snapshot*.kept_records*", "u_search_control.search_records*",
+    # Hand-off: the register of hof_ready that holds a dropped record in its
+    # slot until tracking has been ready
+    "u_handoff.ready_seen*",
     # RECORDS: gates of the old next-state cones of detect[1] to detect[3],
     # which lost their loads when the new cones took over
     "_41533_", "_41491_", "_41489_", "_41447_", "_41445_", "_41421_",

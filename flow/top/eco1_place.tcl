@@ -106,7 +106,9 @@ proc sweep_dead_logic {block net_names} {
 }
 
 # Start place of a new cell: the mean place of the other cells on its nets,
-# leaving out clock, scan enable and other wide nets.
+# leaving out clock, scan enable and other wide nets. The cells on its
+# output count three times, which keeps a new gate close to the register
+# that it feeds (a gate placed midway added 8 ps of wire to a port path).
 proc place_near_pins {inst} {
     set sum_x 0
     set sum_y 0
@@ -116,13 +118,14 @@ proc place_near_pins {inst} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set others [$net getITerms]
         if {[llength $others] > 24} continue
+        set weight [expr {[$term isOutputSignal] ? 3 : 1}]
         foreach other $others {
             set cell [$other getInst]
             if {$cell eq $inst || ![$cell isPlaced]} continue
             set box [$cell getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            incr count
+            incr sum_x [expr {$weight * ([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {$weight * ([$box yMin] + [$box yMax]) / 2}]
+            incr count $weight
         }
     }
     if {!$count} {

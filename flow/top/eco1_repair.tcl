@@ -42,25 +42,27 @@ global_route -start_incremental
 set setup_margin 8
 set hold_margin 2
 
-# Hold on the new scan hops
+# Hold into the new flops
 # A new flop on another clock leaf than the flop before it in its chain can
-# miss hold at the fast corner. Each such hop gets plain buffers before its
-# scan input until it keeps the margin, which general hold repair did with
-# dozens of buffers for two such hops. Their margin keeps them above the
-# release's worst hold slack.
+# miss hold, and so can one whose data comes straight from a port. Each such
+# input gets plain buffers before it until it keeps the margin, where general
+# hold repair took dozens of buffers for two scan hops. The margin keeps
+# them above the release's worst hold slack.
 set hop_margin 8
 set hop_buffers 0
 set handle [open $::env(REPORTS)/eco1_patch_cells.txt]
 foreach line [split [string trim [read $handle]] \n] {
     lassign $line kind name master
     if {$kind ne "added" || ![string match SDFH* $master]} continue
-    set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == SI"]
-    for {set step 0} {$step < 4 && [get_property $pin slack_min] < $hop_margin} {incr step} {
-        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
-            -buffer_name eco1_scan_hold_$hop_buffers -net_name eco1_scan_hold_net_$hop_buffers
-        incr hop_buffers
+    foreach pin_name {SI D} {
+        set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == $pin_name"]
+        for {set step 0} {$step < 8 && [get_property $pin slack_min] < $hop_margin} {incr step} {
+            insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+                -buffer_name eco1_hold_$hop_buffers -net_name eco1_hold_net_$hop_buffers
+            incr hop_buffers
+        }
+        puts "eco repair: [get_full_name $pin] hold [format %.1f [get_property $pin slack_min]] ps after $step buffers"
     }
-    puts "eco repair: [get_full_name $pin] hold [format %.1f [get_property $pin slack_min]] ps after $step buffers"
 }
 close $handle
 
@@ -75,6 +77,23 @@ if {[worst_slack min] < $hold_margin} {
 if {[worst_slack max] < $setup_margin} {
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 }
+
+# The new cones may size their own cells up and buffer their own nets until
+# every path through them keeps the release's worst top setup slack of the
+# flow's extraction (29 ps, run 040), so that no new path becomes the worst.
+set eco_nets {}
+foreach inst [get_cells eco1_*] {
+    foreach pin [get_pins -of_objects $inst] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { lappend eco_nets $net }
+    }
+}
+set_dont_touch [get_nets *]
+unset_dont_touch $eco_nets
+source flow/top/kept_nets.tcl
+repair_timing -setup -skip_pin_swap -setup_margin 29
+unset_dont_touch [get_nets *]
+source flow/top/kept_nets.tcl
 
 # Flat setup paths into the configuration word
 # This comes after the repair, which would otherwise give its new buffers
