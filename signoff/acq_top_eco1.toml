@@ -56,9 +56,16 @@ except = [
     # Hand-off: the register of hof_ready that holds a dropped record in its
     # slot until tracking has been ready
     "u_handoff.ready_seen*",
-    # RECORDS: gates of the old next-state cones of detect[1] to detect[3],
-    # which lost their loads when the new cones took over
-    "_41533_", "_41491_", "_41489_", "_41447_", "_41445_", "_41421_",
+    # RECORDS and the hand-off fix: gates of the old next-state cones of
+    # detect[1] to detect[3] and of the hand-off's slot, output and skid
+    # registers, which lost their loads when the new cones took over
+    "_40183_", "_40494_", "_40495_", "_40496_", "_40500_", "_40501_", "_40502_", "_40503_",
+    "_40505_", "_40506_", "_40508_", "_40509_", "_40511_", "_40512_", "_40513_", "_40514_",
+    "_40516_", "_40517_", "_40521_", "_40523_", "_40524_", "_40526_", "_40527_", "_40529_",
+    "_40530_", "_40531_", "_40533_", "_40534_", "_40535_", "_40536_", "_40537_", "_40538_",
+    "_40539_", "_40541_", "_40542_", "_40543_", "_40544_", "_41421_", "_41445_", "_41447_",
+    "_41489_", "_41491_", "_41533_", "_65149_", "_65150_", "hold1488", "hold1489", "hold1490",
+    "rebuffer92", "rebuffer98", "rebuffer5104", "rebuffer5571", "remap90", "remap91", "remap92", "remap9495",
     # Flat-path repair: hold buffers taken out of the chains after the
     # configuration word's enable muxes (run 040)
     "hold27", "hold34", "hold47", "hold69", "hold70", "hold77", "hold132", "hold134",
@@ -71,18 +78,20 @@ except = [
 ]
 
 # Targets of the ECO's size, from the sizes of the change and of the repair
-# (run 041), not from the result: 11 register inputs with new cones of up to
-# three gates, 8 new flops and up to two hold buffers on each new scan hop;
-# the three old detect cones of up to three gates each and up to two
-# buffers of each of the 64 word chains removed; one resize a chain; no
-# start cell moved; up to three nets for each cell added or removed
+# (run 041), not from the layout's result: the change copies 64 gates of its
+# new cones and adds 9 flops, each flop input may take two hold buffers and
+# each of the 22 register inputs with a new cone one setup buffer; the old
+# cones give up at most as many gates as the new ones bring, and the
+# flat-path repair at most two buffers and one resize of each of the 64
+# word chains; no start cell moves; each cell added or removed touches up
+# to three nets.
 [[goal]]
 figure = "cells_added"
-max = 57
+max = 131
 
 [[goal]]
 figure = "cells_removed"
-max = 137
+max = 192
 
 [[goal]]
 figure = "cells_resized"
@@ -94,4 +103,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 1000
