@@ -10,8 +10,9 @@ build/acq_top_eco1/src/.
 =========== =================================================================
 patch       content
 =========== =================================================================
-rtl.patch   the RECORDS field, its copy per bank and per search, and the cap
-            in the threshold unit
+rtl.patch   the RECORDS field, its copy per bank and per search, the cap
+            in the threshold unit, and the hand-off fix that keeps a
+            dropped record in its slot until hof_ready has been high
 model.patch the same field in the reference model, its unit tests in
             test_model.py, and the two cases below in gen_cases.py
 =========== =================================================================
@@ -62,6 +63,40 @@ cycle count is the model's estimate of the run's length.
 Note that the testbench matches records per tag, so it checks neither that
 the dropped record leaves first nor the order between tags.
 
-On the ECO'd RTL, records passes and records_write fails on its dropped
-record (run 039). That miss lies in release 1.1's hand-off unit, not in
-RECORDS, and is listed in signoff/pending.
+records_write first failed on its dropped record (run 039), on the
+RECORDS patch and on release 1.1's RTL alike: the hand-off unit let a
+dropped record leave its slot for an empty output register while hof_ready
+was low, so C3 started a record of its own and C4 was accepted. The
+interface and the model keep the record in its slot, so rtl.patch now
+mends the hand-off unit too, and both cases pass (run 041).
+
+Layout
+------
+
+``make eco1-final`` builds the ECO from release 1.1's routed top, and
+``make eco1-checks`` and ``make eco1-handoff-views`` follow it; ``make
+signoff`` and ``make handoff`` call them. The stages, each saving a DEF in
+build/acq_top_eco1/:
+
+=============== ==============================================================
+stage           what it does
+=============== ==============================================================
+1_synth.v       synthesis of the patched RTL, as for the top
+patch.tcl       flow/eco/cone_diff.py: the registers whose next state differs
+                from release 1.1's netlist, found by simulating both
+                netlists on the same random register values, and the gates of
+                their new cones that the routed top lacks
+12_patch.def    the patch applied to the routed top, the old cones swept, the
+                new cells placed beside their pins with every start cell
+                locked, the new flops stitched into the shortest chains, and
+                an incremental route
+13_repair.def   hold into the new flops, setup of the new cones' own cells,
+                the flat-path repair (flow/top/eco1_flat.tcl), and an
+                incremental route
+final.def       the start's fillers back under their own names, fill in the
+                gaps, netlist, SPEF and abstract; then final.gds
+=============== ==============================================================
+
+The random simulation only chooses what to copy. The equivalence checks of
+the final netlist with the resynthesized one and with the patched RTL are
+the proof.
