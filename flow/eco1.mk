@@ -150,3 +150,10 @@ ECO1_VIEW_CHECK := CHECK_LEF_acq_top=$(ECO1_HANDOFF)/acq_top.lef CHECK_LEF_DEF_a
 eco1-check-handoff:
 	@status=0; for target in "check-lef LEVEL=acq_top" check-lef-pin-order "check-liberty-ports LEVEL=acq_top"; do \
 	    echo "== $$target (ECO 1)"; $(MAKE) --no-print-directory $$target $(ECO1_VIEW_CHECK) || status=1; done; exit $$status
+
+# Picture of the ECO's area with its new cells highlighted
+doc/acq_top_eco1.png: $(ECO1)/final.def flow/top/picture_eco1.tcl
+	$(call layout_env,acq_top) IN=$< OUT=$(abspath $(ECO1)/reports/eco1.png) WIDTH=1400 \
+	CELL_REPORTS="$(ECO1)/reports/eco1_patch_cells.txt $(ECO1)/reports/eco1_repair_cells.txt" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/top/picture_eco1.tcl > $(ECO1)/logs/picture.log 2>&1
+	magick $(ECO1)/reports/eco1.png -resize 700x -colors 64 $@
