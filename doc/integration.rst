@@ -377,8 +377,21 @@ sends its one record, and dropped records are as in release 1.1. The exact
 rules are in "Balcony-ACQ interface", sections Registers, Hand-off records
 and Where requests meet.
 
+Release 1.2 also mends the hand-off of dropped records. A dropped record now
+stays in its slot, and counts every further drop, until hof_ready has been
+high for a cycle. In release 1.1 it could leave for an empty output register
+during a stall, so one stall could give several dropped records and a later
+START could be accepted. Tracking that holds hof_ready low therefore sees one
+dropped record, with the count of all STARTs lost meanwhile.
+
 For chip integration, the ECO keeps the pins, the pin order and the outline
-of release 1.1. The tiles and the SRAMs are unchanged.
+of release 1.1, and the tiles and the SRAMs are unchanged (sign-off's frozen
+check, run 041b). ``make handoff`` writes the ECO'd top's views into
+build/handoff/acq_top_eco1/ beside release 1.1's, under the same names:
+GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of
+each mode. Their checks pass on the ECO's layout: the LEF's pins and pin
+order, and 327 port slacks at each corner within 1% or 0.5 ps of the layout
+(run 041). A chip built on release 1.1's views changes only the files.
 
 What is not signed off
 ----------------------
