@@ -30,3 +30,19 @@ acq_top,setup_slack_ns,0.01715
 acq_top,synth_cells,36100
 acq_top,timed_endpoints,41588
 acq_top,wire_length_um,501902
+acq_top_eco1,bench_search_cycles,174531
+acq_top_eco1,bench_search_end_ns,243817
+acq_top_eco1,bench_search_start_ns,1430
+acq_top_eco1,cell_area_um2,7461.72
+acq_top_eco1,core_area_um2,106933
+acq_top_eco1,die_area_um2,109859
+acq_top_eco1,excepted_endpoints,2
+acq_top_eco1,exceptions,4
+acq_top_eco1,hold_slack_ns,0.006109
+acq_top_eco1,max_delays_ns,0.6944
+acq_top_eco1,period_ns,0.6944
+acq_top_eco1,power_mw,501.475
+acq_top_eco1,setup_slack_ns,0.034411
+acq_top_eco1,synth_cells,36317
+acq_top_eco1,timed_endpoints,41624
+acq_top_eco1,wire_length_um,505336
