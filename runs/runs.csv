@@ -54,3 +54,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 036,acq_tile,make signoff from a clean clone of 04f0175 at f08ec03 (whole sign-off passes; layout D of run 035),13.0,0.0,8.2,,0,5734,f08ec03
 036,acq_top,make signoff from a clean clone of 04f0175 at f08ec03 (whole sign-off open on the check's tile nodes and SRAM abstract gaps),17.2,0.0,6.1,2,572,7459,f08ec03
 040,acq_top,ECO 1 flat-path script on release 1.1's routed top in a scratch session with incremental route and final stage (flat check: worst top path +9.9 ps; inside the tiles +6.5 ps),29.4,0.0,6.3,,32,,f7f9933
+041,acq_top_eco1,ECO 1 first layout: whole sign-off 041a stopped before its DRC (records_write fails on RTL and both netlists; coverage and mutants cannot run; timing and layout checks pass),,,,,,,e049e85
+041,acq_top_eco1,ECO 1 with the hand-off fix: whole sign-off 041b open on the check's tile nodes and SRAM abstract gaps (frozen check passes),34.4,0.0,6.1,,572,7462,39d5079
