@@ -21,6 +21,7 @@ strip, and two rows of four tiles with the broadcast buses on M6 over them.
 |---|---|---|---|---|
 | 1.0 | 928d1c5 | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
 | 1.1 | f08ec03 | 04f0175 | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
+| 1.2 (ECO 1 on 1.1) | 39d5079 | 8f5c62c | acq_top_eco1 SIGNOFF OPEN (`ir`, `drc`, the same faults of the check alone); the tile and release 1.1's top as in 1.1 | 039 to 041 |
 
 A release is named by the commit that its whole runs were made from. The
 commit of its design files is the last one that changed the RTL, the
@@ -43,6 +44,29 @@ on the layouts already built (no stage input had changed), then `make
 signoff-release`. `make handoff` ran in the same clone (run 038) and CI on
 04f0175 (run 037).
 
+Release 1.2 is ECO 1, a functional change made on release 1.1's routed top
+as a block owner makes one after release. The THRESHOLD register gains
+RECORDS in bits 17:16, which caps the detection records of a search at 1 to
+3 (0 means four), and the hand-off unit now keeps a dropped record in its
+slot until hof_ready has been high, as the interface says (a fault of
+release 1.1 that the ECO's new case found). The tiles, the SRAMs, the pins
+and the outline are those of release 1.1. Release 1.1's RTL, testbench,
+cases, constraints and flow stay as they are, and the change is a set of
+patches in eco/eco1/ that `make eco1-final` applies to a copy, resynthesizes
+and copies into the routed top (eco/eco1/README.rst). The same round repairs
+the top's thin flat paths. Release 1.2's figures come from run 041b, the
+ECO's whole sign-off with `--record` at commit 39d5079 in a working build
+folder, from `make eco1-checks` on the same layout, and from CI at 39d5079
+(run 041). The ECO's layout built twice, in that folder and in a second
+clone's, to the same final.def. One clean `make signoff` of release 1.2
+(release 1.1's two levels, then the ECO; about five hours here) was **not
+run**, so release 1.2 is not yet recorded from a clean `make signoff`.
+
+![ECO 1](doc/acq_top_eco1.png)
+
+The ECO's area of the routed top: its 103 added cells in green among the
+west SRAMs and port logic (run 041b's layout).
+
 ## Targets and results
 
 The tile is signed off: its whole run gives SIGNOFF PASS, also with the
@@ -55,35 +79,39 @@ signoff` ends with FAIL on that listed item, as it did for release 1.0.
 
 Every release 1.1 figure comes from run 036, made at commit f08ec03 on the
 design files of 04f0175, unless the row names another run. Release 1.0's
-come from run 031.
+come from run 031. Release 1.2's come from run 041b and `make eco1-checks`
+on its layout (commit 39d5079); its column shows the ECO'd top and the
+hierarchy with it, and the tile is release 1.1's. ECO 1's own sign-off gives
+SIGNOFF OPEN on the same two 'tool:' rows as release 1.1's top, with 28
+checks passed, the frozen check among them.
 
-| target | limit | release 1.1 | release 1.0 |
-|---|---|---|---|
-| logic power of the hierarchy, workload activity | 325 mW (10% below 1.0) | 324.38 mW (met) | 361.0 mW (run 033) |
-| tile power | | 34.22 mW | 38.77 mW |
-| top power in all, SRAMs included | | 501.45 mW | 538.07 mW |
-| search of 2,048 phases x 64 bins, first read to last record | 196,608 cycles | 174,531 cycles | 174,531 cycles |
-| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile | 12 in every tile |
-| placed cells of all levels (estimate 315,000) | | 345,800 (48,560 in the top, 37,155 in each tile) | 370,022 |
-| tile cells (estimate 35,000) | 70,000 synthesized | 32,626 synthesized | 35,572 synthesized |
-| tile outline | 8,605 um2 | 7,799 um2 (63.072 x 123.660 um) | 8,510 um2 |
-| top outline | 118,630 um2 | 109,860 um2 (420.336 x 261.360 um) | 117,686 um2 |
-| tile setup and hold, SS and FF, both modes | 0 ps | +13.0 ps, +8.2 ps | +16.2 ps, +7.5 ps |
-| top setup and hold, SS and FF, both modes | 0 ps | +17.2 ps, +6.1 ps | +26.0 ps, +6.2 ps |
-| flat timing of the hierarchy, both modes and corners | 0 ps | +0.1 ps setup (func SS, the configuration bus input), +3.3 ps hold (FF) | +9.6 ps, +5.4 ps |
-| top global route overflow | none | 2 gcell edges one track over their adjusted capacity, in the spine, both with free tracks | none |
-| slew, capacitance and fanout | Liberty's | met at both levels | met at both levels |
-| clock, each level (sign-off) | port registers within 30 ps of the mean | tile 24.7 ps skew, 178 ps latency, port registers within 7.1 ps; top 28.3 ps skew, 377 ps latency, port registers within 8.5 ps | tile 24.8 ps, 184 ps, 15.4 ps; top 40.1 ps, 374 ps, 15.3 ps |
-| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 57.4 ps, 396 to 454 ps (miss) | 62.5 ps, 384 to 447 ps (miss) |
-| SLVT share | 35% of cells | tile 14.9%, top 5.2%, hierarchy 13.6% | tile 11.4%, top 5.4%, hierarchy 10.6% |
-| static drop, tile share | 1% | 0.53% | 0.45% |
-| static drop, top share | 2% | cells 1.81% VDD, 1.58% VSS (own check); tile nodes 7.01%, 6.52% (open) | cells 1.86%, 1.64% (own check); tile nodes 6.86%, 7.35% (open) |
-| DRC, LVS, router violations | clean | tile clean; top LVS clean, router 0 in sign-off's check, DRC 572 M4.S.2 inside the SRAM abstract (open) | tile clean; top 612 M4.S.2 in the SRAM abstract (open) |
-| coverage, lines and branches | 90% | tile 98.6%, 97.4%; top 99.7%, 99.8% | tile 98.6%, 97.4%; top 99.7%, 99.8% |
-| mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 90%, 90% | tile 100%, 90%; top 96.7%, 90% |
-| equivalence of the routed netlist with the RTL | proved | both levels | both levels |
-| scan shift through every chain, routed | all | 2 tile chains, 16 top chains through their tiles | all |
-| testbench, nine runs on RTL | 40 s | 30.0 s (tile), 37.4 s (top), on a busy machine | 22.3 s |
+| target | limit | release 1.2 (ECO 1) | release 1.1 | release 1.0 |
+|---|---|---|---|---|
+| logic power of the hierarchy, workload activity | 325 mW (10% below 1.0) | 324.40 mW (met) | 324.38 mW (met) | 361.0 mW (run 033) |
+| tile power |  | as 1.1 | 34.22 mW | 38.77 mW |
+| top power in all, SRAMs included |  | 501.47 mW | 501.45 mW | 538.07 mW |
+| search of 2,048 phases x 64 bins, first read to last record | 196,608 cycles | 174,531 cycles | 174,531 cycles | 174,531 cycles |
+| read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile | 12 in every tile | 12 in every tile |
+| placed cells of all levels (estimate 315,000) |  | 345,791 (48,551 in the top) | 345,800 (48,560 in the top, 37,155 in each tile) | 370,022 |
+| tile cells (estimate 35,000) | 70,000 synthesized | as 1.1 | 32,626 synthesized | 35,572 synthesized |
+| tile outline | 8,605 um2 | as 1.1 | 7,799 um2 (63.072 x 123.660 um) | 8,510 um2 |
+| top outline | 118,630 um2 | as 1.1 (frozen check) | 109,860 um2 (420.336 x 261.360 um) | 117,686 um2 |
+| tile setup and hold, SS and FF, both modes | 0 ps | as 1.1 | +13.0 ps, +8.2 ps | +16.2 ps, +7.5 ps |
+| top setup and hold, SS and FF, both modes | 0 ps | +34.4 ps, +6.1 ps | +17.2 ps, +6.1 ps | +26.0 ps, +6.2 ps |
+| flat timing of the hierarchy, both modes and corners | 0 ps | +6.5 ps setup inside the tiles; top paths +19.2 ps, into a tile +122.7 ps, out of one +172.0 ps; +3.6 ps hold | +0.1 ps setup (func SS, the configuration bus input), +3.3 ps hold (FF) | +9.6 ps, +5.4 ps |
+| top global route overflow | none | not measured (incremental route of the changed nets) | 2 gcell edges one track over their adjusted capacity, in the spine, both with free tracks | none |
+| slew, capacitance and fanout | Liberty's | met | met at both levels | met at both levels |
+| clock, each level (sign-off) | port registers within 30 ps of the mean | top 28.5 ps skew, 377 ps latency, port registers within 8.6 ps | tile 24.7 ps skew, 178 ps latency, port registers within 7.1 ps; top 28.3 ps skew, 377 ps latency, port registers within 8.5 ps | tile 24.8 ps, 184 ps, 15.4 ps; top 40.1 ps, 374 ps, 15.3 ps |
+| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 57.0 ps, 397 to 454 ps (miss) | 57.4 ps, 396 to 454 ps (miss) | 62.5 ps, 384 to 447 ps (miss) |
+| SLVT share | 35% of cells | top 5.2%, hierarchy 13.6% | tile 14.9%, top 5.2%, hierarchy 13.6% | tile 11.4%, top 5.4%, hierarchy 10.6% |
+| static drop, tile share | 1% | as 1.1 | 0.53% | 0.45% |
+| static drop, top share | 2% | cells 1.81% VDD, 1.58% VSS (own check); tile nodes 7.01%, 6.52% (open) | cells 1.81% VDD, 1.58% VSS (own check); tile nodes 7.01%, 6.52% (open) | cells 1.86%, 1.64% (own check); tile nodes 6.86%, 7.35% (open) |
+| DRC, LVS, router violations | clean | LVS clean, sign-off's routing check 0, DRC 572 M4.S.2 inside the SRAM abstract (open) | tile clean; top LVS clean, router 0 in sign-off's check, DRC 572 M4.S.2 inside the SRAM abstract (open) | tile clean; top 612 M4.S.2 in the SRAM abstract (open) |
+| coverage, lines and branches | 90% | top 99.7%, 99.8% (patched RTL) | tile 98.6%, 97.4%; top 99.7%, 99.8% | tile 98.6%, 97.4%; top 99.7%, 99.8% |
+| mutants caught, all and control | 85%, 70% | top 90%, 85% | tile 100%, 90%; top 90%, 90% | tile 100%, 90%; top 96.7%, 90% |
+| equivalence of the routed netlist with the RTL | proved | final netlist with the resynthesized one and with the patched RTL | both levels | both levels |
+| scan shift through every chain, routed | all | 16 top chains of 3,783 or 3,784 flops with their tiles | 2 tile chains, 16 top chains through their tiles | all |
+| testbench, nine runs on RTL | 40 s | eleven runs, 34.0 s | 30.0 s (tile), 37.4 s (top), on a busy machine | 22.3 s |
 
 The power target is met: the logic of the hierarchy is 324.38 mW, 10.2%
 below release 1.0's 361.03 mW, at the same clock, workload, uncertainty,
@@ -106,14 +134,14 @@ about 177 mW, where the estimates alone give 80 mW. This errs high for
 power and drop and is left as it is. The logic of the hierarchy is the top's
 figure less both SRAM shares.
 
-| part | release 1.0 (runs 031, 033) | release 1.1 (run 036) |
-|---|---|---|
-| 8 x acq_tile | 310.16 mW | 273.72 mW |
-| the top's own cells | 50.88 mW | 50.66 mW |
-| logic of the hierarchy | 361.03 mW | 324.38 mW (met) |
-| SRAMs, Liberty | 97.03 mW | 97.07 mW |
-| SRAMs, estimates | 80.00 mW | 80.00 mW |
-| top in all | 538.07 mW | 501.45 mW |
+| part | release 1.0 (runs 031, 033) | release 1.1 (run 036) | release 1.2 (run 041b) |
+|---|---|---|---|
+| 8 x acq_tile | 310.16 mW | 273.72 mW | 273.72 mW |
+| the top's own cells | 50.88 mW | 50.66 mW | 50.68 mW |
+| logic of the hierarchy | 361.03 mW | 324.38 mW (met) | 324.40 mW (met) |
+| SRAMs, Liberty | 97.03 mW | 97.07 mW | 97.07 mW |
+| SRAMs, estimates | 80.00 mW | 80.00 mW | 80.00 mW |
+| top in all | 538.07 mW | 501.45 mW | 501.47 mW |
 
 In the tile, the clock tree went from 6.00 to 4.61 mW, the registers from
 16.00 to 11.76 mW and the logic with its buffers from 16.76 to 17.85 mW
@@ -129,7 +157,8 @@ workload's activity before a whole run.
 ## Closed and open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the plan review
-with a test or run for every finding (doc/design_review.rst), the reference
+with a test or run for every finding (doc/design_review.rst, with ECO 1's
+review), the reference
 model, the RTL, the self-checking testbench with nine runs, coverage and
 mutants at both levels, the constraints of both levels and modes, both levels
 routed to GDS at full size, the tile's whole sign-off with the release bars,
@@ -138,8 +167,10 @@ views of both levels (`make handoff`, run 038), flat timing of the
 hierarchy, the scan chains, the reset and per-tile latency simulations of
 the routed netlists, the cloned-set report with each merged set repaired
 (run 034), the power split of both releases (runs 033, 036), our own drop
-check of the top with the tiles' current on their straps, and CI on release
-1.1's design files (run 037).
+check of the top with the tiles' current on their straps, CI on release
+1.1's design files (run 037), and for release 1.2 the ECO built on release
+1.1's routed top with its frozen check, equivalence, bench, coverage,
+mutants, own checks and hand-off views (runs 039 to 041).
 
 Open, each with its figure and cause in signoff/pending:
 
@@ -156,10 +187,14 @@ Open, each with its figure and cause in signoff/pending:
   347 ps insertion: 57.4 ps and 396 to 454 ps. No tree reaches the tile
   pins, up to 396 um from the clock port, within the time that the limit
   leaves (runs 019 and 029). Flat timing of the hierarchy passes.
-- Flat timing's setup margin: +0.1 ps at the configuration register behind
-  the sample bus input, where the hold buffers that its 0 ps minimum input
-  delay needs take the setup time. The top alone reads +6.2 ps there on the
-  flow's extraction.
+- Flat timing's setup margin of release 1.1: +0.1 ps at the configuration
+  register behind the sample bus input, where the hold buffers that its
+  0 ps minimum input delay needs take the setup time. ECO 1 trims those
+  chains, and release 1.2's top paths keep +19.2 ps. Paths inside the
+  frozen tiles stay at +6.5 ps in both releases, which only the tile can
+  mend.
+- Release 1.2 has no clean `make signoff` yet (see Releases), and
+  `make signoff-release` and `make handoff` were not run on it as a whole.
 - The top's global route ends with 2 gcell edges one track over their
   adjusted capacity in the spine, with free tracks on both (none in release
   1.0). Detailed routing and sign-off's routing check are clean there.
@@ -170,7 +205,10 @@ Open, each with its figure and cause in signoff/pending:
   top's new draw lie in one correlator's half or quad sums), coverage that
   no input reaches, and the testbench's time, which follows the machine's
   load (30.0 s in run 036 beside CI; up to 46.8 s on a busy machine against
-  40 s in run 021).
+  40 s in run 021; ECO 1's eleven runs 34.0 s in run 041b). ECO 1's draw
+  adds survivor 103 in the sample buffer, which by our reading of the RTL
+  no input can reveal, and the ECO's bench has no room for a run that
+  sweeps peaks over every correlator.
 
 RTL freeze was declared at commit d944893. rtl/ changed at 9d54694, because
 the equivalence proof could let an x of the reference match any value (run
@@ -178,6 +216,8 @@ the equivalence proof could let an x of the reference match any value (run
 reason from the power report of run 033 in its commit. Ports, cycle
 behaviour and latency stayed the same each time. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+Release 1.2 leaves rtl/ as it is: its RTL change is eco/eco1/rtl.patch,
+whose hand-off part answers the failing run test=records_write (run 041a).
 
 ## Building and testing
 
@@ -185,26 +225,29 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-CI passed in 52.5 minutes from a clean clone with an empty HOME at 04f0175,
-release 1.1's design files, beside another run on the same machine (run
-037).
+CI passed in 47.0 minutes from a clean clone with an empty HOME at 39d5079,
+release 1.2's design files, beside ECO 1's whole sign-off on the same
+machine (run 041), and in 52.5 minutes at 04f0175 (run 037).
 
-It runs the model's tests, and `signoff run --only lock,design,bench,coverage,mutants`
-at both levels beside both levels' flows at full size through detailed
+It runs the model's tests (as released and with ECO 1's patch), `signoff
+run --only lock,design,bench` on ECO 1, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels beside both levels' flows at full size through detailed
 routing, with the sign-off command's constraint, routing and timing checks
 on each routed level, equivalence of each routed netlist with the RTL,
 early sign-off on the placed layouts, and the floorplan and scan checks.
 
 The installed `signoff` command is the project's sign-off, and the project
 needs it. `make signoff` rebuilds both levels from a clean checkout to GDS,
-runs the whole sign-off of the tile and then of the top, each recording its
-figures in runs/signoff.csv, and runs the project's own checks
+runs the whole sign-off of the tile and then of the top, builds ECO 1 from
+the routed top and runs its whole sign-off (signoff/acq_top_eco1.toml),
+each recording its figures in runs/signoff.csv, and runs the project's own
+checks on both hierarchies
 (flow/checks/README.rst), among them `make acq_top-ir`, our drop check of
 the top, which stands in for sign-off's `ir` check at the tile nodes, and
 `make check-sram-edges`, which stands in for its `drc` check at the SRAMs'
 abstract pins. `make signoff-release` then runs the tile's whole sign-off
 with the release bars, which compares its figures with the record. `make
-handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS,
+handoff` writes the hand-off views of both levels and of the ECO'd top (GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF, SDC of each mode) into build/handoff/ and checks
 them against their layouts. It builds both layouts first, as `make signoff`
 does; from a clean checkout it took 8.3 minutes for release 1.0 (run 032).
