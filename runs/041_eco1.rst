@@ -82,7 +82,9 @@ flat hold, func SS                  +21.4 ps           +21.4 ps
 flat hold, func FF                  +3.3 ps            +3.6 ps
 =================================== ================== ==================
 
-Paths inside the tiles stay at +6.5 ps (g_correlator[17] half_q[1][5] from
+The worst flat hold paths end at the output hof_data[58] at func FF in both
+(+3.3 ps and +3.6 ps), and at func SS on scan inputs inside the tiles (+21.4
+ps in both). Paths inside the tiles stay at +6.5 ps (g_correlator[17] half_q[1][5] from
 in_code[31], in every tile). The tile is frozen in this ECO, and no change
 at the top moves them: they start and end on the tile's own registers. The
 flat check's new split by levels fails on release 1.1's hierarchy (top only
