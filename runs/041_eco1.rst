@@ -170,6 +170,7 @@ then the ECO, about five hours on this machine) was not run. The ECO's
 layout was built twice, in the working build folder and in a second
 clone's from the same files, and both wrote the same final.def
 (sha256 a4a8fc9ab0ea4a1f...); the GDS files differ only in their time
-stamps. ``make signoff-release`` and ``make handoff`` were not run as a
-whole; their ECO parts ran as ``make eco1-handoff-views`` and
-``make eco1-check-handoff``. Run 041a's DRC was not waited for.
+stamps. ``make handoff`` ran as a whole in the working build folder at commit
+39d5079's files and passed every view check of the tile, release 1.1's top
+and the ECO'd top. ``make signoff-release`` (the tile's release run, whose
+tile is unchanged) was not run again. Run 041a's DRC was not waited for.

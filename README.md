@@ -193,8 +193,10 @@ Open, each with its figure and cause in signoff/pending:
   chains, and release 1.2's top paths keep +19.2 ps. Paths inside the
   frozen tiles stay at +6.5 ps in both releases, which only the tile can
   mend.
-- Release 1.2 has no clean `make signoff` yet (see Releases), and
-  `make signoff-release` and `make handoff` were not run on it as a whole.
+- Release 1.2 has no clean `make signoff` yet (see Releases), and `make
+  signoff-release` was not run again (its tile is release 1.1's). `make
+  handoff` ran in the working build and passed every view check of both
+  levels and of the ECO'd top (run 041).
 - The top's global route ends with 2 gcell edges one track over their
   adjusted capacity in the spine, with free tracks on both (none in release
   1.0). Detailed routing and sign-off's routing check are clean there.
