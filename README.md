@@ -59,8 +59,8 @@ ECO's whole sign-off with `--record` at commit 39d5079 in a working build
 folder, from `make eco1-checks` on the same layout, and from CI at 39d5079
 (run 041). The ECO's layout built twice, in that folder and in a second
 clone's, to the same final.def. Commit 1ddf78c later changed only a header
-comment of flow/top/eco1_place.tcl, so a build from it redoes the ECO's
-stages with the same result expected; that rebuild was not run. One clean `make signoff` of release 1.2
+comment of flow/top/eco1_place.tcl, and the ECO's stages redone
+from it wrote the same final.def. One clean `make signoff` of release 1.2
 (release 1.1's two levels, then the ECO; about five hours here) was **not
 run**, so release 1.2 is not yet recorded from a clean `make signoff`.
 
