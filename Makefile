@@ -149,3 +149,6 @@ include flow/handoff.mk
 
 # ECO 1 on the routed top
 include flow/eco1.mk
+
+# Proofs of control rules (formal/)
+include flow/formal.mk

@@ -20,13 +20,15 @@ ci:
 	@echo "CI PASS"
 
 # Reference model and the generated cases, as released and with ECO 1's
-# patch, whose copy is checked from the project's root, where the cases are
+# patch, whose copy is checked from the project's root, where the cases are,
+# and the proofs of formal/ on both RTL versions
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 tests/gen_cases.py --check
 	$(CI_MAKE) eco1-src
 	python3 -m pytest -q build/acq_top_eco1/src/tests/test_model.py
 	python3 build/acq_top_eco1/src/tests/gen_cases.py --check
+	$(CI_MAKE) proofs
 
 # The function checks and the layout steps form two chains, one for each
 # of the two slots. The top's mutants take longest, so its function run
