@@ -210,9 +210,10 @@ Open, each with its figure and cause in signoff/pending:
   no input reaches, and the testbench's time, which follows the machine's
   load (30.0 s in run 036 beside CI; up to 46.8 s on a busy machine against
   40 s in run 021; ECO 1's eleven runs 34.0 s in run 041b). ECO 1's draw
-  adds survivor 103 in the sample buffer, which by our reading of the RTL
-  no input can reveal, and the ECO's bench has no room for a run that
-  sweeps peaks over every correlator.
+  adds survivor 103 in the sample buffer, which no input can reveal: `make
+  proofs` proves the two rules that this rests on (run 042, formal/), and
+  three facts of the RTL around them are read, not proved. The ECO's bench
+  has no room for a run that sweeps peaks over every correlator.
 
 RTL freeze was declared at commit d944893. rtl/ changed at 9d54694, because
 the equivalence proof could let an x of the reference match any value (run
@@ -238,7 +239,9 @@ run --only lock,design,bench` on ECO 1, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels beside both levels' flows at full size through detailed
 routing, with the sign-off command's constraint, routing and timing checks
 on each routed level, equivalence of each routed netlist with the RTL,
-early sign-off on the placed layouts, and the floorplan and scan checks.
+early sign-off on the placed layouts, the floorplan and scan checks, and
+`make proofs`, two property proofs of the top's control (formal/README.rst;
+about 30 s, run 042).
 
 The installed `signoff` command is the project's sign-off, and the project
 needs it. `make signoff` rebuilds both levels from a clean checkout to GDS,
@@ -273,3 +276,4 @@ committed, so a clean checkout and CI begin empty.
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, floorplan, integration notes, plan review |
 | runs/ | run table and run records |
+| formal/ | property proofs of the top's control and their harnesses |
