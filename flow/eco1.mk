@@ -4,7 +4,7 @@ ECO1 := build/acq_top_eco1
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/models/*.sv) $(wildcard model/*.py) $(wildcard tests/*.py)
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1-repair eco1-final eco1-checks eco1-ir eco1-handoff-views eco1-check-handoff
+.PHONY: eco1-src eco1-synth eco1-patch eco1-repair eco1-final eco1-checks eco1-ir eco1-handoff-views eco1-check-handoff eco1-groute
 
 # Patched copy of the RTL, model and bench
 # The released files stay as they are, so release 1.1 rebuilds exactly.
@@ -81,6 +81,25 @@ $(ECO1)/final.gds: $(ECO1)/final.def flow/top/gds.py FORCE
 	    --allow-empty fakeram_256x64 fakeram7_256x32 --out $@
 
 eco1-final: $(ECO1)/final.gds
+
+# Global-route congestion from scratch of the ECO'd top, which routed only
+# its changed nets, and of release 1.1's routed top to compare
+groute_overflow = @$(call layout_env,acq_top) IN=$(1) REPORT=$@ REPORTS=$(@D) \
+	python3 flow/stage.py --out $@ --log $(2) --in $(1) flow/top/groute_overflow.tcl $(call layout_inputs,acq_top) \
+	    --env LIBS PNR_VERSION -- $(PNR) flow/top/groute_overflow.tcl
+
+$(ECO1)/reports/groute_overflow.rpt: $(ECO1)/final.def FORCE
+	$(call groute_overflow,$<,$(ECO1)/logs/groute_overflow.log)
+
+build/acq_top/reports/groute_overflow.rpt: build/acq_top/final.def FORCE
+	$(call groute_overflow,$<,build/acq_top/logs/groute_overflow.log)
+
+eco1-groute: build/acq_top/reports/groute_overflow.rpt $(ECO1)/reports/groute_overflow.rpt
+	@status=0; for report in $^; do log=$$(dirname $$(dirname $$report))/logs/groute_overflow.log; \
+	    nets=$$(sed -n 's/.*Routed nets: *\([0-9]*\).*/\1/p' $$log | tail -1); \
+	    if [ -z "$$nets" ] || [ "$$nets" = 0 ]; then echo "$$report: FAIL, no nets routed ($$log)"; status=1; \
+	    else echo "$$report: $$(grep -c '^violation type' $$report) gcell edges over capacity, $$nets nets routed"; fi; \
+	done; exit $$status
 
 # Own checks on the hierarchy with the ECO'd top, as for the release
 ECO1_CHECK_INPUTS := CHECKS=build/checks_eco1 CHECK_DEF_acq_tile=build/acq_tile/final.def CHECK_DEF_acq_top=$(ECO1)/final.def \
