@@ -101,7 +101,7 @@ checks passed, the frozen check among them.
 | tile setup and hold, SS and FF, both modes | 0 ps | as 1.1 | +13.0 ps, +8.2 ps | +16.2 ps, +7.5 ps |
 | top setup and hold, SS and FF, both modes | 0 ps | +34.4 ps, +6.1 ps | +17.2 ps, +6.1 ps | +26.0 ps, +6.2 ps |
 | flat timing of the hierarchy, both modes and corners | 0 ps | +6.5 ps setup inside the tiles; top paths +19.2 ps, into a tile +122.7 ps, out of one +172.0 ps; +3.6 ps hold | +0.1 ps setup (func SS, the configuration bus input), +3.3 ps hold (FF) | +9.6 ps, +5.4 ps |
-| top global route overflow | none | not measured (incremental route of the changed nets) | 2 gcell edges one track over their adjusted capacity, in the spine, both with free tracks | none |
+| top global route overflow | none | 4 gcell edges (5 tracks) over adjusted capacity in the spine when routed again from scratch (run 043; release 1.1's top 2 by the same measure) | 2 gcell edges one track over their adjusted capacity, in the spine, both with free tracks | none |
 | slew, capacitance and fanout | Liberty's | met | met at both levels | met at both levels |
 | clock, each level (sign-off) | port registers within 30 ps of the mean | top 28.5 ps skew, 377 ps latency, port registers within 8.6 ps | tile 24.7 ps skew, 178 ps latency, port registers within 7.1 ps; top 28.3 ps skew, 377 ps latency, port registers within 8.5 ps | tile 24.8 ps, 184 ps, 15.4 ps; top 40.1 ps, 374 ps, 15.3 ps |
 | clock across the hierarchy (own limits 35 ps, 347 ps) | own | 57.0 ps, 397 to 454 ps (miss) | 57.4 ps, 396 to 454 ps (miss) | 62.5 ps, 384 to 447 ps (miss) |
@@ -201,7 +201,9 @@ Open, each with its figure and cause in signoff/pending:
   levels and of the ECO'd top (run 041).
 - The top's global route ends with 2 gcell edges one track over their
   adjusted capacity in the spine, with free tracks on both (none in release
-  1.0). Detailed routing and sign-off's routing check are clean there.
+  1.0). Routed again from scratch (run 043), ECO 1's top has 4 such edges
+  in the same spine mouth, crossed by release 1.1's broadcast buses.
+  Detailed routing and sign-off's routing check are clean there.
 - 32 markers in the router's own report of the top, each between an
   unused SRAM output's stub and the obstruction that keeps its end-of-line
   zone free; sign-off's routing and DRC read nothing there.
