@@ -371,7 +371,7 @@ def main():
         handle.write(f"registers added: {len(added_registers)}\n")
         for name in added_registers:
             handle.write(f"  {name}\n")
-        handle.write(f"register pins with a new cone: {len(changed) - sum(len(new.inputs(n)) for n in added_registers)}\n")
+        handle.write(f"register pins with a new cone: {sum(name not in added_registers for name, _, _ in changed)}\n")
         for name, pin, net in changed:
             if name not in added_registers:
                 handle.write(f"  {name}/{pin}\n")
