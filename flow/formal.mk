@@ -3,8 +3,8 @@
 # Each proof runs in a folder of its own under build/formal, on copies of the
 # RTL without its simulation assertions (formal/strip_assertions.py). Each
 # task must end with its expected exit status: 0 for a proof or a reached
-# cover, 2 for a bad input whose assertion fails, 4 for a bad input whose
-# induction fails. Anything else (an error, a time-out, an undecided proof of
+# cover, 2 for a bad input whose assertion fails within the depth, 4 for a
+# bad input that breaks the rule only beyond it, so that its induction fails. Anything else (an error, a time-out, an undecided proof of
 # a good input) fails the target.
 
 PROOF_OUT := build/formal
@@ -36,7 +36,7 @@ proof-read_done:
 	$(call proof_run,read_done,read_done,rtl,prove:0 cover:0 broken:2)
 
 proof-one_user:
-	$(call proof_run,one_user,one_user,rtl,prove:0 broken:4)
+	$(call proof_run,one_user,one_user,rtl,prove:0 cover:0 broken_ready:2 broken_bank:4)
 
 proof-one_user-eco1: eco1-src
 	$(call proof_run,one_user_eco1,one_user,$(ECO1_RTL),eco1:0)
