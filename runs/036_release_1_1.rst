@@ -62,6 +62,9 @@ Top
     figures: ... synth_cells=36100 die_area_um2=1.0986e+05 core_area_um2=1.0693e+05 cell_area_um2=7459.3 wire_length_um=5.019e+05 power_mw=501.45 period_ns=0.6944 setup_slack_ns=0.01715 hold_slack_ns=0.006109 timed_endpoints=41588 exceptions=4 excepted_endpoints=2 max_delays_ns=0.6944
     SIGNOFF OPEN acq_top (not signed off): 27 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
 
+The top's nine runs took 37.4 s on RTL in this run (figure
+rtl_simulation_s of its report, read later for the README).
+
 The verdicts are those of release 1.0 at both levels: the tile passes, and
 the top is open on the same two rows whose reasons start with "tool:",
 tried again here on sign-off 1.6d. The top's clock: skew 28.3 ps, latency

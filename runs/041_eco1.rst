@@ -12,12 +12,12 @@ Functional patch
 ----------------
 
 Two syntheses of nearly equal RTL differ all over the top (the patched one
-has 36,100 cells against 35,985, and AO32 cells alone differ by 185), so a
+has 36,317 cells against 36,100, and AO32 cells alone differ by 185), so a
 structural comparison of register cones marked 6,513 register inputs as
 changed. flow/eco/cone_diff.py compares them by function instead: both
 netlists run on the same 4,096 random values of every register output,
 macro output and input port, and a register input whose values differ has
-a new cone. With the hand-off fix below it found 9 new registers, 13
+a new cone. With the hand-off fix below it found 9 new registers, 22
 register inputs with a new cone (detect[1] to detect[3] in the threshold
 unit and the hand-off unit's slot, output and skid registers) and 64 gates
 to copy; every other net of the new cones was taken from the routed top.
@@ -107,7 +107,12 @@ nets_rerouted  401     1,000 at most
 
 Pins, pin order, ports and outline are unchanged, every start cell that is
 not listed under the exceptions is in place, and the clock tree differs
-only by the 9 new flops.
+only by the 9 new flops. The 14 resized cells are hold buffers of the
+configuration word, BUFx4 made BUFx2 by the flat-path repair, one more than
+the same script changed in run 040's session on release 1.1's top alone,
+since the ECO's stage times the patched top. (The patch report's header
+counted 13 register inputs with a new cone where it listed 22; commit
+3dcd9ce corrected the count, and the patch script stayed the same.)
 
 Sign-off
 --------
@@ -125,6 +130,10 @@ release 1.1's top has for the same causes (sign-off 1.6d, tried again here):
    PASS  frozen, equiv, rtl, bench (14 of 14), gatesim (22 of 22), coverage, mutants
    SIGNOFF OPEN acq_top_eco1 (not signed off): 28 passed; open: ir, drc
 
+Its clock check reads 28.5 ps of skew and 377 ps of latency at SS, with the
+port registers within 8.6 ps of their mean (figures clock_skew_ns,
+clock_latency_ns and port_skew_ns).
+
 =================================== ================== ==================
 figure                              release 1.1 (036)  ECO 1 (041b)
 =================================== ================== ==================
@@ -133,7 +142,7 @@ hold, worst of modes and corners    +6.1 ps            +6.1 ps
 power in all (TT, workload)         501.45 mW          501.47 mW
 the top's own cells                 50.66 mW           50.68 mW
 logic of the hierarchy              324.38 mW          324.40 mW
-synthesized cells (top)             35,985             36,317 (patched RTL)
+synthesized cells (top)             36,100             36,317 (patched RTL)
 cell area (top)                     7,459 um2          7,461.7 um2
 lines, branches covered             99.7%, 99.8%       99.7%, 99.8%
 mutants, all and control            90%, 90%           90%, 85%
@@ -166,11 +175,14 @@ Not run
 -------
 
 One clean ``make signoff`` of release 1.2 (release 1.1's two levels and
-then the ECO, about five hours on this machine) was not run. The ECO's
+then the ECO, about five hours on this machine) was not run, because it did
+not fit in the time left once the ECO was ready. The ECO's
 layout was built twice, in the working build folder and in a second
 clone's from the same files, and both wrote the same final.def
 (sha256 a4a8fc9ab0ea4a1f...); the GDS files differ only in their time
 stamps. ``make handoff`` ran as a whole in the working build folder at commit
 39d5079's files and passed every view check of the tile, release 1.1's top
 and the ECO'd top. ``make signoff-release`` (the tile's release run, whose
-tile is unchanged) was not run again. Run 041a's DRC was not waited for.
+tile is unchanged) was not run again, for the same reason of time. Run
+041a's DRC was not waited for, because that run had already failed on its
+bench and the layout was to change.

@@ -21,9 +21,10 @@ All six edges lie in the horizontal layers at the west mouth of the spine
 between tiles 0 and 1 (x 140.8 to 165.9 um, y 126.5 to 133.9 um), the same
 area as the two edges of release 1.1's own global-route stage (x 165.3 um,
 run 036). The nets that cross them are release 1.1's stage A broadcast
-buses, tile resets and their neighbours: none of the 53 nets that the
-report names for the ECO's four edges is new, removed or reconnected in the
-ECO's final.def against release 1.1's (compared by their pins in both DEFs). The same layout routed from scratch puts
+buses, tile resets and their neighbours. The 53 nets that the report names
+for the ECO's four edges have the same pins and the same wires in the ECO's
+final.def as in release 1.1's, so the ECO neither reconnected nor rerouted
+any of them. The same layout routed from scratch puts
 its overflow edges at other gcells than the flow's stage did (x 140.8 and
 146.5 um against 165.3 um), so the router moves these few edges between
 neighbouring gcells with small changes of the net set. Detailed routing of

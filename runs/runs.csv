@@ -57,4 +57,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 041,acq_top_eco1,ECO 1 first layout: whole sign-off 041a stopped before its DRC (records_write fails on RTL and both netlists; coverage and mutants cannot run; timing and layout checks pass),,,,,,,e049e85
 041,acq_top_eco1,ECO 1 with the hand-off fix: whole sign-off 041b open on the check's tile nodes and SRAM abstract gaps (frozen check passes),34.4,0.0,6.1,,572,7462,39d5079
 042,acq_top,proofs of the sample buffer's read-data timing and its one-user rule for survivor 103 (make proofs: all six tasks as expected),,,,,,,bc80343
-043,acq_top_eco1,global route from scratch of the ECO'd top and of release 1.1's routed top (make eco1-groute: 4 and 2 gcell edges over adjusted capacity in the spine mouth),,,,,4,,,74b3551
+043,acq_top_eco1,global route from scratch of the ECO'd top and of release 1.1's routed top (make eco1-groute: 4 and 2 gcell edges over adjusted capacity in the spine mouth),,,,4,,,74b3551
