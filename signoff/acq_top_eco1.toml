@@ -48,7 +48,7 @@ reason = "asynchronous reset pin, synchronized by two stages inside"
 [frozen]
 start = "build/acq_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 on release 1.1's routed top: pins, pin order and outline kept, every start cell, tile and SRAM in place; the exceptions are the change's own cells and the flat-path repair's, by group below. The repair's 13 smaller hold buffers stay in place and count only as cells_resized"
+reason = "ECO 1 on release 1.1's routed top: pins, pin order and outline kept, every start cell, tile and SRAM in place; the exceptions are the change's own cells and the flat-path repair's, by group below. The repair's 14 smaller hold buffers stay in place and count only as cells_resized"
 except = [
     # RECORDS: the register, one copy per bank and the search's copy, all
     # new flops on the clock tree
