@@ -12,32 +12,34 @@ with one 1.44 GHz clock, eight copies of the correlator tile `acq_tile`
 ![routed top](doc/acq_top_routed.png)
 
 The routed top of release 1.1 without its M8 and M9 mesh (run 036, design
-files of commit 04f0175): SRAMs and port logic in the west, the feeder
+files of commit 06c65aa): SRAMs and port logic in the west, the feeder
 strip, and two rows of four tiles with the broadcast buses on M6 over them.
 
 ## Releases
 
 | release | commit | design files | verdicts | runs |
 |---|---|---|---|---|
-| 1.0 | 928d1c5 | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
-| 1.1 | f08ec03 | 04f0175 | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
+| 1.0 | 1a4a1bf | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
+| 1.1 | f08ec03 | 06c65aa | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
 | 1.2 (ECO 1 on 1.1) | 39d5079 | 8f5c62c | acq_top_eco1 SIGNOFF OPEN (`ir`, `drc`, the same faults of the check alone); the tile and release 1.1's top as in 1.1 | 039 to 041 |
 
 A release is named by the commit that its whole runs were made from. The
 commit of its design files is the last one that changed the RTL, the
 constraints or the layout flow; the commits after it change how the runs
 are called, records and documents. Release
-1.0's README spoke of a tag, which the repository does not carry. Its
-figures below come from run 031, a clean repeat of run 027 with identical
-layouts. Before release 1.1, runs/signoff.csv held an earlier layout's
+1.0's README spoke of a tag, which the repository does not carry, and its
+table named 928d1c5, the last commit of its notes. Its whole runs were made
+at a660b5d (run 027) and 1a4a1bf (run 031, a clean repeat with identical
+layouts), and its figures below come from run 031. Before release 1.1, runs/signoff.csv held an earlier layout's
 figures for the tile (setup 29.0 ps, 8,601.73 um2, 38.36 mW) because only
 the top's run recorded; since release 1.1 `make signoff` records both
 levels, and the rows are release 1.1's.
 
 Release 1.1 brings the logic power of the hierarchy down at the same clock,
 workload and limits (runs 033 to 036). Its design files are those of commit
-04f0175. Run 036 cloned that commit into an empty folder and ran `make
-signoff`, whose first attempt stopped at the tile, because sign-off refuses
+06c65aa, the last to change its layout flow (the tile's threshold recovery).
+Run 036 cloned commit 04f0175, which changed only flow/signoff.mk after
+it, into an empty folder and ran `make signoff`, whose first attempt stopped at the tile, because sign-off refuses
 `--release` beside `--record` in one run. Commit f08ec03 changed
 flow/signoff.mk alone, the clone moved to it, and `make signoff` ran again
 on the layouts already built (no stage input had changed), then `make
@@ -80,7 +82,7 @@ our own limits, which this floorplan cannot meet (run 029), so `make
 signoff` ends with FAIL on that listed item, as it did for release 1.0.
 
 Every release 1.1 figure comes from run 036, made at commit f08ec03 on the
-design files of 04f0175, unless the row names another run. Release 1.0's
+design files of 06c65aa, unless the row names another run. Release 1.0's
 come from run 031. Release 1.2's come from run 041b and `make eco1-checks`
 on its layout (commit 39d5079); its column shows the ECO'd top and the
 hierarchy with it, and the tile is release 1.1's. ECO 1's own sign-off gives
@@ -97,7 +99,7 @@ checks passed, the frozen check among them.
 | placed cells of all levels (estimate 315,000) |  | 345,791 (48,551 in the top) | 345,800 (48,560 in the top, 37,155 in each tile) | 370,022 |
 | tile cells (estimate 35,000) | 70,000 synthesized | as 1.1 | 32,626 synthesized | 35,572 synthesized |
 | tile outline | 8,605 um2 | as 1.1 | 7,799 um2 (63.072 x 123.660 um) | 8,510 um2 |
-| top outline | 118,630 um2 | as 1.1 (frozen check) | 109,860 um2 (420.336 x 261.360 um) | 117,686 um2 |
+| top outline | 118,630 um2 | as 1.1 (frozen check) | 109,859 um2 (420.336 x 261.360 um) | 117,686 um2 |
 | tile setup and hold, SS and FF, both modes | 0 ps | as 1.1 | +13.0 ps, +8.2 ps | +16.2 ps, +7.5 ps |
 | top setup and hold, SS and FF, both modes | 0 ps | +34.4 ps, +6.1 ps | +17.2 ps, +6.1 ps | +26.0 ps, +6.2 ps |
 | flat timing of the hierarchy, both modes and corners | 0 ps | +6.5 ps setup inside the tiles; top paths +19.2 ps, into a tile +122.7 ps, out of one +172.0 ps; +3.6 ps hold | +0.1 ps setup (func SS, the configuration bus input), +3.3 ps hold (FF) | +9.6 ps, +5.4 ps |
