@@ -114,8 +114,13 @@ WRITE of RECORDS during a capture and during a search, more detections than
 RECORDS allows, a search with no detection, a dropped record that waits while
 a capped search sends, reset, a WRITE that sets the threshold only,
 back-to-back STARTs with different RECORDS, and the last, rank and detection
-fields of each record. The other cases gave one outcome that agrees across the
-four documents and with the RTL patch.
+fields of each record. Apart from the findings below, every case gave one
+outcome that agrees across the four documents, and all but one agree with
+the RTL patch. The dropped record that waits while a capped search sends did
+not. test=records_write failed on it with the first ECO RTL (runs 039 and
+041a), because release 1.1's hand-off unit let the record leave its slot
+while hof_ready was low. The patch then kept the dropped record in its slot
+until hof_ready had been high, and the case has passed since (run 041b).
 
 .. list-table::
    :header-rows: 1

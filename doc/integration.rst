@@ -204,9 +204,10 @@ moves the macro's registers by the clock tree path. In run 022 the top's SS
 view then read 50 to 53 ps more setup slack and 27 to 77 ps more hold slack
 at its ports than the macro's own figures, which launch and capture at one
 register with the derates on its clock path. That comparison was made in
-scratch sessions outside ``make handoff`` and was not repeated on the views
-of release 1.0 or 1.1, so no current figure exists. Time the macro with a propagated
-clock, or keep at least that much margin.
+scratch sessions outside ``make handoff``. It was not repeated on the views
+of release 1.0 or 1.1, and no run record gives a reason, so no current
+figure exists. Time the macro with a propagated clock, or keep at least
+that much margin.
 
 Scan
 ----
@@ -323,7 +324,7 @@ check                            what it compares                               
 
 The run 036 column comes from the copy of its build that holds the top's
 views. In release 1.0 the top missed at FF, where three scan outputs read
-0.57 to 0.62 ps less setup slack in the view (run 027).
+0.57 to 0.62 ps less setup slack in the view (runs 027 and 028).
 
 The clock-to-output arcs of the views are slightly late for setup, because
 the router's model writer keeps fewer load and clock-slew points than it
@@ -414,16 +415,49 @@ Release 1.1's tile gives SIGNOFF PASS in its whole run of run 036, and the
 tile's release run followed. The top's whole run gives SIGNOFF OPEN on the
 same two items: the drop at the tiles' nodes (7.01% and 6.52%) with every
 cell and SRAM within 2%, and 572 M4 spacing markers inside the SRAM
-abstracts. Our own checks of run 036 pass but for one. The clock of the whole hierarchy misses our own
-insertion and skew limits (396.2 to 453.6 ps and 57.4 ps against 347 ps
-and 35 ps), which this floorplan cannot meet (run 029). Our drop check
-(``make acq_top-ir``) passes at 1.81% and 1.58% at the cells. Flat timing of the hierarchy passes with +0.1 ps of
-setup at SS in functional mode (+9.6 ps in release 1.0) and +3.3 ps of hold
-at FF. The read address to accumulator update takes 12 cycles in every
-tile. The router's own markers at the unused SRAM output stubs stay, and so
-does the testbench's run time, which nears its 40 s budget on a busy
-machine (37.4 s in the top's bench check of run 036). The top's Liberty view now agrees with the layout at FF, where it
-missed by 0.6 ps at three scan outputs in release 1.0 (run 028).
+abstracts. In run 036 our own checks passed but for one. The clock of the
+whole hierarchy misses our own insertion and skew limits (396.2 to 453.6 ps
+and 57.4 ps against 347 ps and 35 ps), which this floorplan cannot meet (run
+029). Our drop check (``make acq_top-ir``) passes at 1.81% and 1.58% at the
+cells. Flat timing of the hierarchy passed the check's limit of 0 ps, with
++0.1 ps of setup at SS in functional mode (+9.6 ps in release 1.0) and +3.3
+ps of hold at FF. Since ECO 1's round the check also holds top paths and
+paths into or out of a tile to +9.6 ps at func SS, and on release 1.1's
+layout it ends MISS there (runs 040 and 041, row
+``hierarchy-flat-setup-margin`` of ``signoff/pending``). The read address to
+accumulator update takes 12 cycles in every tile. The router's own markers
+at the unused SRAM output stubs stay, and so does the testbench's run time,
+which nears its 40 s budget on a busy machine (37.4 s in the top's bench
+check of run 036). The top's Liberty view now agrees with the layout at FF,
+where it missed by 0.6 ps at three scan outputs in release 1.0 (runs 027 and
+028).
+
+Release 1.2 (ECO 1) is not signed off either. The ECO's whole run gave
+SIGNOFF OPEN with 28 checks passed, open only on ``ir`` and ``drc`` (run
+041b). These are the two rows of ``signoff/pending`` whose reasons start
+with "tool:", with release 1.1's causes and figures (7.01% and 6.52% at the
+tiles' nodes, 572 M4 spacing markers), because the ECO keeps release 1.1's
+grid, tiles and SRAMs. ``make eco1-ir`` stands in for the drop (1.81% and
+1.58% at the cells) and ``make check-sram-edges`` on the ECO's GDS for the
+markers (run 041). Our own checks of the hierarchy with the ECO'd top
+(``make eco1-checks``) pass but for the clock, which misses our own limits
+as in release 1.1 (396.6 to 453.6 ps and 57.0 ps). Flat timing passes the
+check's +9.6 ps for top and boundary paths, which release 1.1's layout
+misses, with top-only paths at +19.2 ps, and paths into and out of a tile at
++122.7 ps and +172.0 ps. Paths inside the tiles stay at +6.5 ps, below
+release 1.0's +9.6 ps. The check reports them without that limit, since the
+tiles are frozen and only the tile itself can mend them.
+
+Routed globally from scratch, the ECO'd top leaves 4 gcell edges over
+capacity in the spine's west mouth, against 2 on release 1.1's top routed
+the same way (run 043). The nets that cross the ECO'd top's edges have the
+same pins and wires in both layouts. The mutant draw of the patched design
+leaves survivors 27, 31 and 33, each in one correlator, and such a change
+shows at the ports only when a search's four largest maxima fall on that
+correlator's phases. It also leaves the new control survivor 103, which the
+proofs of run 042 show to change no output of the top, with three facts read
+from the RTL rather than proved. A clean ``make signoff`` of release 1.2 has
+not been run (run 041).
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.

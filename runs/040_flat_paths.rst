@@ -7,13 +7,14 @@ must bring every top path and every path into or out of a tile to +9.6 ps
 or more (release 1.0's figure), with hold no worse at any corner. The tiles,
 the SRAMs and the tile's own paths stay frozen, and so do the constraints.
 
-We copied build12's tile and top into our own build and ran the flat check's
-loading (both routed netlists, each with its own SPEF) in a scratch session
-that reports more paths. The repair is flow/top/eco1_flat.tcl. We tested it
-in a scratch session of the router on release 1.1's routed top
-(build/acq_top/final.def), set up as the top's ECO stage is, then routed
-incrementally, ran the final stage's script on the result and ran
-``make check-flat-timing`` on the netlist and SPEF that it wrote.
+We copied the working build folder's tile and top into our own build and
+ran the flat check's loading (both routed netlists, each with its own SPEF)
+in a scratch session that reports more paths. The repair is
+flow/top/eco1_flat.tcl. We tested it in a scratch session of the router
+on release 1.1's routed top (build/acq_top/final.def), set up as the top's
+ECO stage is, then routed incrementally, ran the final stage's script on
+the result and ran ``make check-flat-timing`` on the netlist and SPEF that
+it wrote.
 
 Paths of release 1.1
 --------------------
