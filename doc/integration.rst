@@ -433,8 +433,8 @@ where it missed by 0.6 ps at three scan outputs in release 1.0 (runs 027 and
 028).
 
 Release 1.2 (ECO 1) is not signed off either. The ECO's whole run gave
-SIGNOFF OPEN with 28 checks passed, open only on ``ir`` and ``drc`` (run
-041b). These are the two rows of ``signoff/pending`` whose reasons start
+SIGNOFF OPEN with 28 checks passed, open only on ``ir`` and ``drc`` (runs
+041b and 044). These are the two rows of ``signoff/pending`` whose reasons start
 with "tool:", with release 1.1's causes and figures (7.01% and 6.52% at the
 tiles' nodes, 572 M4 spacing markers), because the ECO keeps release 1.1's
 grid, tiles and SRAMs. ``make eco1-ir`` stands in for the drop (1.81% and
@@ -456,8 +456,8 @@ leaves survivors 27, 31 and 33, each in one correlator, and such a change
 shows at the ports only when a search's four largest maxima fall on that
 correlator's phases. It also leaves the new control survivor 103, which the
 proofs of run 042 show to change no output of the top, with three facts read
-from the RTL rather than proved. A clean ``make signoff`` of release 1.2 has
-not been run (run 041).
+from the RTL rather than proved. A clean ``make signoff`` of release 1.2
+(run 044) rebuilt the same layouts and gave the same verdicts and figures.
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.

@@ -58,3 +58,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 041,acq_top_eco1,ECO 1 with the hand-off fix: whole sign-off 041b open on the check's tile nodes and SRAM abstract gaps (frozen check passes),34.4,0.0,6.1,,572,7462,39d5079
 042,acq_top,proofs of the sample buffer's read-data timing and its one-user rule for survivor 103 (make proofs: all six tasks as expected),,,,,,,bc80343
 043,acq_top_eco1,global route from scratch of the ECO'd top and of release 1.1's routed top (make eco1-groute: 4 and 2 gcell edges over adjusted capacity in the spine mouth),,,,4,,,74b3551
+044,acq_tile,make signoff from a clean clone of 0b41e46 (whole sign-off passes; layout identical to run 036),13.0,0.0,8.2,,0,5734,0b41e46
+044,acq_top,make signoff from a clean clone of 0b41e46 (whole sign-off open on the check's tile nodes and SRAM abstract gaps; layout identical to run 036),17.2,0.0,6.1,2,572,7459,0b41e46
+044,acq_top_eco1,make signoff from a clean clone of 0b41e46 (ECO 1 rebuilt to run 041b's final.def; whole sign-off open on the same two items; frozen check passes),34.4,0.0,6.1,4,572,7462,0b41e46

@@ -21,7 +21,7 @@ strip, and two rows of four tiles with the broadcast buses on M6 over them.
 |---|---|---|---|---|
 | 1.0 | 1a4a1bf | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
 | 1.1 | f08ec03 | 06c65aa | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
-| 1.2 (ECO 1 on 1.1) | 39d5079 | 8f5c62c | acq_top_eco1 SIGNOFF OPEN (`ir`, `drc`, the same faults of the check alone); the tile and release 1.1's top as in 1.1 | 039 to 041 |
+| 1.2 (ECO 1 on 1.1) | 0b41e46 | 1ddf78c | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN and acq_top_eco1 SIGNOFF OPEN (`ir`, `drc`, the same faults of the check alone) | 039 to 044 |
 
 A release is named by the commit that its whole runs were made from. The
 commit of its design files is the last one that changed the RTL, the
@@ -56,15 +56,22 @@ and the outline are those of release 1.1. Release 1.1's RTL, testbench,
 cases, constraints and flow stay as they are, and the change is a set of
 patches in eco/eco1/ that `make eco1-final` applies to a copy, resynthesizes
 and copies into the routed top (eco/eco1/README.rst). The same round repairs
-the top's thin flat paths. Release 1.2's figures come from run 041b, the
-ECO's whole sign-off with `--record` at commit 39d5079 in a working build
-folder, from `make eco1-checks` on the same layout, and from CI at 39d5079
-(run 041). The ECO's layout built twice, in that folder and in a second
-clone's, to the same final.def. Commit 1ddf78c later changed only a header
-comment of flow/top/eco1_place.tcl, and the ECO's stages redone
-from it wrote the same final.def. One clean `make signoff` of release 1.2
-(release 1.1's two levels, then the ECO; about five hours here) was **not
-run**, so release 1.2 is not yet recorded from a clean `make signoff`.
+the top's thin flat paths. Release 1.2 is recorded from run 044: `make
+signoff` in a clean clone of commit 0b41e46 with an empty build folder
+(4 hours 37 minutes). It rebuilt release 1.1's tile and top to the same DEF files as
+run 036 and ECO 1 to the same final.def as run 041b, gave the tile SIGNOFF
+PASS, release 1.1's top SIGNOFF OPEN and the ECO'd top SIGNOFF OPEN, each
+open only on the two 'tool:' rows, and ran the own checks of both
+hierarchies. `make
+handoff` passed every view check in the same clone, and `make
+signoff-release` gave the tile SIGNOFF PASS with the release bars.
+The design files are those of 1ddf78c, whose last change was a header
+comment of the ECO's placement script. The commits after 0b41e46 change
+documents, records, the two own checks `make proofs` (run 042) and `make
+eco1-groute` (run 043), the patch report's count line in
+flow/eco/cone_diff.py (the patch script it writes stays the same) and a
+reason string in signoff/acq_top_eco1.toml; none changes the RTL, the
+constraints or a layout.
 
 ![ECO 1](doc/acq_top_eco1.png)
 
@@ -74,20 +81,24 @@ west SRAMs and port logic (run 041b's layout).
 ## Targets and results
 
 The tile is signed off: its whole run gives SIGNOFF PASS, also with the
-release bars. The top is **not signed off**: its whole run gives
-SIGNOFF OPEN, with 27 checks passed and two items open, `ir` and `drc`,
-which signoff/pending lists as faults of the check, as in release 1.0. The
-project's own checks pass, except the clock of the whole hierarchy against
-our own limits, which this floorplan cannot meet (run 029), so `make
-signoff` ends with FAIL on that listed item, as it did for release 1.0.
+release bars. The top is **not signed off**, neither release 1.1's nor the
+ECO'd top of release 1.2: each whole run gives SIGNOFF OPEN, with 27 and 28
+checks passed and two items open, `ir` and `drc`, which signoff/pending
+lists as faults of the check, as in release 1.0. The project's own checks
+pass, except the clock of the whole hierarchy against our own limits,
+which this floorplan cannot meet (run 029), and, on release 1.1's
+hierarchy, flat timing, which since ECO 1's round asks +9.6 ps of top
+paths where release 1.1 has +0.1 ps. So `make signoff` ends with FAIL on
+these listed items (run 044).
 
 Every release 1.1 figure comes from run 036, made at commit f08ec03 on the
-design files of 06c65aa, unless the row names another run. Release 1.0's
-come from run 031. Release 1.2's come from run 041b and `make eco1-checks`
-on its layout (commit 39d5079); its column shows the ECO'd top and the
-hierarchy with it, and the tile is release 1.1's. ECO 1's own sign-off gives
-SIGNOFF OPEN on the same two 'tool:' rows as release 1.1's top, with 28
-checks passed, the frozen check among them.
+design files of 06c65aa, unless the row names another run; run 044 gave
+the same figures on the same layouts. Release 1.0's come from run 031.
+Release 1.2's come from run 044 (commit 0b41e46), whose ECO layout and
+sign-off figures equal run 041b's but for the bench's time; its column shows
+the ECO'd top and the hierarchy with it, and the tile is release 1.1's.
+ECO 1's own sign-off gives SIGNOFF OPEN on the same two 'tool:' rows as
+release 1.1's top, with 28 checks passed, the frozen check among them.
 
 | target | limit | release 1.2 (ECO 1) | release 1.1 | release 1.0 |
 |---|---|---|---|---|
@@ -102,7 +113,7 @@ checks passed, the frozen check among them.
 | top outline | 118,630 um2 | as 1.1 (frozen check) | 109,859 um2 (420.336 x 261.360 um) | 117,686 um2 |
 | tile setup and hold, SS and FF, both modes | 0 ps | as 1.1 | +13.0 ps, +8.2 ps | +16.2 ps, +7.5 ps |
 | top setup and hold, SS and FF, both modes | 0 ps | +34.4 ps, +6.1 ps | +17.2 ps, +6.1 ps | +26.0 ps, +6.2 ps |
-| flat timing of the hierarchy, both modes and corners | 0 ps | +6.5 ps setup inside the tiles; top paths +19.2 ps, into a tile +122.7 ps, out of one +172.0 ps; +3.6 ps hold | +0.1 ps setup (func SS, the configuration bus input), +3.3 ps hold (FF) | +9.6 ps, +5.4 ps |
+| flat timing of the hierarchy, both modes and corners | 0 ps | +6.5 ps setup inside the tiles; top paths +19.2 ps, into a tile +122.7 ps, out of one +172.0 ps; +3.6 ps hold | +0.1 ps setup (func SS, the configuration bus input; a miss against the +9.6 ps that the check asks of top paths since ECO 1), +3.3 ps hold (FF) | +9.6 ps, +5.4 ps |
 | top global route overflow | none | 4 gcell edges (5 tracks) over adjusted capacity in the spine when routed again from scratch (run 043; release 1.1's top 2 by the same measure) | 2 gcell edges one track over their adjusted capacity, in the spine, both with free tracks | none |
 | slew, capacitance and fanout | Liberty's | met | met at both levels | met at both levels |
 | clock, each level (sign-off) | port registers within 30 ps of the mean | top 28.5 ps skew, 377 ps latency, port registers within 8.6 ps | tile 24.7 ps skew, 178 ps latency, port registers within 7.1 ps; top 28.3 ps skew, 377 ps latency, port registers within 8.5 ps | tile 24.8 ps, 184 ps, 15.4 ps; top 40.1 ps, 374 ps, 15.3 ps |
@@ -115,7 +126,7 @@ checks passed, the frozen check among them.
 | mutants caught, all and control | 85%, 70% | top 90%, 85% | tile 100%, 90%; top 90%, 90% | tile 100%, 90%; top 96.7%, 90% |
 | equivalence of the routed netlist with the RTL | proved | final netlist with the resynthesized one and with the patched RTL | both levels | both levels |
 | scan shift through every chain, routed | all | 16 top chains of 3,783 or 3,784 flops with their tiles | 2 tile chains, 16 top chains through their tiles | all |
-| testbench, nine runs on RTL | 40 s | eleven runs, 34.0 s | 30.0 s (tile), 37.4 s (top), on a busy machine | 22.3 s |
+| testbench, nine runs on RTL | 40 s | eleven runs, 25.4 s (run 044; 34.0 s in run 041b) | 30.0 s (tile), 37.4 s (top), on a busy machine | 22.3 s |
 
 The power target is met: the logic of the hierarchy is 324.38 mW, 10.2%
 below release 1.0's 361.03 mW, at the same clock, workload, uncertainty,
@@ -138,7 +149,7 @@ about 177 mW, where the estimates alone give 80 mW. This errs high for
 power and drop and is left as it is. The logic of the hierarchy is the top's
 figure less both SRAM shares.
 
-| part | release 1.0 (runs 031, 033) | release 1.1 (run 036) | release 1.2 (run 041b) |
+| part | release 1.0 (runs 031, 033) | release 1.1 (runs 036, 044) | release 1.2 (runs 041b, 044) |
 |---|---|---|---|
 | 8 x acq_tile | 310.16 mW | 273.72 mW | 273.72 mW |
 | the top's own cells | 50.88 mW | 50.66 mW | 50.68 mW |
@@ -174,7 +185,8 @@ the routed netlists, the cloned-set report with each merged set repaired
 check of the top with the tiles' current on their straps, CI on release
 1.1's design files (run 037), and for release 1.2 the ECO built on release
 1.1's routed top with its frozen check, equivalence, bench, coverage,
-mutants, own checks and hand-off views (runs 039 to 041).
+mutants, own checks but the listed clock of the hierarchy, and hand-off views
+(runs 039 to 041, and run 044 from a clean clone).
 
 Open, each with its figure and cause in signoff/pending:
 
@@ -182,6 +194,9 @@ Open, each with its figure and cause in signoff/pending:
   current at one node at the tile's centre and reads 7.01% (VDD) and 6.52%
   (VSS) there. Our check `make acq_top-ir`, which spreads each tile's
   current over its M5 straps, passes at 1.81% and 1.58% on the same layout.
+- The same two items on ECO 1's top (rows acq_top_eco1:ir and
+  acq_top_eco1:drc, the same figures, `make eco1-ir` standing in for the
+  first), with its coverage and mutant rows as the released top's.
 - Sign-off's `drc` on the top (a fault of the check). It reads the kit's
   SRAM abstract as metal, and 572 markers of M4.S.2 (612 in release 1.0)
   lie between a signal pin and the same SRAM's supply row, 24 nm apart in
@@ -190,17 +205,14 @@ Open, each with its figure and cause in signoff/pending:
 - The clock of the whole hierarchy against our own limits of 35 ps skew and
   347 ps insertion: 57.4 ps and 396 to 454 ps. No tree reaches the tile
   pins, up to 396 um from the clock port, within the time that the limit
-  leaves (runs 019 and 029). Flat timing of the hierarchy passes.
+  leaves (runs 019 and 029). The same on ECO 1's hierarchy (57.0 ps,
+  397 to 454 ps).
 - Flat timing's setup margin of release 1.1: +0.1 ps at the configuration
   register behind the sample bus input, where the hold buffers that its
   0 ps minimum input delay needs take the setup time. ECO 1 trims those
   chains, and release 1.2's top paths keep +19.2 ps. Paths inside the
   frozen tiles stay at +6.5 ps in both releases, which only the tile can
   mend.
-- Release 1.2 has no clean `make signoff` yet (see Releases), and `make
-  signoff-release` was not run again (its tile is release 1.1's). `make
-  handoff` ran in the working build and passed every view check of both
-  levels and of the ECO'd top (run 041).
 - The top's global route ends with 2 gcell edges one track over their
   adjusted capacity in the spine, with free tracks on both (none in release
   1.0). Routed again from scratch (run 043), ECO 1's top has 4 such edges
@@ -234,9 +246,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-CI passed in 47.0 minutes from a clean clone with an empty HOME at 39d5079,
-release 1.2's design files, beside ECO 1's whole sign-off on the same
-machine (run 041), and in 52.5 minutes at 04f0175 (run 037).
+CI passed in 47.0 minutes from a clean clone with an empty HOME at 39d5079
+beside ECO 1's whole sign-off on the same machine (run 041), and in 52.5
+minutes at 04f0175 (run 037). `make proofs` and the global route from
+scratch came later; `make ci-model`, which now runs the proofs, passed on
+this machine at bc80343 (run 042), and no whole CI run with them is
+recorded yet.
 
 It runs the model's tests (as released and with ECO 1's patch), `signoff
 run --only lock,design,bench` on ECO 1, `signoff run --only
