@@ -56,7 +56,9 @@
       "+test=stall",
       "+test=reset",
       "+test=small",
-      "+test=random"
+      "+test=random",
+      "+test=records",
+      "+test=records_write"
     ],
     "timescale": "1ns/1ps"
   },

@@ -176,6 +176,7 @@ class Config:
     doppler_step: int = 0x00_1000
     bins: int = 64
     threshold: int = 0x0800
+    records: int = 0
 
     def write(self, address, value):
         if address == REG_CODE_SEED:
@@ -186,12 +187,12 @@ class Config:
                            doppler_step=(value >> 24) & PHASE_MASK,
                            bins=(value >> 48) & 0x7F)
         if address == REG_THRESHOLD:
-            return replace(self, threshold=value & 0xFFFF)
+            return replace(self, threshold=value & 0xFFFF, records=(value >> 16) & 3)
         return self
 
     def snapshot(self, tag):
         return Snapshot(tag, self.seed_a, self.seed_b, self.doppler_start, self.doppler_step,
-                        clamp_bins(self.bins), self.threshold)
+                        clamp_bins(self.bins), self.threshold, record_limit(self.records))
 
 
 @dataclass(frozen=True)
@@ -203,6 +204,12 @@ class Snapshot:
     doppler_step: int
     bins: int
     threshold: int
+    records: int = TOP_RECORDS
+
+
+def record_limit(records):
+    # RECORDS 0 stands for four, which keeps the reset value at release 1.1's behaviour.
+    return records & 3 or TOP_RECORDS
 
 
 def code_seed_value(seed_a, seed_b):
@@ -211,6 +218,10 @@ def code_seed_value(seed_a, seed_b):
 
 def doppler_value(start, step, bins):
     return (start & PHASE_MASK) | (step & PHASE_MASK) << 24 | (bins & 0x7F) << 48
+
+
+def threshold_value(threshold, records=0):
+    return (threshold & 0xFFFF) | (records & 3) << 16
 
 
 def header(opcode, argument):
@@ -348,10 +359,10 @@ def ranked_candidates(energy):
     return sorted((int(phase) for phase in candidates), key=lambda phase: (-int(energy[phase]), phase))[:TOP_RECORDS]
 
 
-def scan_records(tag, threshold, energy, best_bin):
+def scan_records(tag, threshold, energy, best_bin, records=TOP_RECORDS):
     mean = int(np.sum(energy, dtype=np.int64)) // PHASES
     candidates = ranked_candidates(energy)
-    detections = [phase for phase in candidates if int(energy[phase]) * 256 > threshold * mean]
+    detections = [phase for phase in candidates if int(energy[phase]) * 256 > threshold * mean][:records]
     if not detections:
         phase = candidates[0]
         return [Record(tag=tag, phase=phase, bin=int(best_bin[phase]), energy=int(energy[phase]))]
@@ -367,7 +378,7 @@ def search(words, snapshot, correlators=32):
     sample_i, sample_q = unpack_samples(words)
     energies = pass_energies(sample_i, sample_q, snapshot, correlators)
     best, best_bin = tally(energies, correlators)
-    return scan_records(snapshot.tag, snapshot.threshold, best, best_bin)
+    return scan_records(snapshot.tag, snapshot.threshold, best, best_bin, snapshot.records)
 
 
 # Event-level engine

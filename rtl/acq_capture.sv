@@ -19,6 +19,7 @@ module acq_capture
   input  logic [23:0] doppler_step,
   input  logic [5:0]  last_bin,
   input  logic [15:0] threshold,
+  input  logic [1:0]  records,
 
   input  logic        drop_pending,
   output logic        drop_valid,
@@ -35,7 +36,8 @@ module acq_capture
   input  logic        take,
   input  logic        release_bank,
   input  logic        search_bank,
-  output snapshot_t   snapshot [2]
+  output snapshot_t   snapshot [2],
+  output logic [1:0]  snapshot_records [2]
 );
 
   typedef enum logic [1:0] {
@@ -186,13 +188,16 @@ module acq_capture
       .gated_clk   (snapshot_clk)
     );
 
-    snapshot_t kept;
+    snapshot_t  kept;
+    logic [1:0] kept_records;
 
     always_ff @(posedge snapshot_clk) begin
       kept <= current;
+      kept_records <= records;
     end
 
     assign snapshot[bank] = kept;
+    assign snapshot_records[bank] = kept_records;
   end
 
   // Invariants

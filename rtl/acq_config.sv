@@ -20,7 +20,8 @@ module acq_config (
   output logic [23:0] doppler_start,
   output logic [23:0] doppler_step,
   output logic [5:0]  last_bin,
-  output logic [15:0] threshold
+  output logic [15:0] threshold,
+  output logic [1:0]  records
 );
 
   localparam logic [47:0] HEADER = 48'h8080_8080_8080;
@@ -148,8 +149,10 @@ module acq_config (
   always_ff @(posedge threshold_clk) begin
     if (rst) begin
       threshold <= 16'h0800;
+      records <= 2'd0;
     end else begin
       threshold <= word[15:0];
+      records <= word[17:16];
     end
   end
 

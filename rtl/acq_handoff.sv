@@ -99,6 +99,21 @@ module acq_handoff (
     end
   end
 
+  // Ready seen
+  // A dropped record leaves its slot only after tracking has been ready for
+  // a cycle, so that drops during a stall are counted into it instead of
+  // starting records of their own. The register keeps hof_ready, which
+  // arrives late, off the slot's logic.
+  logic ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= hof_ready;
+    end
+  end
+
   // Next record for the output
   logic        skid_valid;
   logic [63:0] skid_data;
@@ -109,7 +124,7 @@ module acq_handoff (
   assign dropped_record = {slot_tag, 2'd0, 1'b0, 1'b1, 1'b1, 8'd0, 11'd0, 2'd0, 6'd0,
                            16'd0, slot_count};
 
-  assign forward_valid = ~skid_valid & (slot_valid | (queue_count != 3'd0));
+  assign forward_valid = ~skid_valid & (slot_valid ? ready_seen : (queue_count != 3'd0));
   assign forward_data  = slot_valid ? dropped_record : queue_data[queue_head];
   assign slot_unload   = forward_valid & slot_valid;
   assign queue_pop     = forward_valid & ~slot_valid;

@@ -15,6 +15,7 @@ module acq_search_control
   output logic        release_bank,
   output logic        search_bank,
   input  snapshot_t   snapshot [2],
+  input  logic [1:0]  snapshot_records [2],
 
   output logic        preload_start,
   output logic [12:0] preload_seed_a,
@@ -37,6 +38,7 @@ module acq_search_control
 
   output logic [7:0]  search_tag,
   output logic [15:0] search_threshold,
+  output logic [1:0]  search_records,
   input  logic        scan_done
 );
 
@@ -109,6 +111,7 @@ module acq_search_control
       search_bank <= ready_bank;
       search_tag <= snapshot[ready_bank].tag;
       search_threshold <= snapshot[ready_bank].threshold;
+      search_records <= snapshot_records[ready_bank];
     end
   end
 

@@ -1,8 +1,9 @@
 // Threshold unit. After a search we read the tally once, one phase per cycle
 // from 0 to 2047, adding up every energy and keeping the four largest local
 // maxima in rank order. The mean then gives the bar, threshold times mean
-// over 256, and every kept maximum above it leaves as a hand-off record, best
-// first. If even the best one misses, it leaves alone with detection clear.
+// over 256, and every kept maximum above it, up to the search's RECORDS,
+// leaves as a hand-off record, best first. If even the best one misses, it
+// leaves alone with detection clear.
 module acq_threshold (
   input  logic        clk,
   input  logic        rst,
@@ -10,6 +11,7 @@ module acq_threshold (
   input  logic        scan_start,
   input  logic [7:0]  search_tag,
   input  logic [15:0] search_threshold,
+  input  logic [1:0]  search_records,
 
   output logic        scan_read,
   output logic [10:0] scan_phase,
@@ -381,6 +383,7 @@ module acq_threshold (
   logic        bar_reachable;
   logic [23:0] bar;
   logic [3:0]  detect;
+  logic [3:0]  allowed;
 
   always_ff @(posedge clk) begin
     if (state == BAR) begin
@@ -389,10 +392,17 @@ module acq_threshold (
     end
   end
 
+  // RECORDS of 0 allows all four ranks.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      allowed[k] = (search_records == 2'd0) | (3'(k) < {1'b0, search_records});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == JUDGE) begin
       for (int k = 0; k < 4; k++) begin
-        detect[k] <= slot_valid[k] & bar_reachable & (slot_energy[k] > bar);
+        detect[k] <= slot_valid[k] & bar_reachable & (slot_energy[k] > bar) & allowed[k];
       end
     end
   end

@@ -59,6 +59,7 @@ module acq_top
   logic [23:0] doppler_step;
   logic [5:0]  last_bin;
   logic [15:0] threshold;
+  logic [1:0]  records;
 
   acq_config u_config (
     .clk           (clk),
@@ -74,7 +75,8 @@ module acq_top
     .doppler_start (doppler_start),
     .doppler_step  (doppler_step),
     .last_bin      (last_bin),
-    .threshold     (threshold)
+    .threshold     (threshold),
+    .records       (records)
   );
 
   // Capture
@@ -92,6 +94,7 @@ module acq_top
   logic        release_bank;
   logic        search_bank;
   snapshot_t   snapshot [2];
+  logic [1:0]  snapshot_records [2];
 
   acq_capture u_capture (
     .clk           (clk),
@@ -106,6 +109,7 @@ module acq_top
     .doppler_step  (doppler_step),
     .last_bin      (last_bin),
     .threshold     (threshold),
+    .records       (records),
     .drop_pending  (drop_pending),
     .drop_valid    (drop_valid),
     .drop_tag      (drop_tag),
@@ -119,7 +123,8 @@ module acq_top
     .take          (take),
     .release_bank  (release_bank),
     .search_bank   (search_bank),
-    .snapshot      (snapshot)
+    .snapshot      (snapshot),
+    .snapshot_records (snapshot_records)
   );
 
   // Search control
@@ -141,6 +146,7 @@ module acq_top
   logic        collect_last;
   logic [7:0]  search_tag;
   logic [15:0] search_threshold;
+  logic [1:0]  search_records;
   logic        scan_done;
 
   acq_search_control u_search_control (
@@ -152,6 +158,7 @@ module acq_top
     .release_bank      (release_bank),
     .search_bank       (search_bank),
     .snapshot          (snapshot),
+    .snapshot_records  (snapshot_records),
     .preload_start     (preload_start),
     .preload_seed_a    (preload_seed_a),
     .preload_seed_b    (preload_seed_b),
@@ -170,6 +177,7 @@ module acq_top
     .collect_last      (collect_last),
     .search_tag        (search_tag),
     .search_threshold  (search_threshold),
+    .search_records    (search_records),
     .scan_done         (scan_done)
   );
 
@@ -471,6 +479,7 @@ module acq_top
     .scan_start       (scan_start),
     .search_tag       (search_tag),
     .search_threshold (search_threshold),
+    .search_records   (search_records),
     .scan_read        (scan_read),
     .scan_phase       (scan_phase),
     .scan_data_valid  (scan_data_valid),

@@ -17,7 +17,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import acq_model as model  # noqa: E402
 
 PACKAGE = ROOT / "rtl" / "acq_pkg.sv"
-CASES_DIR = ROOT / "tests" / "cases"
+# The ECO's copy of this script runs under build/, so the cases are found from the project root.
+CASES_DIR = Path("tests") / "cases"
 COMMAND = "python3 tests/gen_cases.py"
 
 
@@ -154,10 +155,10 @@ def events_of(engine, kind):
     return [details for _, event_kind, details in engine.events if event_kind == kind]
 
 
-def config_values(seed_a, seed_b, start, step, bins, threshold=0x0800):
+def config_values(seed_a, seed_b, start, step, bins, threshold=0x0800, records=0):
     return [(model.REG_CODE_SEED, model.code_seed_value(seed_a, seed_b)),
             (model.REG_DOPPLER, model.doppler_value(start, step, bins)),
-            (model.REG_THRESHOLD, threshold)]
+            (model.REG_THRESHOLD, model.threshold_value(threshold, records))]
 
 
 def configure(stimulus, values):
@@ -176,8 +177,8 @@ def expect_detections(engine, tag, phases_and_bins):
     expect(found == phases_and_bins, f"tag {tag:#04x}: detections {found}, wanted {phases_and_bins}")
 
 
-def direct_search(words, tag, seed_a, seed_b, start, step, bins, threshold=0x0800):
-    config = model.Config(seed_a, seed_b, start, step, bins, threshold)
+def direct_search(words, tag, seed_a, seed_b, start, step, bins, threshold=0x0800, records=0):
+    config = model.Config(seed_a, seed_b, start, step, bins, threshold, records)
     return model.search(words, config.snapshot(tag), CORRELATORS)
 
 
@@ -666,6 +667,136 @@ CASE_BUILDERS = [workload_case, detect_case, nodetect_case, config_case, drops_c
                  small_case, random_case]
 
 
+# ECO 1 cases: RECORDS in the THRESHOLD register
+
+def expect_capped(engine, tag, words, seeds, doppler, limit):
+    """The burst's records are the first RECORDS detections of an uncapped search, the last with last set."""
+    full = [record for record in direct_search(words, tag, *seeds, *doppler) if record.detection]
+    wanted = full[:model.record_limit(limit)]
+    expect(len(full) > 0, f"tag {tag:#04x} has no detection to cap")
+    found = records_of(engine, tag)
+    expect([(record.phase, record.bin, record.energy) for record in found]
+           == [(record.phase, record.bin, record.energy) for record in wanted],
+           f"tag {tag:#04x}: records {[str(record) for record in found]}, wanted the first {len(wanted)} of "
+           f"{[str(record) for record in full]}")
+    expect([(record.rank, record.detection, record.last) for record in found]
+           == [(rank, True, rank == len(wanted) - 1) for rank in range(len(wanted))],
+           f"tag {tag:#04x}: ranks or flags of {[str(record) for record in found]}")
+    return len(full)
+
+
+def records_case():
+    stimulus = Stimulus()
+    seeds = (0x05A3, 0x1E21)
+    doppler = (0x00_1800, 0x00_1000, 1)
+    limits = {0xB0: 1, 0xB1: 2, 0xB2: 3, 0xB3: 0}
+    phases = {tag: target_phases(planned(40 + 4 * index, 4)) for index, tag in enumerate(limits)}
+    words = {tag: four_arrivals(*seeds, doppler[0], phases[tag], 1000 + tag) for tag in limits}
+    values = config_values(*seeds, *doppler, records=limits[0xB0])
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    configure(stimulus, values[:2])
+
+    # Every bit of the THRESHOLD word above RECORDS is set, and must be ignored.
+    stimulus.write(model.REG_THRESHOLD, values[2][1] | 0xFFFF_FFFF_FFFC_0000)
+    stimulus.start(0xB0)
+    stimulus.words(words[0xB0])
+    stimulus.write(model.REG_THRESHOLD, model.threshold_value(0x0800, limits[0xB1]))
+    stimulus.start(0xB1)
+    stimulus.words(words[0xB1])
+    stimulus.wait_records(1)
+    stimulus.idle(200)
+    stimulus.write(model.REG_THRESHOLD, model.threshold_value(0x0800, limits[0xB2]))
+    stimulus.start(0xB2)
+    stimulus.words(words[0xB2])
+    stimulus.wait_records(3)
+    stimulus.idle(200)
+    stimulus.write(model.REG_THRESHOLD, model.threshold_value(0x0800, limits[0xB3]))
+    stimulus.start(0xB3)
+    stimulus.words(words[0xB3])
+    stimulus.end()
+
+    def checks(engine):
+        for tag, limit in limits.items():
+            found = expect_capped(engine, tag, words[tag], seeds, doppler, limit)
+            expect(found == 4, f"tag {tag:#04x} has {found} detections, wanted four")
+        writes = events_of(engine, "write")
+        expect([write["during"] for write in writes[4:6]] == ["search", "search"],
+               f"the RECORDS 3 and 0 writes did not land during searches: {writes[4:6]}")
+        expect(len(engine.delivered) == 10, f"{len(engine.delivered)} records, wanted 10")
+
+    return Case("records", "RECORDS 1, 2, 3 and 0 (four) on four bursts of four detections each (1 bin), "
+                "hof_ready high. The first THRESHOLD word has every bit above RECORDS set. The WRITEs of RECORDS 3 "
+                "and 0 come during the search of a burst with RECORDS 2 and 3, which keeps its own.",
+                stimulus, [checks])
+
+
+def records_write_case():
+    stimulus = Stimulus()
+    seeds = (0x1C07, 0x0A5A)
+    doppler = (0xFF_C000, 0x00_1000, 1)
+    first_phases = target_phases(planned(56, 4))
+    second_phases = target_phases(planned(60, 2))
+    first = four_arrivals(*seeds, doppler[0], first_phases, 1100)
+    second = burst_words(*seeds, [Arrival(second_phases[0], doppler[0], 44.0),
+                                  Arrival(second_phases[1], doppler[0], 30.0, carrier=1.7)],
+                         noise=20.0, seed=1101)
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    configure(stimulus, config_values(*seeds, *doppler, records=2))
+    stimulus.start(0xC0)
+    stimulus.words(first[:1000])
+    stimulus.write(model.REG_THRESHOLD, model.threshold_value(0x0800, 1))
+    stimulus.words(first[1000:])
+    stimulus.idle(1000)
+
+    # hof_ready falls, so the dropped record of C2 waits in its slot while both capped searches fill the queue.
+    stimulus.ready(model.READY_LOW)
+    stimulus.write(model.REG_THRESHOLD, model.threshold_value(0x0800, 3))
+    stimulus.start(0xC1)
+    stimulus.words(second[:500])
+    stimulus.start(0xC2)
+    stimulus.start(0xC3)
+    stimulus.words(second[500:])
+    stimulus.idle(12000)
+    stimulus.start(0xC4)
+    stimulus.idle(100)
+    stimulus.ready(model.READY_HIGH)
+    stimulus.end()
+
+    def checks(engine):
+        found = expect_capped(engine, 0xC0, first, seeds, doppler, 2)
+        expect(found == 4, f"tag C0 has {found} detections, wanted four")
+        found = expect_capped(engine, 0xC1, second, seeds, doppler, 3)
+        expect(found == 2, f"tag C1 has {found} detections, wanted two")
+        expect(records_of(engine, 0xC2, dropped=True) == [model.dropped_record(0xC2, 3)],
+               "C2, C3 and C4 must share one dropped record")
+        starts = {event["tag"]: event.get("reason") for event in events_of(engine, "start")}
+        expect(starts == {0xC0: None, 0xC1: None, 0xC2: "capture running", 0xC3: "capture running",
+                          0xC4: "dropped record waiting"}, f"drop reasons {starts}")
+        writes = events_of(engine, "write")
+        expect([write["during"] for write in writes[3:5]] == ["capture", "search"],
+               f"the RECORDS writes did not land during the capture and the search: {writes[3:5]}")
+
+        # The dropped record waits while both searches put their records into the queue, and leaves first.
+        first_delivery = engine.delivered[0][0]
+        scans = [cycle for cycle, kind, _ in engine.events if kind == "scan done"]
+        expect(len(scans) == 2 and scans[-1] < first_delivery, "both scans must end before hof_ready rises")
+        expect(engine.delivered[0][1].dropped, "the dropped record must leave first")
+
+    return Case("records_write", "WRITEs of RECORDS during a capture (RECORDS 2 kept) and during the "
+                "search (RECORDS 3 for the next START), 1 bin. hof_ready low while both searches send, four "
+                "detections capped at two and two detections under RECORDS 3, and a dropped record that "
+                "waits meanwhile (tag C2, count 3: two STARTs during the capture and one while it waits).",
+                stimulus, [checks])
+
+
+# Written beside the released cases, and left out of their README and correlator reach
+ECO_CASE_BUILDERS = [records_case, records_write_case]
+
+
 # Checking and writing
 
 def outcome(engine):
@@ -777,6 +908,13 @@ def generate(output):
     check_reach(reported)
     print(f"detections on {len(reported)} correlators")
     (output / "README.rst").write_text(readme_text(rows, reported))
+
+    for builder in ECO_CASE_BUILDERS:
+        case = builder()
+        engine = run_case(case, cache)
+        write_case(output / case.name, case, engine)
+        print(f"{case.name:10s} {len(case.stimulus.entries):6d} entries {len(engine.delivered):3d} records"
+              f" {engine.now:8d} cycles (ECO 1)")
 
 
 def compare(generated, committed):

@@ -263,6 +263,36 @@ def test_local_maximum_edges_and_ties():
     assert model.ranked_candidates(energy) == [0, 1000, 2047]
 
 
+def four_peaks():
+    energy = three_peaks()
+    energy[1099:1102] = [500, 2_000, 500]
+    return energy
+
+
+@pytest.mark.parametrize("records, sent", [(1, 1), (2, 2), (3, 3), (0, 4)])
+def test_records_caps_detections(records, sent):
+    records_out = model.scan_records(0x10, 0x0800, four_peaks(), np.zeros(2048, dtype=np.int64),
+                                     model.record_limit(records))
+    assert [(record.phase, record.rank, record.detection, record.last) for record in records_out] == [
+        (phase, rank, True, rank == sent - 1) for rank, phase in enumerate([700, 1500, 300, 1100][:sent])]
+
+
+@pytest.mark.parametrize("records", range(4))
+def test_records_above_detections(records):
+    records_out = model.scan_records(0x10, 0x0800, three_peaks(), np.zeros(2048, dtype=np.int64),
+                                     model.record_limit(records))
+    sent = min(model.record_limit(records), 3)
+    assert [(record.rank, record.last) for record in records_out] == [(rank, rank == sent - 1)
+                                                                      for rank in range(sent)]
+
+
+@pytest.mark.parametrize("records", range(4))
+def test_records_without_detection(records):
+    snapshot = model.Config(0x0321, 0x1F00, 0x10_0000, 0x1000, 2, records=records).snapshot(0x20)
+    records_out = model.search(noise_words(5), snapshot)
+    assert [(record.rank, record.detection, record.last) for record in records_out] == [(0, False, True)]
+
+
 def test_no_detection_gives_one_record():
     snapshot = model.Config(0x0321, 0x1F00, 0x10_0000, 0x1000, 2).snapshot(0x20)
     records = model.search(noise_words(5), snapshot)
@@ -295,6 +325,27 @@ def test_register_writes_and_clamp():
         feed(engine, [model.header(model.OP_WRITE, model.REG_DOPPLER), model.doppler_value(0, 0, bins),
                       model.header(model.OP_START, 7)])
         assert engine.banks[0].snapshot.bins == clamped
+
+
+@pytest.mark.parametrize("records", range(4))
+def test_threshold_write_sets_records(records):
+    engine = model.Engine()
+    assert engine.config.records == 0
+    value = 0xFFFF_FFFF_FFFC_0000 | model.threshold_value(0x0A80, records)
+    feed(engine, [model.header(model.OP_WRITE, model.REG_THRESHOLD), value, model.header(model.OP_START, 3)])
+    assert (engine.config.threshold, engine.config.records) == (0x0A80, records)
+    assert engine.banks[0].snapshot.records == (records or 4)
+
+
+def test_records_copy_taken_at_start():
+    engine = model.Engine()
+    edge = feed(engine, [model.header(model.OP_WRITE, model.REG_THRESHOLD), model.threshold_value(0x0800, 1),
+                         model.header(model.OP_START, 1)] + [0] * 100)
+    edge = feed(engine, [model.header(model.OP_WRITE, model.REG_THRESHOLD), model.threshold_value(0x0800, 3)]
+                + [0] * 1948, edge)
+    assert engine.banks[0].state == "full"
+    feed(engine, [model.header(model.OP_START, 2)], edge)
+    assert [bank.snapshot.records for bank in engine.banks] == [1, 3]
 
 
 def test_write_data_is_never_a_command():
