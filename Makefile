@@ -100,12 +100,12 @@ build/%/5_pdn.def: build/%/4_scan.def FORCE
 # Global placement, then the scan chains stitched by location
 build/%/6_global.def: build/%/5_pdn.def FORCE
 	@$(call layout_env,$*) IN=$< OUT=$@ \
-	$(call pnr_stage,$*,$< $(FLOW_$*)/global_place.tcl $(wildcard $(FLOW_$*)/scan_stitch.tcl),$(FLOW_$*)/global_place.tcl)
+	$(call pnr_stage,$*,$< $(FLOW_$*)/global_place.tcl $(wildcard $(FLOW_$*)/scan_stitch.tcl) flow/spares.tcl flow/spares_hold.tcl,$(FLOW_$*)/global_place.tcl)
 
 # Port buffers, electrical repair and legal placement
 build/%/7_detail.def: build/%/6_global.def FORCE
 	@$(call layout_env,$*) IN=$< OUT=$@ \
-	$(call pnr_stage,$*,$< $(FLOW_$*)/detail_place.tcl,$(FLOW_$*)/detail_place.tcl)
+	$(call pnr_stage,$*,$< $(FLOW_$*)/detail_place.tcl flow/spares_hold.tcl,$(FLOW_$*)/detail_place.tcl)
 
 # Views of the tile for the top: an abstract LEF and one Liberty file per
 # corner, each corner in its own session, from the latest tile layout

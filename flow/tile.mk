@@ -8,7 +8,7 @@ TILE := build/acq_tile
 
 # Stages from the clock tree on time both modes at both corners
 tile_env = $(call layout_env,acq_tile) LIBS_FF="$(FF_LIBS)" SDC_SHIFT=constraints/acq_tile.shift.sdc
-tile_stage = $(call stage,acq_tile) --in $(1) $(call layout_inputs,acq_tile) flow/top/load_scenes.tcl \
+tile_stage = $(call stage,acq_tile) --in $(1) $(call layout_inputs,acq_tile) flow/top/load_scenes.tcl flow/spares_hold.tcl \
     constraints/acq_tile.shift.sdc --env LIBS LIBS_FF PNR_VERSION -- $(2)
 
 # The router gets eight threads, the other stages the flow's count.

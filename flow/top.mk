@@ -9,7 +9,7 @@ MACRO_LIBS_FF_acq_top := $(LIB_DIR)/fakeram_256x64.lib \
                          build/acq_tile/views/acq_tile_ff.lib
 top_env = $(call layout_env,acq_top) LIBS_FF="$(FF_LIBS) $(MACRO_LIBS_FF_acq_top)" SDC_SHIFT=constraints/acq_top.shift.sdc
 top_stage = $(call stage,acq_top) --in $(1) $(call layout_inputs,acq_top) flow/top/load_scenes.tcl \
-    flow/top/kept_nets.tcl constraints/acq_top.shift.sdc $(MACRO_LIBS_FF_acq_top) --env LIBS LIBS_FF PNR_VERSION -- $(2)
+    flow/top/kept_nets.tcl flow/spares_hold.tcl constraints/acq_top.shift.sdc $(MACRO_LIBS_FF_acq_top) --env LIBS LIBS_FF PNR_VERSION -- $(2)
 
 # The router gets eight threads, the other stages the flow's count.
 ROUTE_THREADS := 8
@@ -18,12 +18,12 @@ PNR_ROUTE := $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR))
 # Global placement, then the sixteen scan chains by the tile's stitch script
 build/acq_top/6_global.def: build/acq_top/5_pdn.def FORCE
 	@$(call layout_env,acq_top) IN=$< OUT=$@ \
-	$(call pnr_stage,acq_top,$< flow/top/global_place.tcl flow/top/scan_stitch.tcl,flow/top/global_place.tcl)
+	$(call pnr_stage,acq_top,$< flow/top/global_place.tcl flow/top/scan_stitch.tcl flow/spares.tcl flow/spares_hold.tcl,flow/top/global_place.tcl)
 
 # Port buffers, repair and legal placement, with the nets that repair keeps
 build/acq_top/7_detail.def: build/acq_top/6_global.def FORCE
 	@$(call layout_env,acq_top) IN=$< OUT=$@ \
-	$(call pnr_stage,acq_top,$< flow/top/detail_place.tcl flow/top/kept_nets.tcl,flow/top/detail_place.tcl)
+	$(call pnr_stage,acq_top,$< flow/top/detail_place.tcl flow/top/kept_nets.tcl flow/spares_hold.tcl,flow/top/detail_place.tcl)
 
 # Clock tree, then setup and hold repair
 build/acq_top/8_cts.def: build/acq_top/7_detail.def FORCE

@@ -22,6 +22,7 @@ set_wire_rc -clock -layers {M4 M5}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set micron [$block getDbUnitsPerMicron]
+source flow/spares_hold.tcl
 
 # Clock gates beside their registers
 # Placement leaves the 24 gates in one heap beside their enable logic, up to
@@ -115,6 +116,7 @@ detailed_placement
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
+source flow/spares_hold.tcl
 read_modes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

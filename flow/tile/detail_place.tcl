@@ -5,6 +5,7 @@ read_def $::env(IN)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M5
+source flow/spares_hold.tcl
 estimate_parasitics -placement
 
 # Port buffers

@@ -11,6 +11,7 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 unset_dont_use {HB*_ASAP7_75t_L}
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/spares_hold.tcl
 
 # Hold is kept 8 ps clear of zero, as in the clock tree stage, for the
 # top's flat timing.

@@ -11,6 +11,12 @@ set_routing_layers -signal M2-M5
 # target density sits a little above that.
 global_placement -timing_driven -routability_driven -density 0.78
 
+# Spare cells
+# One group on every 20 um square that holds registers (doc/plan.rst,
+# spare cells).
+set spare_pitch_um 20
+source flow/spares.tcl
+
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

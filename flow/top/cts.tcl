@@ -12,6 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 source flow/top/kept_nets.tcl
+source flow/spares_hold.tcl
 
 # Clock wires
 # The trunks run on M4 and M5 through the feeder strip, the SRAM channels
@@ -141,6 +142,7 @@ detailed_placement
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
+source flow/spares_hold.tcl
 read_modes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -11,6 +11,7 @@ set_routing_layers -signal M2-M7
 # gates are placed by the scan swap and the RTL only.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 source flow/top/kept_nets.tcl
+source flow/spares_hold.tcl
 
 # Port buffers and electrical repair
 # scan_en is left free here, so that its net gets a buffer tree like any

@@ -11,6 +11,7 @@ set_routing_layers -signal M2-M7 -clock M4-M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 source flow/top/kept_nets.tcl
+source flow/spares_hold.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 proc worst_slack {side} {

@@ -219,6 +219,12 @@ puts [format "column 3: %d repeaters in the window from y %.1f to %.1f um" $repe
 # Placement
 global_placement -timing_driven -routability_driven -density 0.65
 
+# Spare cells
+# One group on every 20 um square that holds registers (doc/plan.rst,
+# spare cells).
+set spare_pitch_um 20
+source flow/spares.tcl
+
 # Scan chains
 source flow/top/scan_stitch.tcl
 
