@@ -147,8 +147,8 @@ include flow/signoff.mk
 # Hand-off views and their checks
 include flow/handoff.mk
 
-# ECO 1 on the routed top
-include flow/eco1.mk
+# ECO stages on the routed top
+include flow/eco.mk
 
 # Proofs of control rules (formal/)
 include flow/formal.mk

@@ -10,7 +10,7 @@ CI_ROUTED := constrained,sdc,exceptions,macros,grid,routing,slack
 CI_MAKE = $(MAKE) --no-print-directory TILE_ROUTE_THREADS=$(THREADS) ROUTE_THREADS=$(THREADS)
 ci_step = @start=$$(date +%s); $(CI_MAKE) $(1) || exit 1; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
-.PHONY: ci ci-model ci-function ci-layout ci-tile ci-top-grid ci-top ci-placed ci-function-acq_top_eco1 \
+.PHONY: ci ci-model ci-function ci-layout ci-tile ci-top-grid ci-top ci-placed \
     $(foreach level,$(LEVELS),ci-function-$(level) ci-routed-$(level) ci-equiv-$(level))
 
 # Independent steps go on after a failure, and each step's lines are printed
@@ -19,25 +19,19 @@ ci:
 	$(CI_MAKE) -j 2 -k --output-sync=target ci-function ci-layout
 	@echo "CI PASS"
 
-# Reference model and the generated cases, as released and with ECO 1's
-# patch, whose copy is checked from the project's root, where the cases are,
-# and the proofs of formal/ on both RTL versions
+# Reference model, the generated cases and the proofs of formal/
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 tests/gen_cases.py --check
-	$(CI_MAKE) eco1-src
-	python3 -m pytest -q build/acq_top_eco1/src/tests/test_model.py
-	python3 build/acq_top_eco1/src/tests/gen_cases.py --check
 	$(CI_MAKE) proofs
 
 # The function checks and the layout steps form two chains, one for each
 # of the two slots. The top's mutants take longest, so its function run
 # follows the tile's at once. The top's configuration includes the bump feed
 # points that its grid stage writes, so that run also waits for the grid.
-ci-function: ci-function-acq_top_eco1
+ci-function: ci-function-acq_top
 ci-function-acq_tile: ci-model
 ci-function-acq_top: ci-function-acq_tile ci-top-grid
-ci-function-acq_top_eco1: ci-function-acq_top
 
 ci-layout: ci-placed
 ci-top-grid: ci-tile
@@ -51,12 +45,6 @@ ci-placed: ci-routed-acq_top
 # Function checks of the RTL and the bench
 $(foreach level,$(LEVELS),ci-function-$(level)): ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/$*.function
-
-# ECO 1's lock, patched RTL and bench
-CI_FUNCTION_ECO1 := lock,design,bench
-ci-function-acq_top_eco1:
-	$(CI_MAKE) eco1-src
-	signoff run signoff/acq_top_eco1.toml --only $(CI_FUNCTION_ECO1) -j $(THREADS) --out $(CI_OUT)/acq_top_eco1.function
 
 # Both levels at full size through detailed routing
 # The tile goes to GDS and its routed views, which the top reads.

@@ -9,14 +9,13 @@
 
 PROOF_OUT := build/formal
 PROOF_TIMEOUT_S := 600
-ECO1_RTL := build/acq_top_eco1/src/rtl
 
 PROOF_RTL_read_done := acq_pkg acq_trig_table acq_derotator acq_feeder acq_sram_256x64 acq_sample_buffer
 PROOF_RTL_one_user := acq_pkg acq_capture acq_search_control
 
-.PHONY: proofs proof-read_done proof-one_user proof-one_user-eco1
+.PHONY: proofs proof-read_done proof-one_user
 
-proofs: proof-read_done proof-one_user proof-one_user-eco1
+proofs: proof-read_done proof-one_user
 
 # $(1) folder, $(2) proof name, $(3) RTL folder, $(4) task:status pairs
 define proof_run
@@ -37,6 +36,3 @@ proof-read_done:
 
 proof-one_user:
 	$(call proof_run,one_user,one_user,rtl,prove:0 cover:0 broken_ready:2 broken_bank:4)
-
-proof-one_user-eco1: eco1-src
-	$(call proof_run,one_user_eco1,one_user,$(ECO1_RTL),eco1:0)

@@ -61,9 +61,8 @@ handoff-views: $(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level)))
 # views and came out different from the signed-off layout.
 handoff:
 	@$(MAKE) --no-print-directory signoff-build
-	@$(MAKE) --no-print-directory handoff-views eco1-handoff-views
-	@status=0; $(MAKE) --no-print-directory check-handoff || status=1; \
-	$(MAKE) --no-print-directory eco1-check-handoff || status=1; exit $$status
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory check-handoff
 
 # Checks of the views
 CHECK_LEF_acq_tile ?= $(HANDOFF)/acq_tile/acq_tile.lef

@@ -9,7 +9,6 @@ signoff-build:
 	$(MAKE) --no-print-directory acq_tile-final
 	$(MAKE) --no-print-directory acq_tile-views
 	$(MAKE) --no-print-directory acq_top-final
-	$(MAKE) --no-print-directory eco1-final
 
 # Own checks on the routed layouts, netlists and parasitics
 # check-placed holds the floorplan check to the placed layouts, so the
@@ -21,28 +20,25 @@ signoff-checks:
 	@status=0; for target in "check-floorplan LEVEL=acq_tile" "check-floorplan LEVEL=acq_top" check-slvt \
 	    "check-clock LEVEL=acq_tile" "check-clock LEVEL=acq_top" check-flat-timing \
 	    "check-scan LEVEL=acq_tile" "check-scan LEVEL=acq_top" check-reset-x check-latency \
-	    "check-clones LEVEL=acq_tile" "check-clones LEVEL=acq_top" check-sram-edges acq_top-ir; do \
+	    "check-clones LEVEL=acq_tile" "check-clones LEVEL=acq_top" check-sram-edges acq_top-ir acq_top-groute; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target $(ROUTED_INPUTS) || status=1; done; exit $$status
 
 # Both levels' runs write their figures to runs/signoff.csv and leave their
 # record check out, as a release run does. Later runs of the tile are then
 # checked against the figures of its own release, like those of the top.
-RECORD_LEVELS ?= acq_tile acq_top acq_top_eco1
+RECORD_LEVELS ?= acq_tile acq_top
 
-# Release 1.1's two levels, then ECO 1 on release 1.1's routed top
-SIGNOFF_CONFIGS := $(LEVELS) acq_top_eco1
+SIGNOFF_CONFIGS := $(LEVELS)
 level_flags = $$(case " $(1) " in *" $$level "*) echo $(2);; esac)
 
 # Whole sign-off of each configuration, one at a time and the tile first,
 # because the top's levels check needs the tile's own run. A failure is
-# reported and the remaining runs and checks still go ahead. The ECO's own
-# drop check reads the powers of the ECO's run, so its checks come last.
+# reported and the remaining runs and checks still go ahead.
 signoff: signoff-build
 	@status=0; for level in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level \
 	        $(call level_flags,$(RECORD_LEVELS),--record) || status=1; done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: every level and check passed"; \
 	else echo "make signoff: FAIL, see the lines above"; fi; exit $$status
 

@@ -1,7 +1,7 @@
 # Top stages after placement: scan chains, clock tree, routing, ECO and GDS,
 # with the drop check and the layout pictures
 
-.PHONY: acq_top-trunk-study acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing acq_top-views
+.PHONY: acq_top-trunk-study acq_top-groute acq_top-ir acq_top-picture acq_top-cts acq_top-route acq_top-final acq_top-timing acq_top-views
 
 # Stages from the clock tree on time both modes at both corners
 MACRO_LIBS_FF_acq_top := $(LIB_DIR)/fakeram_256x64.lib \
@@ -144,3 +144,17 @@ acq_top-trunk-study: build/acq_top/8_cts.def
 	    || { echo "FAIL: trunk study $$entry, see build/acq_top/logs/trunk_study.log"; exit 1; }; \
 	    grep "^trunk:" build/acq_top/logs/trunk_study.log | tee -a build/acq_top/reports/trunk_study.txt \
 	    || { echo "FAIL: trunk study $$entry gave no result"; exit 1; }; done
+
+# Global-route overflow of the routed top, routed again from scratch in a
+# session of its own (no database is written). The target is no gcell edge
+# over capacity, as the global route stage itself reports.
+build/acq_top/reports/groute_overflow.rpt: build/acq_top/final.def FORCE
+	@$(call layout_env,acq_top) IN=$< REPORT=$@ REPORTS=$(@D) \
+	$(call stage,acq_top) --in $< flow/top/groute_overflow.tcl $(call layout_inputs,acq_top) \
+	    --env LIBS PNR_VERSION -- $(PNR) flow/top/groute_overflow.tcl
+
+acq_top-groute: build/acq_top/reports/groute_overflow.rpt
+	@log=build/acq_top/logs/groute_overflow.log; nets=$$(sed -n 's/.*Routed nets: *\([0-9]*\).*/\1/p' $$log | tail -1); \
+	edges=$$(grep -c '^violation type' $<); \
+	if [ -z "$$nets" ] || [ "$$nets" = 0 ]; then echo "acq_top-groute: FAIL, no nets routed ($$log)"; exit 1; fi; \
+	echo "acq_top-groute: $$edges gcell edges over capacity, $$nets nets routed"; test "$$edges" = 0

@@ -13,8 +13,7 @@
 // inputs in every cycle instead of only at an accepted START. That allows
 // more behaviours than the design has, never fewer, so a proof still holds.
 //
-// ECO1 adds the ports of ECO 1's patch (the RECORDS field and its
-// snapshots), with RECORDS a free input.
+// The RECORDS field is a free input as well.
 //
 // Two bad inputs must make the proof fail. BROKEN_READY gives search control
 // a free bank_ready in place of the capture unit's, so that it may take a
@@ -96,10 +95,8 @@ module one_user_proof
     .take          (take),
     .release_bank  (release_bank),
     .search_bank   (search_bank),
-`ifdef ECO1
     .records          (records),
     .snapshot_records (snapshot_records),
-`endif
     .snapshot      (snapshot)
   );
 
@@ -138,10 +135,8 @@ module one_user_proof
     .release_bank      (release_bank),
     .search_bank       (search_bank),
     .snapshot          (snapshot),
-`ifdef ECO1
     .snapshot_records  (snapshot_records),
     .search_records    (search_records),
-`endif
     .preload_start     (preload_start),
     .preload_seed_a    (preload_seed_a),
     .preload_seed_b    (preload_seed_b),

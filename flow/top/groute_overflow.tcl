@@ -2,10 +2,9 @@
 #
 # Routes every net of a routed DEF globally again, with the layers and
 # adjustments of the top's global-route stage (flow/top/global_route.tcl),
-# and writes the router's congestion report. It measures the placement's
-# congestion where a stage routed only some nets incrementally (ECO 1), and
-# the same script on release 1.1's routed top gives the figure to compare.
-# Nothing is written but the report.
+# and writes the router's congestion report. It measures the finished
+# placement's congestion, also after a stage that routed only some nets
+# incrementally. Nothing is written but the report.
 
 source flow/load.tcl
 read_def $::env(IN)

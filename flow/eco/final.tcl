@@ -1,9 +1,9 @@
-# ECO 1 final layout: the start's fillers back under their own names where
+# ECO final layout: the start's fillers back under their own names where
 # no new or changed cell stands, fill in the gaps left, then the netlist,
 # parasitics and abstract as for the release
 
 source flow/top/load_scenes.tcl
-source flow/top/eco1_place.tcl
+source flow/eco/place.tcl
 read_def $::env(IN)
 set block [ord::get_db_block]
 
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco final: [llength $changed] cells new or changed since the start"
 set dropped [restore_fillers $block $::env(FILLERS) $changed]
-set handle [open $::env(REPORTS)/eco1_fillers_dropped.txt w]
+set handle [open $::env(REPORTS)/eco_fillers_dropped.txt w]
 puts $handle [join $dropped \n]
 close $handle
 

@@ -1,10 +1,10 @@
-# ECO 1, functional patch of the routed top: new cells and connections from
+# ECO functional patch of the routed top: new cells and connections from
 # the generated patch, the old cones swept, the new cells placed beside
 # their pins with every start cell held, the new flops stitched into the
 # scan chains, and an incremental route of every net that changed
 
 source flow/top/load_scenes.tcl
-source flow/top/eco1_place.tcl
+source flow/eco/place.tcl
 read_def $::env(IN)
 
 set block [ord::get_db_block]
@@ -48,8 +48,8 @@ place_all_near_pins $added_insts
 place_only $block $added_insts
 
 # Scan chains
-source flow/top/eco1_stitch.tcl
-set stitched [stitch_new_flops $block $added_insts $::env(TOP_CHAINS) $::env(TILE_CHAINS) $::env(REPORTS)/eco1_chains.txt]
+source flow/eco/stitch.tcl
+set stitched [stitch_new_flops $block $added_insts $::env(TOP_CHAINS) $::env(TILE_CHAINS) $::env(REPORTS)/eco_chains.txt]
 lappend eco_touched {*}$stitched
 
 # Touched nets
@@ -76,12 +76,12 @@ foreach name $touched {
     lappend kept $name
 }
 puts "eco patch: [llength $kept] nets to route again, $wires wires removed"
-set handle [open $::env(REPORTS)/eco1_patch_nets.txt w]
+set handle [open $::env(REPORTS)/eco_patch_nets.txt w]
 puts $handle [join $kept \n]
 close $handle
 
 # Changes for the frozen check
-set handle [open $::env(REPORTS)/eco1_patch_cells.txt w]
+set handle [open $::env(REPORTS)/eco_patch_cells.txt w]
 foreach name $eco_added {
     puts $handle "added $name [[[$block findInst $name] getMaster] getName]"
 }
@@ -92,6 +92,6 @@ close $handle
 
 # Route
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/eco1_patch_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(REPORTS)/eco_patch_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 write_def $::env(OUT)

@@ -1,10 +1,9 @@
-# ECO 1, repair of the patched and routed top: hold and setup repair on the
-# extracted wires, the flat-path repair of the configuration word, legal
-# places for the new buffers alone, and an incremental route of every net
-# that the repair touched
+# ECO repair of the patched and routed top: hold and setup repair on the
+# extracted wires, legal places for the new buffers alone, and an
+# incremental route of every net that the repair touched
 
 source flow/top/load_scenes.tcl
-source flow/top/eco1_place.tcl
+source flow/eco/place.tcl
 read_def $::env(IN)
 set ::clock_tree_built 1
 read_modes
@@ -32,7 +31,7 @@ foreach inst [$block getInsts] {
 extract_parasitics -for_timing -ext_model_file $rules
 puts "patched: setup [worst_slack max] ps, hold [worst_slack min] ps"
 report_checks -path_delay min_max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
-    > $::env(REPORTS)/eco1_repair_before.txt
+    > $::env(REPORTS)/eco_repair_before.txt
 
 global_route -start_incremental
 
@@ -50,7 +49,7 @@ set hold_margin 2
 # them above the release's worst hold slack.
 set hop_margin 8
 set hop_buffers 0
-set handle [open $::env(REPORTS)/eco1_patch_cells.txt]
+set handle [open $::env(REPORTS)/eco_patch_cells.txt]
 foreach line [split [string trim [read $handle]] \n] {
     lassign $line kind name master
     if {$kind ne "added" || ![string match SDFH* $master]} continue
@@ -58,7 +57,7 @@ foreach line [split [string trim [read $handle]] \n] {
         set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == $pin_name"]
         for {set step 0} {$step < 8 && [get_property $pin slack_min] < $hop_margin} {incr step} {
             insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
-                -buffer_name eco1_hold_$hop_buffers -net_name eco1_hold_net_$hop_buffers
+                -buffer_name eco_hold_$hop_buffers -net_name eco_hold_net_$hop_buffers
             incr hop_buffers
         }
         puts "eco repair: [get_full_name $pin] hold [format %.1f [get_property $pin slack_min]] ps after $step buffers"
@@ -69,7 +68,7 @@ close $handle
 # Start cells keep their sizes, so that repair only adds cells.
 set_dont_touch [get_cells *]
 foreach name [dict keys $start_cells] {
-    if {[string match eco1_* $name]} { unset_dont_touch [get_cells -quiet $name] }
+    if {[string match eco_* $name]} { unset_dont_touch [get_cells -quiet $name] }
 }
 if {[worst_slack min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
@@ -82,7 +81,7 @@ if {[worst_slack max] < $setup_margin} {
 # every path through them keeps the release's worst top setup slack of the
 # flow's extraction (29 ps, run 040), so that no new path becomes the worst.
 set eco_nets {}
-foreach inst [get_cells eco1_*] {
+foreach inst [get_cells eco_*] {
     foreach pin [get_pins -of_objects $inst] {
         set net [get_nets -quiet -of_objects $pin]
         if {$net ne ""} { lappend eco_nets $net }
@@ -94,13 +93,8 @@ source flow/top/kept_nets.tcl
 repair_timing -setup -skip_pin_swap -setup_margin 29
 unset_dont_touch [get_nets *]
 source flow/top/kept_nets.tcl
-
-# Flat setup paths into the configuration word
-# This comes after the repair, which would otherwise give its new buffers
-# the names of the ones taken out here.
 unset_dont_touch [get_cells *]
 source flow/top/kept_nets.tcl
-source flow/top/eco1_flat.tcl
 
 # New and resized cells
 set new_insts {}
@@ -123,7 +117,7 @@ puts "eco repair: [llength $new_insts] cells added or resized by the repair"
 if {[llength $new_insts]} {
     place_only $block $new_insts
 }
-set handle [open $::env(REPORTS)/eco1_repair_cells.txt w]
+set handle [open $::env(REPORTS)/eco_repair_cells.txt w]
 foreach inst $new_insts {
     set name [$inst getName]
     if {![dict exists $start_cells $name]} {
@@ -139,11 +133,11 @@ dict for {name master} $start_cells {
 close $handle
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/eco1_repair_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(REPORTS)/eco_repair_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 extract_parasitics -for_timing -ext_model_file $rules
 puts "after the route: setup [worst_slack max] ps, hold [worst_slack min] ps"
 report_checks -path_delay min_max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
-    > $::env(REPORTS)/eco1_repair_after.txt
+    > $::env(REPORTS)/eco_repair_after.txt
 
 write_def $::env(OUT)

@@ -1,4 +1,4 @@
-# Placement procedures of ECO 1: fillers out and back by name, the sweep of
+# Placement procedures of an ECO: fillers out and back by name, the sweep of
 # logic without loads, and legal places for new cells alone
 
 proc save_fillers {block path} {
