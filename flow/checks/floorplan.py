@@ -5,6 +5,7 @@ import argparse
 import glob
 import re
 import sys
+from collections import defaultdict
 
 from design_data import CheckError, read_def, read_lef, read_verilog, pin_directions, trace_chain
 
@@ -20,6 +21,13 @@ CHAINS = {"acq_tile": 2, "acq_top": 16}
 SYNCHRONIZER = re.compile(r"(^|[./])u_\w*sync\w*[./](first|second)_stage")
 SRAMS = ("fakeram_256x64", "fakeram7_256x32")
 TILE = "acq_tile"
+SPARE_REACH = 20.0                   # um, |dx| + |dy| from a register's centre to its nearest group's flop
+SPARE_SHARE = 2.0                    # percent of the level's cell area, fill, taps and decaps left out
+SPARE_ROLES = {"tie": "TIELOx1_ASAP7_75t_L", "flop": "SDFHx1_ASAP7_75t_L", "inv": "INVx2_ASAP7_75t_L",
+               "nand": "NAND2x1_ASAP7_75t_L", "nor": "NOR2x1_ASAP7_75t_L", "aoi": "AOI22x1_ASAP7_75t_L",
+               "oai": "OAI22x1_ASAP7_75t_L", "buf2": "BUFx2_ASAP7_75t_L", "buf4": "BUFx4_ASAP7_75t_L"}
+SPARE = re.compile(r"^spare_(\d+)_(.+)$")
+REGISTER = re.compile(r"^SDFH")
 
 results = []
 
@@ -248,7 +256,7 @@ def check_chains(layout, level, directions, blocks):
                        key=lambda port: int(port[9:-1]))
     if len(scan_outs) != CHAINS[level]:
         figure("scan chains", f"{len(scan_outs)} scan outputs", f"{CHAINS[level]}", False)
-        return
+        return set()
     chains = {}
     faults = []
     for port in scan_outs:
@@ -258,7 +266,7 @@ def check_chains(layout, level, directions, blocks):
             faults.append(str(error))
     if not chains:
         print(f"{'scan chains':<40} {'not stitched':<28} not checked")
-        return
+        return set()
     for fault in faults:
         print(f"  {fault}")
     misrouted = [port for port, (start, _, _) in chains.items() if start != "scan_in" + port[8:]]
@@ -275,6 +283,179 @@ def check_chains(layout, level, directions, blocks):
     else:
         flops = sum(1 for master in layout.instances.values() if master.startswith("SDF"))
         figure("scan flops on a chain", f"{sum(lengths)} of {flops}", "all", sum(lengths) == flops)
+    return {flop for _, flops, _ in chains.values() for flop in flops}
+
+
+def centre(layout, cells, name):
+    if name not in layout.places:
+        raise CheckError(f"{layout.name}: {name} is not placed")
+    x0, y0, x1, y1 = box(layout.places[name], cells[layout.instances[name]].size)
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def fanout_nets(layout, port, directions, stage):
+    """Nets reached from a port through the cells that stage() passes, each with its inversion."""
+    start = layout.port_net(port)
+    if start is None:
+        raise CheckError(f"{layout.name}: no net on {port}")
+    reached = {start: False}
+    queue = [start]
+    while queue:
+        net = queue.pop()
+        for instance, pin in layout.net_terms.get(net, []):
+            master = layout.instances.get(instance)
+            inverts = stage(master, pin) if master else None
+            if inverts is None:
+                continue
+            for output, direction in directions.get(master, {}).items():
+                following = layout.net_of(instance, output)
+                if direction == "output" and following and following not in reached:
+                    reached[following] = reached[net] ^ inverts
+                    queue.append(following)
+    return reached
+
+
+def clock_stage(master, pin):
+    if re.match(r"^(BUF|HB)", master):
+        return False
+    if re.match(r"^(INV|CKINV)", master):
+        return True
+    if master.startswith("ICG") and pin == "CLK":
+        return False
+    return None
+
+
+def buffer_stage(master, pin):
+    if re.match(r"^(BUF|HB)", master):
+        return False
+    if master.startswith("INV"):
+        return True
+    return None
+
+
+def listed(faults, most=8):
+    for fault in faults[:most]:
+        print(f"  {fault}")
+    if len(faults) > most:
+        print(f"  and {len(faults) - most} more")
+
+
+def check_spares(layout, cells, directions, chain_flops):
+    groups = defaultdict(dict)
+    for name in layout.instances:
+        match = SPARE.match(name)
+        if match:
+            groups[int(match.group(1))][match.group(2)] = name
+    numbers = range(max(groups) + 1) if groups else range(0)
+
+    # Group content
+    # A number missing below the highest counts as a group with every role
+    # missing, because the insertion numbers its groups from 0 without gaps.
+    role_of = {master: role for role, master in SPARE_ROLES.items()}
+    counts = dict.fromkeys(SPARE_ROLES, 0)
+    incomplete = []
+    for number in numbers:
+        found = groups.get(number, {})
+        held = defaultdict(int)
+        problems = []
+        for role, name in sorted(found.items()):
+            master = layout.instances[name]
+            held[role_of.get(master)] += 1
+            if role_of.get(master) != role:
+                problems.append(f"{name} is {master}")
+        for role in SPARE_ROLES:
+            counts[role] += held[role]
+            if held[role] != 1:
+                problems.append(f"{held[role]} {role}")
+        if problems:
+            incomplete.append(f"spare_{number}: {', '.join(problems)}")
+    figure("spare groups complete", f"{len(numbers) - len(incomplete)} of {len(numbers)}", "all, 1 or more",
+           len(numbers) > 0 and not incomplete)
+    print(f"{'spare cells by role':<40} {', '.join(f'{role} {count}' for role, count in counts.items())}")
+    listed(incomplete)
+
+    # Inputs
+    # The flop's clock may sit on any net of the tree and its scan enable on
+    # any true copy of scan_en. Its scan input is judged by the chain trace.
+    clock_nets = set(fanout_nets(layout, "clk", directions, clock_stage))
+    enable_nets = {net for net, inverted in fanout_nets(layout, "scan_en", directions, buffer_stage).items()
+                   if not inverted}
+    pins = 0
+    floating = []
+    for number, found in sorted(groups.items()):
+        for role, name in sorted(found.items()):
+            for pin, direction in sorted(directions.get(layout.instances[name], {}).items()):
+                if direction != "input":
+                    continue
+                pins += 1
+                net = layout.net_of(name, pin)
+                if role == "flop" and pin == "CLK":
+                    connected = net in clock_nets
+                elif role == "flop" and pin == "SE":
+                    connected = net in enable_nets
+                elif role == "flop" and pin == "SI":
+                    connected = net is not None and name in chain_flops
+                else:
+                    connected = net == f"spare_{number}_low"
+                if not connected:
+                    floating.append(f"{name}/{pin} on {net or 'no net'}")
+    figure("spare inputs on their own nets", f"{pins - len(floating)} of {pins}", "all", pins > 0 and not floating)
+    listed(floating)
+
+    # Tie nets
+    undriven = []
+    for number in numbers:
+        low = f"spare_{number}_low"
+        drivers = [f"{instance}/{pin}" for instance, pin in layout.net_terms.get(low, [])
+                   if directions.get(layout.instances.get(instance), {}).get(pin) == "output"]
+        if drivers != [f"spare_{number}_tie/L"]:
+            undriven.append(f"{low} driven by {' '.join(drivers) or 'nothing'}")
+    figure("spare tie nets driven by their tie", f"{len(numbers) - len(undriven)} of {len(numbers)}", "all",
+           len(numbers) > 0 and not undriven)
+    listed(undriven)
+
+    # Reach
+    spots = [(centre(layout, cells, found["flop"]), f"spare_{number}")
+             for number, found in groups.items() if "flop" in found]
+    registers = [name for name, master in layout.instances.items() if REGISTER.match(master) and not SPARE.match(name)]
+    if not registers:
+        raise CheckError(f"{layout.name}: no registers")
+    if not spots:
+        figure("register distance to a spare group", "no group flops", f"{SPARE_REACH} um at most", False)
+    else:
+        worst = None
+        beyond = 0
+        for name in registers:
+            x, y = centre(layout, cells, name)
+            distance, group = min((abs(x - sx) + abs(y - sy), group) for (sx, sy), group in spots)
+            beyond += distance > SPARE_REACH
+            if worst is None or distance > worst[0]:
+                worst = (distance, name, x, y, group)
+        distance, name, x, y, group = worst
+        figure("register distance to a spare group", f"{distance:.2f} um ({beyond} over)", f"{SPARE_REACH} um at most",
+               distance <= SPARE_REACH)
+        print(f"  farthest register {name} at ({x:.2f}, {y:.2f}) um, nearest group {group}")
+
+    # Area
+    base = spare = 0.0
+    unknown = set()
+    for name, master in layout.instances.items():
+        cell = cells.get(master)
+        if cell is None:
+            unknown.add(master)
+            continue
+        kind = cell.cell_class or ""
+        if not kind.startswith("CORE") or kind in ("CORE SPACER", "CORE WELLTAP"):
+            continue
+        area = cell.size[0] * cell.size[1]
+        base += area
+        if SPARE.match(name):
+            spare += area
+    if unknown:
+        raise CheckError(f"{layout.name}: cells missing from the LEFs: {sorted(unknown)[:5]}")
+    share = 100 * spare / base
+    figure("spare cell area share", f"{share:.2f}% ({spare:.1f} of {base:.0f} um2)", f"{SPARE_SHARE}% at most",
+           share <= SPARE_SHARE)
 
 
 def main():
@@ -308,7 +489,8 @@ def main():
             raise CheckError(f"{args.def_file}: unknown level {level}")
         flow_settings(args.flow, level)
         layout_layers(layout, level)
-        check_chains(layout, level, directions, blocks)
+        chain_flops = check_chains(layout, level, directions, blocks)
+        check_spares(layout, cells, directions, chain_flops)
     except (CheckError, OSError) as error:
         print(f"FAIL: {error}")
         sys.exit(1)
