@@ -29,12 +29,21 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # The tally keeps 30 of its SRAMs' 32 bits, so rd_out[30] and rd_out[31]
 # of each tally SRAM have no wire, and the lone 24 nm pin is under the
 # deck's M4 width (M4.W.5). Each unused pin gets an M4 stub of its own net
-# out into the channel, long enough for the layer's minimum area. The router
-# does not keep other wires out of a fixed stub's end-of-line zone
-# (Lef58EolKeepOut on M4 in run 027), so an M4 obstruction covers that zone:
-# 48 nm beyond the end and 48 nm to either side.
+# out into the channel, long enough for the layer's minimum area.
+# The router does not keep other wires out of a fixed stub's end-of-line
+# zone (Lef58EolKeepOut on M4 in run 027). The zone reaches 48 nm past the
+# end and 48 nm back along the stub, on the stub's track and the two beside
+# it, so M4 obstructions close those tracks: a bar across all three 24 nm
+# past the end, and a bar on each side track along the stub. The router
+# checks an obstruction as it checks metal, so every bar is 24 nm wide and
+# stands 24 nm clear of the stub and the SRAM. A bar that touched the end
+# left a short and an end-of-line marker at every stub, and a 48 nm bar is
+# wide metal that needs 72 nm (run 046).
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
+proc m4_obstruction {x0 x1 y0 y1} {
+    odb::dbObstruction_create $::block $::m4 [expr {min($x0, $x1)}] $y0 [expr {max($x0, $x1)}] $y1
+}
 set stubs 0
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
@@ -48,20 +57,28 @@ foreach inst [$block getInsts] {
             set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]_unused"]
             $iterm connect $net
         }
+
+        # Stub 72 nm out from the SRAM edge
         set pin [$iterm getBBox]
         if {[$pin xMin] < $middle} {
-            set x0 [expr {[$pin xMin] - 72}]
-            set x1 [$pin xMax]
-            set keep_out [list [expr {$x0 - 48}] $x0]
+            set edge [$pin xMin]
+            set step -24
         } else {
-            set x0 [$pin xMin]
-            set x1 [expr {[$pin xMax] + 72}]
-            set keep_out [list $x1 [expr {$x1 + 48}]]
+            set edge [$pin xMax]
+            set step 24
         }
-        odb::dbObstruction_create $block $m4 [lindex $keep_out 0] [expr {[$pin yMin] - 48}] \
-            [lindex $keep_out 1] [expr {[$pin yMax] + 48}]
+        set inner [expr {$edge - $step}]
+        set end [expr {$edge + 3 * $step}]
+        set y0 [$pin yMin]
+        set y1 [$pin yMax]
         $net setSpecial
-        odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $m4 $x0 [$pin yMin] $x1 [$pin yMax] NONE
+        odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $m4 [expr {min($inner, $end)}] $y0 \
+            [expr {max($inner, $end)}] $y1 NONE
+
+        # Bars around the end-of-line zone
+        m4_obstruction [expr {$end + $step}] [expr {$end + 2 * $step}] [expr {$y0 - 48}] [expr {$y1 + 48}]
+        m4_obstruction [expr {$edge + $step}] [expr {$end + $step}] [expr {$y0 - 48}] [expr {$y0 - 24}]
+        m4_obstruction [expr {$edge + $step}] [expr {$end + $step}] [expr {$y1 + 24}] [expr {$y1 + 48}]
         incr stubs
     }
 }
