@@ -1,15 +1,29 @@
 # Spare cell groups, after global placement and before the scan chains
 
-# A level sets spare_pitch_um before sourcing this script. Each square of
-# that pitch over the core that holds registers gets one group at its
-# centre, so no register lies more than one pitch from a group (half a
-# pitch each way). Where the centre falls on a macro, the group goes to the
-# register of the square nearest the centre.
+# A level sets spare_reach_um, the plan's greatest distance from a register
+# to its nearest group, before sourcing this script. The core is cut into
+# the fewest equal rectangles whose half width and half height add up to
+# 90% of that reach, and each rectangle that holds registers gets one group
+# at its centre. The other 10% is left for legalization. Where the centre
+# falls on a macro, the group goes to the rectangle's register nearest the
+# centre.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set pitch [expr {round($spare_pitch_um * $dbu)}]
+set span [expr {2 * 0.9 * $spare_reach_um * $dbu}]
+set best {}
+for {set columns 1} {$columns <= 100} {incr columns} {
+    set room [expr {$span - double([$core dx]) / $columns}]
+    if {$room <= 0} continue
+    set rows [expr {int(ceil([$core dy] / $room))}]
+    if {$best eq {} || $columns * $rows < [lindex $best 0]} {
+        set best [list [expr {$columns * $rows}] $columns $rows]
+    }
+}
+lassign $best -> columns rows
+set width [expr {double([$core dx]) / $columns}]
+set height [expr {double([$core dy]) / $rows}]
 
 # Group content
 # The flop is a scan flop on an ungated leaf of the tree, stitched into a
@@ -62,7 +76,9 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set key [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
+    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $width))}]
+    set row [expr {min($rows - 1, int(($y - [$core yMin]) / $height))}]
+    set key [list $column $row]
     dict lappend squares $key [list $x $y]
 }
 
@@ -72,8 +88,8 @@ puts $report "# group x_um y_um registers_in_square"
 set index 0
 foreach key [lsort -dictionary [dict keys $squares]] {
     lassign $key column row
-    set x [expr {min([$core xMin] + ($column * 2 + 1) * $pitch / 2, [$core xMax] - $dbu)}]
-    set y [expr {min([$core yMin] + ($row * 2 + 1) * $pitch / 2, [$core yMax] - $dbu)}]
+    set x [expr {round([$core xMin] + ($column + 0.5) * $width)}]
+    set y [expr {round([$core yMin] + ($row + 0.5) * $height)}]
     set blocked 0
     foreach box $macro_boxes {
         if {[inside $x $y $box]} { set blocked 1 }
@@ -99,7 +115,7 @@ foreach key [lsort -dictionary [dict keys $squares]] {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_$role]
         foreach pin [$inst getITerms] {
             set term [$pin getMTerm]
-            if {[$term getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT"} continue
+            if {[$term getSigType] ni {SIGNAL CLOCK} || [$term getIoType] ne "INPUT"} continue
             switch [$term getName] {
                 CLK { $pin connect $clock_net }
                 SE  { $pin connect $scan_enable }
@@ -128,6 +144,7 @@ foreach key [lsort -dictionary [dict keys $squares]] {
     incr index
 }
 close $report
-puts "spares: $index groups of [expr {[llength $spare_cells] / 2 + 1}] cells at a pitch of $spare_pitch_um um"
+puts [format "spares: %d groups of %d cells on %d by %d rectangles of %.2f by %.2f um" $index \
+    [expr {[llength $spare_cells] / 2 + 1}] $columns $rows [expr {$width / $dbu}] [expr {$height / $dbu}]]
 
 source [file join [file dirname [info script]] spares_hold.tcl]

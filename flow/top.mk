@@ -9,7 +9,7 @@ MACRO_LIBS_FF_acq_top := $(LIB_DIR)/fakeram_256x64.lib \
                          build/acq_tile/views/acq_tile_ff.lib
 top_env = $(call layout_env,acq_top) LIBS_FF="$(FF_LIBS) $(MACRO_LIBS_FF_acq_top)" SDC_SHIFT=constraints/acq_top.shift.sdc
 top_stage = $(call stage,acq_top) --in $(1) $(call layout_inputs,acq_top) flow/top/load_scenes.tcl \
-    flow/top/kept_nets.tcl flow/spares_hold.tcl constraints/acq_top.shift.sdc $(MACRO_LIBS_FF_acq_top) --env LIBS LIBS_FF PNR_VERSION -- $(2)
+    flow/top/kept_nets.tcl flow/spares_hold.tcl flow/top/input_hold.tcl constraints/acq_top.shift.sdc $(MACRO_LIBS_FF_acq_top) --env LIBS LIBS_FF PNR_VERSION -- $(2)
 
 # The router gets eight threads, the other stages the flow's count.
 ROUTE_THREADS := 8

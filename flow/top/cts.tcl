@@ -165,7 +165,20 @@ report_clock_skew -digits 1
 # tally SRAMs' address pins and the reset synchronizer in shift mode kept
 # up to 73 ps of hold misses.
 repair_timing -setup
+
+# Configuration word
+# Each bit loads through an AO32 that takes both the late load enable from
+# smp_valid and the sample bit. Hold repair padded the AO32's output, which
+# both paths share, so the enable paid the sample bit's hold buffers in
+# setup and the flat check read +0.1 ps (run 040). The nets from the AO32s
+# to the word are held during hold repair, so its buffers go onto the
+# sample bit's own branch, which has over 100 ps of setup to spare.
+set word_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_config.word*] -filter "lib_pin_name == D"]]
+set_dont_touch $word_nets
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+unset_dont_touch $word_nets
+source flow/top/input_hold.tcl
+repair_input_hold 25
 repair_timing -setup
 detailed_placement
 check_placement

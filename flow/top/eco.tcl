@@ -36,11 +36,22 @@ report_checks -path_delay min_max -group_path_count 20 -endpoint_path_count 1 -d
 # since its buffers took 0.2 ps from the worst setup path in run 024.
 set setup_margin 8
 set hold_margin 2
-if {$setup < $setup_margin || $hold < $hold_margin} {
+source flow/top/input_hold.tcl
+set input_hold_margin 25
+set input_short [llength [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $input_hold_margin]]
+puts "routed: $input_short paths from inputs below $input_hold_margin ps of hold"
+if {$setup < $setup_margin || $hold < $hold_margin || $input_short} {
     global_route -start_incremental
     if {$hold < $hold_margin} {
+        # The configuration word's D nets stay as the tree stage left them
+        # (see flow/top/cts.tcl).
+        set word_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_config.word*] -filter "lib_pin_name == D"]]
+        set_dont_touch $word_nets
         repair_timing -hold -hold_margin $hold_margin
+        unset_dont_touch $word_nets
     }
+    repair_input_hold $input_hold_margin
     if {[worst_slack max] < $setup_margin} {
         repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
     }
