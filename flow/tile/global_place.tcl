@@ -12,9 +12,8 @@ set_routing_layers -signal M2-M5
 global_placement -timing_driven -routability_driven -density 0.78
 
 # Spare cells
-# One group on every 20 um square that holds registers (doc/plan.rst,
-# spare cells).
-set spare_pitch_um 20
+# No register more than 20 um from a group (doc/plan.rst, spare cells)
+set spare_reach_um 20
 source flow/spares.tcl
 
 # Scan chains

@@ -220,9 +220,8 @@ puts [format "column 3: %d repeaters in the window from y %.1f to %.1f um" $repe
 global_placement -timing_driven -routability_driven -density 0.65
 
 # Spare cells
-# One group on every 20 um square that holds registers (doc/plan.rst,
-# spare cells).
-set spare_pitch_um 20
+# No register more than 20 um from a group (doc/plan.rst, spare cells)
+set spare_reach_um 20
 source flow/spares.tcl
 
 # Scan chains
