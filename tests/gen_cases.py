@@ -203,8 +203,8 @@ def target_phases(targets):
     return [target_phase(target, index % groups) for index, target in enumerate(targets)]
 
 
-def partial_sums(words, snapshot, phase, bin_index):
-    """Noncoherent sum after each segment, for the one correlator that tests this phase in this bin."""
+def despread_terms(words, snapshot, phase, bin_index):
+    """Despread I and Q samples of the one correlator that tests this phase in this bin, as [segment, cycle, lane]."""
     (tile, local), = tested_by(phase)
     correlator = tile * CORRELATORS + local
     offset = phase - correlator
@@ -214,15 +214,23 @@ def partial_sums(words, snapshot, phase, bin_index):
     rotated_i, rotated_q = model.derotate(sample_i[index], sample_q[index],
                                           (increment * np.arange(model.PASS_SAMPLES)) & model.PHASE_MASK)
     code = model.code_matrix(snapshot.seed_a, snapshot.seed_b, CORRELATORS)[correlator]
+    shape = (model.SEGMENTS, model.SEGMENT_SAMPLES // model.LANES, model.LANES)
+    return (code * rotated_i).reshape(shape), (code * rotated_q).reshape(shape)
 
+
+def noncoherent_sums(totals_i, totals_q):
+    """Noncoherent sum after each segment, from the segments' coherent totals."""
     sums = []
-    for segment in range(model.SEGMENTS):
-        window = slice(segment * model.SEGMENT_SAMPLES, (segment + 1) * model.SEGMENT_SAMPLES)
-        dump_i = int(np.dot(code[window], rotated_i[window]))
-        dump_q = int(np.dot(code[window], rotated_q[window]))
-        energy = (dump_i >> model.DUMP_SHIFT) ** 2 + (dump_q >> model.DUMP_SHIFT) ** 2
+    for total_i, total_q in zip(totals_i, totals_q):
+        energy = (int(total_i) >> model.DUMP_SHIFT) ** 2 + (int(total_q) >> model.DUMP_SHIFT) ** 2
         sums.append(min(sums[-1] + energy, model.ENERGY_MAX) if sums else energy)
     return sums
+
+
+def partial_sums(words, snapshot, phase, bin_index):
+    """Noncoherent sum after each segment, for the one correlator that tests this phase in this bin."""
+    terms_i, terms_q = despread_terms(words, snapshot, phase, bin_index)
+    return noncoherent_sums(terms_i.sum(axis=(1, 2)), terms_q.sum(axis=(1, 2)))
 
 
 def tested_by(phase):
@@ -797,6 +805,70 @@ def records_write_case():
 ECO_CASE_BUILDERS = [records_case, records_write_case]
 
 
+# Faults of one correlator
+# Bit 0 of a quad or half sum moves a segment total by at most one a cycle, and the dump drops the six
+# lowest bits, so a record shows such a fault only where the fault carries a total across a multiple of 64.
+
+def fault_energies(words, snapshot, phase, bin_index):
+    """Energy of the correlator that tests this phase, and the same with bit 0 of one of its sums faulty."""
+    terms = dict(zip("IQ", despread_terms(words, snapshot, phase, bin_index)))
+    totals = {name: values.sum(axis=(1, 2)) for name, values in terms.items()}
+    energies = {}
+    for name, values in terms.items():
+        sums = [(f"half {half}", values[:, :, 8 * half:8 * half + 8].sum(axis=2)) for half in range(2)]
+        sums += [(f"quad {quad}", values[:, :, 4 * quad:4 * quad + 4].sum(axis=2)) for quad in range(4)]
+        for label, cycle_sums in sums:
+            odd = cycle_sums & 1
+            for fault, change in (("inverted", 1 - 2 * odd), ("stuck at 0", -odd), ("stuck at 1", 1 - odd)):
+                changed = dict(totals)
+                changed[name] = totals[name] + change.sum(axis=1)
+                energies[f"{name} {label} {fault}"] = noncoherent_sums(changed["I"], changed["Q"])[-1]
+    return noncoherent_sums(totals["I"], totals["Q"])[-1], energies
+
+
+def correlators_case():
+    stimulus = Stimulus()
+    seeds = (0x0D1E, 0x1357)
+    start, step = 0x00_1000, 0x00_1000
+    targets = [(4, 15), (3, 35), (6, 33)]
+    phases = target_phases(targets)
+
+    # The noise seed is one of the few that let every fault below reach the records.
+    words = burst_words(*seeds, [Arrival(phase, start, amplitude, carrier=0.7 * index)
+                                 for index, (phase, amplitude) in enumerate(zip(phases, (48.0, 38.0, 30.0)))],
+                        noise=20.0, seed=1345)
+    snapshot = model.Config(*seeds, start, step, 1).snapshot(0xD0)
+
+    stimulus.reset()
+    stimulus.ready(model.READY_HIGH)
+    configure(stimulus, config_values(*seeds, start, step, 1))
+    stimulus.start(0xD0)
+    stimulus.words(words)
+    stimulus.end()
+
+    def checks(engine):
+        expect_detections(engine, 0xD0, [(phase, 0) for phase in phases])
+        for target, phase, record in zip(targets, phases, records_of(engine, 0xD0)):
+            energy, faulty = fault_energies(words, snapshot, phase, 0)
+            expect(energy == record.energy, f"phase {phase}: correlator energy {energy}, record {record}")
+
+            # An inverted bit moves a total far less than a stuck one, so only the first target's half sums
+            # are held to it.
+            hidden = [fault for fault, value in faulty.items()
+                      if value == energy and ("stuck" in fault or target == targets[0] and "half" in fault)]
+            expect(not hidden, f"correlator {target} at phase {phase} hides {hidden}")
+
+    return Case("correlators", f"One burst (1 bin) with detections at phases {', '.join(map(str, phases))}, "
+                "tested by u_tile_4 correlator 15, u_tile_3 correlator 35 and u_tile_6 correlator 33. Bit 0 of "
+                "any quad or half sum of the three stuck at 0 or 1, or of a half sum of the first inverted, "
+                "changes a record.",
+                stimulus, [checks])
+
+
+# Written after the cases above, and also left out of the README
+FAULT_CASE_BUILDERS = [correlators_case]
+
+
 # Checking and writing
 
 def outcome(engine):
@@ -909,12 +981,13 @@ def generate(output):
     print(f"detections on {len(reported)} correlators")
     (output / "README.rst").write_text(readme_text(rows, reported))
 
-    for builder in ECO_CASE_BUILDERS:
-        case = builder()
-        engine = run_case(case, cache)
-        write_case(output / case.name, case, engine)
-        print(f"{case.name:10s} {len(case.stimulus.entries):6d} entries {len(engine.delivered):3d} records"
-              f" {engine.now:8d} cycles (ECO 1)")
+    for builders, label in ((ECO_CASE_BUILDERS, " (ECO 1)"), (FAULT_CASE_BUILDERS, "")):
+        for builder in builders:
+            case = builder()
+            engine = run_case(case, cache)
+            write_case(output / case.name, case, engine)
+            print(f"{case.name:10s} {len(case.stimulus.entries):6d} entries {len(engine.delivered):3d} records"
+                  f" {engine.now:8d} cycles{label}")
 
 
 def compare(generated, committed):
