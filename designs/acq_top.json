@@ -58,7 +58,8 @@
       "+test=small",
       "+test=random",
       "+test=records",
-      "+test=records_write"
+      "+test=records_write",
+      "+test=correlators"
     ],
     "timescale": "1ns/1ps"
   },
