@@ -15,3 +15,16 @@ if {[llength $spare_held]} {
     set_dont_touch [get_nets spare_*_low]
 }
 puts "spares: [llength $spare_held] cells held"
+
+# Once legal, the spare cells keep their places. Repair moves gates toward
+# their pins, tie cells among them, which pulled a tile group's gates 32 um
+# from its flop; a held cell is still moved.
+proc fix_spare_places {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_\d+_\w+$} [$inst getName]]} continue
+        $inst setPlacementStatus FIRM
+        incr count
+    }
+    puts "spares: $count cells fixed in place"
+}

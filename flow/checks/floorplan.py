@@ -21,7 +21,7 @@ CHAINS = {"acq_tile": 2, "acq_top": 16}
 SYNCHRONIZER = re.compile(r"(^|[./])u_\w*sync\w*[./](first|second)_stage")
 SRAMS = ("fakeram_256x64", "fakeram7_256x32")
 TILE = "acq_tile"
-SPARE_REACH = 20.0                   # um, |dx| + |dy| from a register's centre to its nearest group's flop
+SPARE_REACH = 20.0                   # um, |dx| + |dy| from a register's centre to every cell of its nearest group
 SPARE_SHARE = 2.0                    # percent of the level's cell area, fill, taps and decaps left out
 SPARE_ROLES = {"tie": "TIELOx1_ASAP7_75t_L", "flop": "SDFHx1_ASAP7_75t_L", "inv": "INVx2_ASAP7_75t_L",
                "nand": "NAND2x1_ASAP7_75t_L", "nor": "NOR2x1_ASAP7_75t_L", "aoi": "AOI22x1_ASAP7_75t_L",
@@ -415,7 +415,9 @@ def check_spares(layout, cells, directions, chain_flops):
     listed(undriven)
 
     # Reach
-    spots = [(centre(layout, cells, found["flop"]), f"spare_{number}")
+    # A group is as far from a register as its farthest cell, so a gate that
+    # repair has moved away from its flop counts.
+    spots = [([centre(layout, cells, name) for name in found.values()], f"spare_{number}")
              for number, found in groups.items() if "flop" in found]
     registers = [name for name, master in layout.instances.items() if REGISTER.match(master) and not SPARE.match(name)]
     if not registers:
@@ -427,7 +429,8 @@ def check_spares(layout, cells, directions, chain_flops):
         beyond = 0
         for name in registers:
             x, y = centre(layout, cells, name)
-            distance, group = min((abs(x - sx) + abs(y - sy), group) for (sx, sy), group in spots)
+            distance, group = min((max(abs(x - sx) + abs(y - sy) for sx, sy in places), group)
+                                  for places, group in spots)
             beyond += distance > SPARE_REACH
             if worst is None or distance > worst[0]:
                 worst = (distance, name, x, y, group)

@@ -24,6 +24,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement
+fix_spare_places
 
 # Reports
 estimate_parasitics -placement

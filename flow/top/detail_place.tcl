@@ -29,6 +29,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
+fix_spare_places
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -7,8 +7,9 @@
 # These paths keep input_hold_margin, where the top's other paths keep the
 # repair's margin. A path below it gets a BUFx2 in front of its last cell
 # input, which only that path's branch passes, or in front of the endpoint
-# where the last cell is a buffer. Paths with little setup slack there are
-# left to the repair.
+# where the last cell is a buffer. A load with less than 40 ps of setup
+# (a BUFx2 at SS with the flat check's 9.6 ps and some room) is left to the
+# repair's own margin, and the stage prints how many paths stay below.
 proc repair_input_hold {margin} {
     set inserted 0
     set skipped {}
@@ -27,7 +28,7 @@ proc repair_input_hold {margin} {
                 }
             }
             set name [get_full_name $load]
-            if {[get_property $load slack_max] < 30 || [dict exists $skipped $name]} {
+            if {[get_property $load slack_max] < 40 || [dict exists $skipped $name]} {
                 dict set skipped $name 1
                 continue
             }
