@@ -17,7 +17,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import acq_model as model  # noqa: E402
 
 PACKAGE = ROOT / "rtl" / "acq_pkg.sv"
-# The ECO's copy of this script runs under build/, so the cases are found from the project root.
+# An ECO's copy of this script runs under build/, so the cases are found from the project root.
 CASES_DIR = Path("tests") / "cases"
 COMMAND = "python3 tests/gen_cases.py"
 
@@ -675,7 +675,7 @@ CASE_BUILDERS = [workload_case, detect_case, nodetect_case, config_case, drops_c
                  small_case, random_case]
 
 
-# ECO 1 cases: RECORDS in the THRESHOLD register
+# RECORDS cases: the record cap in the THRESHOLD register
 
 def expect_capped(engine, tag, words, seeds, doppler, limit):
     """The burst's records are the first RECORDS detections of an uncapped search, the last with last set."""
@@ -981,7 +981,7 @@ def generate(output):
     print(f"detections on {len(reported)} correlators")
     (output / "README.rst").write_text(readme_text(rows, reported))
 
-    for builders, label in ((ECO_CASE_BUILDERS, " (ECO 1)"), (FAULT_CASE_BUILDERS, "")):
+    for builders, label in ((ECO_CASE_BUILDERS, " (RECORDS)"), (FAULT_CASE_BUILDERS, "")):
         for builder in builders:
             case = builder()
             engine = run_case(case, cache)
