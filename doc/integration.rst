@@ -2,19 +2,22 @@ Integration notes
 =================
 
 Balcony-ACQ reaches the chip as one ASAP7 hard macro, ``acq_top``. It
-contains eight placed copies of the hardened correlator tile ``acq_tile`` and
-24 SRAM macros, and the receiver places twelve of them, one per beam channel.
-These notes are for the chip team that places, powers, clocks and times the
-macro. What the ports do is specified in the interface description, and the
-floorplan and grid are derived in "Top floorplan, power grid and back end".
-The figures are those of run 036, the layouts of release 1.1 (commit
+contains eight placed copies of the hardened correlator tile ``acq_tile``
+and 24 SRAM macros, and the receiver places twelve of them, one per beam
+channel. These notes are for the chip team that places, powers, clocks and
+times the macro. What the ports do is specified in the interface
+description, and the floorplan and grid are derived in "Top floorplan, power
+grid and back end". The current release is 2.0. Its function is release
+1.2's, and both levels are laid out again with spare cells (section Release
+2.0). No run record gives figures of release 2.0's layouts yet, so the
+figures below are those of run 036, the layouts of release 1.1 (commit
 04f0175). They were read from both levels' reports and from the views of
 that build. ``make handoff`` in the same clone wrote the views of both
 levels from those layouts and checked them (run 038); the figures of the
 views below were first read from a copy of that build, made with the same
-make targets, and run 038's view checks gave the same results.
-Release 1.0 (runs 027 and 031) is given where the text compares, and
-figures of earlier runs only where they explain a choice.
+make targets, and run 038's view checks gave the same results. Release 1.0
+(runs 027 and 031) is given where the text compares, and figures of earlier
+runs only where they explain a choice.
 
 Outline and pins
 ----------------
@@ -234,7 +237,9 @@ chains held 4,469 flops, because its tile had 7,833 registers against
 ``build/acq_top/reports/scan_chains.txt``. In run 036 our scan shift
 simulation of the routed netlists shifted 512 bits through each of the
 sixteen chains and saw every one at ``scan_out``, inverted on the chains of
-3,783 flops and not inverted on chains 13 and 15.
+3,783 flops and not inverted on chains 13 and 15. In release 2.0 the chains
+also hold the spare flops, so their lengths and parities must be taken from
+that build's reports.
 
 Reset
 -----
@@ -354,20 +359,21 @@ within that cycle, the chip's part must stay within 502.2 ps at SS, timed withou
 pin. The view's arc alone would accept a path longer by about the insertion
 delay.
 
-Release 1.2 (ECO 1)
--------------------
+Record cap and dropped records
+------------------------------
 
-Release 1.2 is ECO 1 on release 1.1. It adds one field for tracking, RECORDS
-in bits 17:16 of the THRESHOLD register (address 0x02), which caps the
-records of a search at 1 to 3, where 0 means four. RECORDS is 0 after reset.
-It shares its register with the threshold, so software sets both in one WRITE
-and must write the threshold with the RECORDS it wants. Release 1.1 ignores
-bits 17:16, so software written for it may set them. It keeps release 1.1's
-behaviour only if it writes them as 0, and must be checked for this before it
-runs on release 1.2. A THRESHOLD word of 0x0001_0800, for example, allows
-four records in release 1.1 and one in release 1.2. A new value applies from
-the next accepted START, and a burst already being captured, searched or
-waiting in its bank keeps the value of its own START.
+Release 1.2 added one field for tracking, and release 2.0 keeps it. RECORDS,
+in bits 17:16 of the THRESHOLD register (address 0x02), caps the records of
+a search at 1 to 3, where 0 means four. RECORDS is 0 after reset. It shares
+its register with the threshold, so software sets both in one WRITE and must
+write the threshold with the RECORDS it wants. Release 1.1 ignores bits
+17:16, so software written for it may set them. It keeps release 1.1's
+behaviour only if it writes them as 0, and must be checked for this before
+it runs on release 1.2 or 2.0. A THRESHOLD word of 0x0001_0800, for
+example, allows four records in release 1.1 and one in releases 1.2 and
+2.0. A new value applies from the next accepted START, and a burst already
+being captured, searched or waiting in its bank keeps the value of its own
+START.
 
 A search whose best local maximum passes the threshold sends one record for
 each of its largest maxima that pass, up to ``R`` of them, where ``R`` is
@@ -378,21 +384,82 @@ sends its one record, and dropped records are as in release 1.1. The exact
 rules are in "Balcony-ACQ interface", sections Registers, Hand-off records
 and Where requests meet.
 
-Release 1.2 also mends the hand-off of dropped records. A dropped record now
+Release 1.2 also mended the hand-off of dropped records. A dropped record
 stays in its slot, and counts every further drop, until hof_ready has been
 high for a cycle. In release 1.1 it could leave for an empty output register
 during a stall, so one stall could give several dropped records and a later
 START could be accepted. Tracking that holds hof_ready low therefore sees one
 dropped record, with the count of all STARTs lost meanwhile.
 
-For chip integration, the ECO keeps the pins, the pin order and the outline
-of release 1.1, and the tiles and the SRAMs are unchanged (sign-off's frozen
-check, run 041b). ``make handoff`` writes the ECO'd top's views into
-build/handoff/acq_top_eco1/ beside release 1.1's, under the same names:
-GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of
-each mode. Their checks pass on the ECO's layout: the LEF's pins and pin
-order, and 327 port slacks at each corner within 1% or 0.5 ps of the layout
-(run 041). A chip built on release 1.1's views changes only the files.
+Release 2.0
+-----------
+
+Release 2.0 builds both levels from RTL that holds ECO 1, so the record cap
+and the dropped-record hand-off above are in every build. There is no ECO
+variant of the top and no second set of views any more. The ports, the pins,
+the pin order, the clock, the modes and the port budgets are those of
+release 1.2. Inside the top, hold repair now keeps 25 ps of hold on the
+paths from the inputs where their loads have setup to spare ("Balcony-ACQ
+specification", section Port budgets).
+
+Both levels were placed and routed again, so every hand-off file is new. The
+GDS, the LEF, the netlists, the SPEF, the Liberty views and the SDC of both
+levels come from release 2.0's layouts, and ``make handoff`` writes them into
+the same folders under the same names as before (section Views). The
+pin-order files are unchanged, and the LEF pin-order check holds the new
+abstract to them. The outline, the clock tree paths, the port arcs and the
+scan chain lengths must be read from the new files. A chip built on the
+views of release 1.1 or 1.2 takes release 2.0's in their place.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later fix can be made in
+the metal layers alone. The cells of group N are named by their role:
+
+================== ====================== ===================================
+instance           cell                   connection
+================== ====================== ===================================
+``spare_N_tie``    TIELOx1_ASAP7_75t_L    drives ``spare_N_low``
+``spare_N_flop``   SDFHx1_ASAP7_75t_L     D on ``spare_N_low``, clock, scan
+                                          enable and scan chain as any flop
+``spare_N_inv``    INVx2_ASAP7_75t_L      inputs on ``spare_N_low``, output
+                                          open
+``spare_N_nand``   NAND2x1_ASAP7_75t_L    the same
+``spare_N_nor``    NOR2x1_ASAP7_75t_L     the same
+``spare_N_aoi``    AOI22x1_ASAP7_75t_L    the same
+``spare_N_oai``    OAI22x1_ASAP7_75t_L    the same
+``spare_N_buf2``   BUFx2_ASAP7_75t_L      the same
+``spare_N_buf4``   BUFx4_ASAP7_75t_L      the same
+================== ====================== ===================================
+
+Every tile holds 24 groups (``u_tile_K/spare_0_tie`` to ``spare_23_buf4`` in
+the hierarchy), and the top holds 123 as placed, in the west strip, the
+feeder, the SRAM channels and the spine. The groups are spread so that every
+register has all cells of one group within 20 um, which the floorplan check
+measures. The global placement stage of each level writes every group's
+number and centre into ``build/LEVEL/reports/spares.txt``, and the cells
+stay fixed in place from detailed placement on. How the mix and the reach
+were chosen is in "Balcony-ACQ specification", section Spare cells.
+
+The spare cells are not part of the function. No port or register of the
+design reads a spare gate, and the spare flop's QN drives only the scan path
+to the next flop of its chain. The flops are clocked from ungated leaves of
+the tree, so they draw clock power in every cycle, and they shift with the
+rest of their chain. Scan patterns must therefore count them, and a chip's
+netlist checks will find the open outputs of the spare gates, which are
+intended.
+
+Release 1.2
+-----------
+
+Release 1.2 was ECO 1 on release 1.1's routed top. It kept the pins, the pin
+order and the outline of release 1.1, and left the tiles and the SRAMs
+unchanged (sign-off's frozen check, run 041b). Its views passed their checks
+on the ECO's layout: the LEF's pins and pin order, and 327 port slacks at
+each corner within 1% or 0.5 ps of the layout (run 041). It stays buildable
+from its own commit, 0b41e46, where ``make signoff`` rebuilds run 041b's
+layout of the top, as run 044 did from a clean clone.
 
 What is not signed off
 ----------------------
@@ -437,11 +504,11 @@ SIGNOFF OPEN with 28 checks passed, open only on ``ir`` and ``drc`` (runs
 041b and 044). These are the two rows of ``signoff/pending`` whose reasons start
 with "tool:", with release 1.1's causes and figures (7.01% and 6.52% at the
 tiles' nodes, 572 M4 spacing markers), because the ECO keeps release 1.1's
-grid, tiles and SRAMs. ``make eco1-ir`` stands in for the drop (1.81% and
-1.58% at the cells) and ``make check-sram-edges`` on the ECO's GDS for the
-markers (run 041). Our own checks of the hierarchy with the ECO'd top
-(``make eco1-checks``) pass but for the clock, which misses our own limits
-as in release 1.1 (396.6 to 453.6 ps and 57.0 ps). Flat timing passes the
+grid, tiles and SRAMs. Our drop check on the ECO'd top stood in for the
+drop (1.81% and 1.58% at the cells), and the SRAM edge check on the ECO's
+GDS for the markers (run 041). Our own checks of the hierarchy with the
+ECO'd top passed but for the clock, which misses our own limits as in
+release 1.1 (396.6 to 453.6 ps and 57.0 ps). Flat timing passes the
 check's +9.6 ps for top and boundary paths, which release 1.1's layout
 misses, with top-only paths at +19.2 ps, and paths into and out of a tile at
 +122.7 ps and +172.0 ps. Paths inside the tiles stay at +6.5 ps, below
@@ -458,6 +525,9 @@ correlator's phases. It also leaves the new control survivor 103, which the
 proofs of run 042 show to change no output of the top, with three facts read
 from the RTL rather than proved. A clean ``make signoff`` of release 1.2
 (run 044) rebuilt the same layouts and gave the same verdicts and figures.
+
+Release 2.0 is not signed off. No sign-off run of its layouts has a record
+yet, so none of the verdicts above is known to hold for it.
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.
