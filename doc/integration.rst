@@ -501,14 +501,14 @@ where it missed by 0.6 ps at three scan outputs in release 1.0 (runs 027 and
 
 Release 1.2 (ECO 1) is not signed off either. The ECO's whole run gave
 SIGNOFF OPEN with 28 checks passed, open only on ``ir`` and ``drc`` (runs
-041b and 044). These are the two rows of ``signoff/pending`` whose reasons start
-with "tool:", with release 1.1's causes and figures (7.01% and 6.52% at the
+041b and 044). These are the items of ``signoff/pending`` whose reasons
+start with "tool:", with release 1.1's causes and figures (7.01% and 6.52% at the
 tiles' nodes, 572 M4 spacing markers), because the ECO keeps release 1.1's
 grid, tiles and SRAMs. Our drop check on the ECO'd top stood in for the
 drop (1.81% and 1.58% at the cells), and the SRAM edge check on the ECO's
 GDS for the markers (run 041). Our own checks of the hierarchy with the
 ECO'd top passed but for the clock, which misses our own limits as in
-release 1.1 (396.6 to 453.6 ps and 57.0 ps). Flat timing passes the
+release 1.1 (396.6 to 453.6 ps and 57.0 ps). Flat timing passed the
 check's +9.6 ps for top and boundary paths, which release 1.1's layout
 misses, with top-only paths at +19.2 ps, and paths into and out of a tile at
 +122.7 ps and +172.0 ps. Paths inside the tiles stay at +6.5 ps, below
