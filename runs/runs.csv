@@ -61,3 +61,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 044,acq_tile,make signoff from a clean clone of 0b41e46 (whole sign-off passes; layout identical to run 036),13.0,0.0,8.2,,0,5734,0b41e46
 044,acq_top,make signoff from a clean clone of 0b41e46 (whole sign-off open on the check's tile nodes and SRAM abstract gaps; layout identical to run 036),17.2,0.0,6.1,2,572,7459,0b41e46
 044,acq_top_eco1,make signoff from a clean clone of 0b41e46 (ECO 1 rebuilt to run 041b's final.def; whole sign-off open on the same two items; frozen check passes),34.4,0.0,6.1,4,572,7462,0b41e46
+045,acq_tile,mutant check of the folded RTL's draw (30 of 30 and 18 of 20 caught; survivors 99 and 101 as listed),,,,,,,a54ad22
+045,acq_top,mutant check of the folded RTL's draw with the correlators case (30 of 30 and 17 of 20 caught; 27 of 30 before it),,,,,,,868067c
