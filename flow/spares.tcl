@@ -4,9 +4,9 @@
 # to its nearest group, before sourcing this script. The core is cut into
 # the fewest equal rectangles whose half width and half height add up to
 # 90% of that reach, and each rectangle that holds registers gets one group
-# at its centre. The other 10% is left for legalization. Where the centre
-# falls on a macro, the group goes to the rectangle's register nearest the
-# centre.
+# at its centre. The other 10% is left for legalization. A level whose
+# registers gather on the core's middle line sets spare_odd_rows, so that no
+# row edge runs along that line and splits them between two groups.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,6 +17,7 @@ for {set columns 1} {$columns <= 100} {incr columns} {
     set room [expr {$span - double([$core dx]) / $columns}]
     if {$room <= 0} continue
     set rows [expr {int(ceil([$core dy] / $room))}]
+    if {[info exists spare_odd_rows] && $rows % 2 == 0} { incr rows }
     if {$best eq {} || $columns * $rows < [lindex $best 0]} {
         set best [list [expr {$columns * $rows}] $columns $rows]
     }
@@ -47,13 +48,17 @@ if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
     error "spares: clk or scan_en has no net"
 }
 
-# Keep-outs and regions
+# Macros, placement blockages and regions
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set region_boxes {}
 foreach group [$block getGroups] {
@@ -69,8 +74,8 @@ proc inside {x y box} {
     expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
 
-# Registers by square
-set squares [dict create]
+# Registers by rectangle
+set rectangles [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
@@ -79,14 +84,20 @@ foreach inst [$block getInsts] {
     set column [expr {min($columns - 1, int(($x - [$core xMin]) / $width))}]
     set row [expr {min($rows - 1, int(($y - [$core yMin]) / $height))}]
     set key [list $column $row]
-    dict lappend squares $key [list $x $y]
+    dict lappend rectangles $key [list $x $y]
 }
 
-# Groups
-set report [open $::env(REPORTS)/spares.txt w]
-puts $report "# group x_um y_um registers_in_square"
-set index 0
-foreach key [lsort -dictionary [dict keys $squares]] {
+# Places
+# A rectangle whose centre is free takes its group there. Where the centre
+# falls on a macro, the group goes to the rectangle's register nearest the
+# median of its registers, so that a band of registers beside a macro, such
+# as the spine's, gets it in its middle.
+proc median {values} {
+    set sorted [lsort -integer $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+set places [dict create]
+dict for {key points} $rectangles {
     lassign $key column row
     set x [expr {round([$core xMin] + ($column + 0.5) * $width)}]
     set y [expr {round([$core yMin] + ($row + 0.5) * $height)}]
@@ -95,17 +106,56 @@ foreach key [lsort -dictionary [dict keys $squares]] {
         if {[inside $x $y $box]} { set blocked 1 }
     }
     if {$blocked} {
+        set mx [median [lmap point $points {lindex $point 0}]]
+        set my [median [lmap point $points {lindex $point 1}]]
         set best {}
-        foreach point [dict get $squares $key] {
+        foreach point $points {
             lassign $point px py
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            set distance [expr {abs($px - $mx) + abs($py - $my)}]
             if {$best eq {} || $distance < [lindex $best 0]} {
                 set best [list $distance $px $py]
             }
         }
         lassign $best -> x y
     }
+    dict set places $key [list $x $y]
+}
 
+# Groups that are needed
+# The rectangles with the most registers come first. A rectangle whose every
+# register already lies within 90% of the reach of a group taken before gets
+# none, which saves the second group that a band across a rectangle edge
+# would take.
+set near [expr {$span / 2}]
+set taken {}
+set by_count [lmap key [lsort -dictionary [dict keys $rectangles]] {list [llength [dict get $rectangles $key]] $key}]
+foreach entry [lsort -integer -decreasing -index 0 $by_count] {
+    set key [lindex $entry 1]
+    set covered 1
+    foreach point [dict get $rectangles $key] {
+        lassign $point px py
+        set reached 0
+        foreach other $taken {
+            lassign [dict get $places $other] gx gy
+            if {abs($px - $gx) + abs($py - $gy) <= $near} {
+                set reached 1
+                break
+            }
+        }
+        if {!$reached} {
+            set covered 0
+            break
+        }
+    }
+    if {!$covered} { lappend taken $key }
+}
+
+# Groups
+set report [open $::env(REPORTS)/spares.txt w]
+puts $report "# group x_um y_um registers_in_rectangle"
+set index 0
+foreach key [lsort -dictionary $taken] {
+    lassign [dict get $places $key] x y
     set name spare_$index
     set tie [odb::dbInst_create $block $tie_master ${name}_tie]
     set low [odb::dbNet_create $block ${name}_low]
@@ -140,7 +190,7 @@ foreach key [lsort -dictionary [dict keys $squares]] {
         }
     }
     puts $report [format "%s %.3f %.3f %d" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-        [llength [dict get $squares $key]]]
+        [llength [dict get $rectangles $key]]]
     incr index
 }
 close $report

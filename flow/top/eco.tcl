@@ -30,12 +30,14 @@ report_checks -path_delay min_max -group_path_count 20 -endpoint_path_count 1 -d
 
 # Repair
 # Only new and resized cells move, and only the nets they touch are routed
-# again. Setup keeps 8 ps in hand and hold 2 ps, because sign-off extracts
+# again. Setup keeps 8 ps in hand and hold 5 ps, because sign-off extracts
 # the wires afresh and its slack has come out a few picoseconds away from
-# ours (hold +2.1 ps here and +0.9 ps in run 017). Hold is mended first,
+# ours (hold +2.1 ps here and +0.9 ps in run 017), and because flat timing
+# of the hierarchy read +2.7 ps of hold at FF where this stage had kept
+# 2 ps (run 047), against release 1.2's +3.6 ps. Hold is mended first,
 # since its buffers took 0.2 ps from the worst setup path in run 024.
 set setup_margin 8
-set hold_margin 2
+set hold_margin 5
 source flow/top/input_hold.tcl
 set input_hold_margin 25
 set input_short [llength [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 5000 \

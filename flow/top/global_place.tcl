@@ -77,14 +77,16 @@ proc hold_in_region {block name box insts} {
 # result path and for repair buffers.
 set halo [expr {round(1.08 * $dbu)}]
 set row_height [expr {round(0.27 * $dbu)}]
+
 dict for {tile insts} $stage_b {
     set box [[dict get $tiles $tile] getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
+    set west [$box xMin]
+    set width [expr {[$box xMax] - $west}]
     set depth [expr {$halo + $row_height * int(ceil(2 * [cell_area $insts] / $width / $row_height))}]
     if {$tile % 2 == 0} {
-        set region [list [$box xMin] [expr {$north_bottom - $depth}] [$box xMax] $north_bottom]
+        set region [list $west [expr {$north_bottom - $depth}] [$box xMax] $north_bottom]
     } else {
-        set region [list [$box xMin] $south_top [$box xMax] [expr {$south_top + $depth}]]
+        set region [list $west $south_top [$box xMax] [expr {$south_top + $depth}]]
     }
     if {$depth > ($north_bottom - $south_top) / 2} {
         error "global place: stage B of tile $tile needs more than half the spine"
@@ -94,23 +96,20 @@ dict for {tile insts} $stage_b {
         [expr {double($depth) / $dbu}]]
 }
 
-# Stage A sits in the feeder strip at the west end of the spine, one box
-# per tile column, each 15 um wide and as tall as 40% density needs. At
-# half density the repair's sizing filled a box to the last site. Column 0's
-# box faces the spine's mouth, so it is no taller than the spine less a row
-# at each side and as much wider as that needs: at 15.3 um its 160 bus
-# drivers squeezed their wires into the spine's 9.72 um within 5 um of the
-# mouth, which overflowed by a track in four gcells (runs 018 and 024).
-# Column 0's box is on the spine, beside its own stage B. The others stand
-# level with the tile rows (column 1 at 0.35 and column 3 at 0.7 of the
-# tile height above the spine, column 2 at 0.35 below it), so that their
-# buses leave stage A over a tile row and run east on M6 there, where the
-# tiles leave every track free, and drop on M7 into the spine at their own
-# column. In one stacked region they all took the mouth of the spine, which
-# overflowed.
-set spine_rows [expr {$north_bottom - $south_top - round(0.54 * $dbu)}]
+# Stage A sits in the feeder strip west of the tiles, one box per tile
+# column, each 15 um wide and as tall as 40% density needs. At half density
+# the repair's sizing filled a box to the last site. Every box stands level
+# with a tile row (columns 1 and 3 at 0.35 and 0.7 of the tile height above
+# the spine, columns 2 and 0 at 0.35 and 0.7 below it), so that its buses
+# leave stage A over a tile row, run east on M6 there, where the tiles leave
+# every track free, and drop on M7 into the spine at their own column. In
+# one stacked region they all took the mouth of the spine, which overflowed.
+# Column 0's box stood on the spine until release 2.0, and its 160 buses and
+# the results on their way west then filled the mouth: global routing ended
+# a track or two over there, more so with the spare cells (runs 036, 043
+# and 047).
 set tile_height [expr {[[[dict get $tiles 0] getBBox] yMax] - $north_bottom}]
-set offsets {0 0.0 1 0.35 2 -0.35 3 0.7}
+set offsets {0 -0.7 1 0.35 2 -0.35 3 0.7}
 set driver_master [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
 set driver_area [expr {double([$driver_master getWidth]) * [$driver_master getHeight]}]
 dict for {column insts} $stage_a {
@@ -118,10 +117,6 @@ dict for {column insts} $stage_a {
     set area [expr {[cell_area $insts] + [llength $insts] * $driver_area}]
     set width [expr {round(15.0 * $dbu)}]
     set height [expr {round(2.5 * $area / $width)}]
-    if {$column == 0 && $height > $spine_rows} {
-        set height $spine_rows
-        set width [expr {round(2.5 * $area / $height)}]
-    }
     set middle [expr {$spine_middle + round([dict get $offsets $column] * $tile_height)}]
     set bottom [expr {$middle - $height / 2}]
     set top [expr {$bottom + $height}]
@@ -220,8 +215,10 @@ puts [format "column 3: %d repeaters in the window from y %.1f to %.1f um" $repe
 global_placement -timing_driven -routability_driven -density 0.65
 
 # Spare cells
-# No register more than 20 um from a group (doc/plan.rst, spare cells)
+# No register more than 20 um from a group (doc/plan.rst, spare cells). The
+# spine lies on the core's middle line.
 set spare_reach_um 20
+set spare_odd_rows 1
 source flow/spares.tcl
 
 # Scan chains

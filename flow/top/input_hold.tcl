@@ -2,7 +2,7 @@
 
 # Flat timing of the hierarchy counts the input budgets from the register
 # nearest the mean clock arrival of all registers, tiles included. At FF that
-# register was 16.6 ps ahead of the top's own reference (run 045), so a path
+# register was 16.6 ps ahead of the top's own reference (run 047), so a path
 # from an input that meets hold here by less can miss it in the hierarchy.
 # These paths keep input_hold_margin, where the top's other paths keep the
 # repair's margin. A path below it gets a BUFx2 in front of its last cell
