@@ -31,14 +31,15 @@ set height [expr {double([$core dy]) / $rows}]
 # chain like any other. The gates take every input from the group's tie cell
 # and leave their outputs open.
 set spare_cells {
-    flop SDFHx1_ASAP7_75t_L
-    inv  INVx2_ASAP7_75t_L
-    nand NAND2x1_ASAP7_75t_L
-    nor  NOR2x1_ASAP7_75t_L
-    aoi  AOI22x1_ASAP7_75t_L
-    oai  OAI22x1_ASAP7_75t_L
-    buf2 BUFx2_ASAP7_75t_L
-    buf4 BUFx4_ASAP7_75t_L
+    flop  SDFHx1_ASAP7_75t_L
+    inv_a INVx2_ASAP7_75t_L
+    inv_b INVx2_ASAP7_75t_L
+    nand  NAND2x1_ASAP7_75t_L
+    nor   NOR2x1_ASAP7_75t_L
+    aoi   AOI22x1_ASAP7_75t_L
+    oai   OAI22x1_ASAP7_75t_L
+    buf2  BUFx2_ASAP7_75t_L
+    buf4  BUFx4_ASAP7_75t_L
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 

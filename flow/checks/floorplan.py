@@ -23,9 +23,10 @@ SRAMS = ("fakeram_256x64", "fakeram7_256x32")
 TILE = "acq_tile"
 SPARE_REACH = 20.0                   # um, |dx| + |dy| from a register's centre to every cell of its nearest group
 SPARE_SHARE = 2.0                    # percent of the level's cell area, fill, taps and decaps left out
-SPARE_ROLES = {"tie": "TIELOx1_ASAP7_75t_L", "flop": "SDFHx1_ASAP7_75t_L", "inv": "INVx2_ASAP7_75t_L",
-               "nand": "NAND2x1_ASAP7_75t_L", "nor": "NOR2x1_ASAP7_75t_L", "aoi": "AOI22x1_ASAP7_75t_L",
-               "oai": "OAI22x1_ASAP7_75t_L", "buf2": "BUFx2_ASAP7_75t_L", "buf4": "BUFx4_ASAP7_75t_L"}
+SPARE_ROLES = {"tie": "TIELOx1_ASAP7_75t_L", "flop": "SDFHx1_ASAP7_75t_L", "inv_a": "INVx2_ASAP7_75t_L",
+               "inv_b": "INVx2_ASAP7_75t_L", "nand": "NAND2x1_ASAP7_75t_L", "nor": "NOR2x1_ASAP7_75t_L",
+               "aoi": "AOI22x1_ASAP7_75t_L", "oai": "OAI22x1_ASAP7_75t_L", "buf2": "BUFx2_ASAP7_75t_L",
+               "buf4": "BUFx4_ASAP7_75t_L"}
 SPARE = re.compile(r"^spare_(\d+)_(.+)$")
 REGISTER = re.compile(r"^SDFH")
 
@@ -351,7 +352,6 @@ def check_spares(layout, cells, directions, chain_flops):
     # Group content
     # A number missing below the highest counts as a group with every role
     # missing, because the insertion numbers its groups from 0 without gaps.
-    role_of = {master: role for role, master in SPARE_ROLES.items()}
     counts = dict.fromkeys(SPARE_ROLES, 0)
     incomplete = []
     for number in numbers:
@@ -360,8 +360,10 @@ def check_spares(layout, cells, directions, chain_flops):
         problems = []
         for role, name in sorted(found.items()):
             master = layout.instances[name]
-            held[role_of.get(master)] += 1
-            if role_of.get(master) != role:
+            held[role] += 1
+            if role not in SPARE_ROLES:
+                problems.append(f"{name} has no role of a group")
+            elif master != SPARE_ROLES[role]:
                 problems.append(f"{name} is {master}")
         for role in SPARE_ROLES:
             counts[role] += held[role]

@@ -60,11 +60,16 @@ if {$setup < 0 || $hold < $hold_margin} {
 }
 
 # Threshold recovery
-# SLVT cells are swapped for LVT where setup keeps 10 ps on the extracted
-# wires, which sign-off read 6 ps better than this stage on run 035's tile.
+# SLVT cells are swapped for LVT where setup keeps 14 ps on the extracted
+# wires. Sign-off read 6 ps better than this stage on run 035's tile, but
+# flat timing of the hierarchy, on the SPEF that the final stage writes and
+# with the despread gates' inputs switching together, reads the correlators'
+# half sums up to 11 ps worse. With 10 ps here release 2.0's first tiles
+# read -0.6 ps there, with 14 ps +6.4 ps and with 18 ps +12.3 ps, for about
+# 0.08 and 0.15 mW more a tile (run 047).
 set limits_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 set recovery_floors {100 60 40 30 20}
-set recovery_margin 10
+set recovery_margin 14
 source flow/tile/threshold_recovery.tcl
 set limits_after [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 if {[lindex $limits_after 0] > [lindex $limits_before 0] || [lindex $limits_after 1] > [lindex $limits_before 1]} {
