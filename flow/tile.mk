@@ -85,4 +85,10 @@ doc/acq_tile_routed.png: $(TILE)/final.def flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/tile/picture.tcl > $(TILE)/logs/picture.log 2>&1
 	magick $(TILE)/reports/routed.png -resize 240x -colors 32 $@
 
-acq_tile-picture: doc/acq_tile_routed.png
+# The spare groups, highlighted on the cells alone
+doc/acq_tile_spares.png: $(TILE)/final.def flow/tile/picture_spares.tcl
+	$(call layout_env,acq_tile) IN=$< OUT=$(abspath $(TILE)/reports/spares.png) WIDTH=600 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/tile/picture_spares.tcl > $(TILE)/logs/picture_spares.log 2>&1
+	magick $(TILE)/reports/spares.png -resize 240x -colors 32 $@
+
+acq_tile-picture: doc/acq_tile_routed.png doc/acq_tile_spares.png
