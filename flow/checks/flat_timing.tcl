@@ -44,6 +44,50 @@ set unannotated [llength $missing]
 puts "drivers with loads but no parasitics: $unannotated"
 if {$unannotated} { puts "  such as [lrange $missing 0 9]" }
 
+# Port budgets from the top's own registers
+# The constraints count each port's budget from the register nearest the
+# mean clock arrival of all registers. Here nine in ten of those are the
+# tiles', which the top's tree clocks earlier or later than its own
+# registers depending on the corner, and the register picked moved by 67 ps
+# at FF between two builds of the tile (run 047). The top's own sign-off
+# counts the budgets from the top's registers, and so does this check: every
+# port delay is set again against the top's register nearest their mean
+# arrival, midway between early and late, and the tiles' registers only
+# take part in the paths.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[string match u_tile_* [get_full_name $pin]]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {[string is double -strict $late] && [string is double -strict $early]} {
+        lappend arrivals [list [get_full_name $pin] [expr {($late + $early) / 2}]]
+    }
+}
+if {![llength $arrivals]} { fail "no clock arrival at the top's registers" }
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+set reference [lindex [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]
+}]] 0 1]
+set written [file join $::env(REPORTS) flat_$::env(MODE)_$::env(CORNER).sdc]
+file mkdir $::env(REPORTS)
+write_sdc $written
+set handle [open $written]
+set delays {}
+foreach line [split [read $handle] \n] {
+    if {![regexp {^set_(input|output)_delay } $line]} continue
+    if {![regsub -- {-reference_pin \[get_pins \{[^\}]*\}\]} $line "-reference_pin \[get_pins \{$reference\}\]" line]} {
+        fail "a port delay without a reference pin: $line"
+    }
+    lappend delays $line
+}
+close $handle
+if {![llength $delays]} { fail "no port delays in the constraints" }
+unset_input_delay -clock [get_clocks clk] [all_inputs]
+unset_output_delay -clock [get_clocks clk] [all_outputs]
+foreach line $delays { eval $line }
+puts [format "port budgets from %s, %.1f ps against the top's mean of %.1f ps over %d registers; %d port delays" \
+    $reference [lindex [lsearch -exact -inline -index 0 $arrivals $reference] 1] $mean [llength $arrivals] [llength $delays]]
+
 # Worst slacks
 with_output_to_variable setup { report_worst_slack -max -digits 1 }
 with_output_to_variable hold { report_worst_slack -min -digits 1 }
