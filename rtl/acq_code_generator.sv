@@ -8,6 +8,7 @@ module acq_code_generator
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   input  logic                    preload_start,
   input  logic [12:0]             seed_a,
@@ -64,13 +65,19 @@ module acq_code_generator
   logic [WINDOW_CHIPS-1:0] first_window;
   logic [12:0]             first_a;
   logic [12:0]             first_b;
+  logic                    first_clk;
 
-  always_ff @(posedge clk) begin
-    if (preload_end) begin
-      first_window <= shifted;
-      first_a <= next_a;
-      first_b <= next_b;
-    end
+  acq_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (preload_end),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_window <= shifted;
+    first_a <= next_a;
+    first_b <= next_b;
   end
 
   // Working window (edge 6 of the feed)

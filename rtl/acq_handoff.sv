@@ -6,6 +6,7 @@
 module acq_handoff (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        rec_valid,
   input  logic [63:0] rec_data,
@@ -28,14 +29,20 @@ module acq_handoff (
   logic [2:0]  queue_count_next;
   logic        queue_push;
   logic        queue_pop;
+  logic        queue_clk;
 
   assign rec_ready  = (queue_count != 3'd4);
   assign queue_push = rec_valid & rec_ready;
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_tail] <= rec_data;
-    end
+  acq_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_data[queue_tail] <= rec_data;
   end
 
   always_comb begin

@@ -6,6 +6,7 @@
 module acq_tally (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        upd_valid,
   input  logic [10:0] upd_phase,
@@ -136,6 +137,9 @@ module acq_tally (
     /* verilator lint_on UNUSEDSIGNAL */
     logic        early_read;
     logic        early_write;
+    logic        read_load;
+    logic        read_clk;
+    logic [29:0] read_register;
 
     assign early_read            = request_read & (request_phase[2:0] == 3'(index));
     assign early_write           = request_write & (request_phase[2:0] == 3'(index));
@@ -170,11 +174,20 @@ module acq_tally (
       .read_data  (sram_read_data)
     );
 
-    always_ff @(posedge clk) begin
-      if (stage2_read && stage2_phase[2:0] == 3'(index)) begin
-        read_word[index] <= sram_read_data[29:0];
-      end
+    assign read_load = stage2_read & (stage2_phase[2:0] == 3'(index));
+
+    acq_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_load),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_register <= sram_read_data[29:0];
     end
+
+    assign read_word[index] = read_register;
 
     a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       late_write[index] |-> ~early_read & ~early_write);

@@ -7,6 +7,7 @@
 module acq_threshold (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        scan_start,
   input  logic [7:0]  search_tag,
@@ -292,8 +293,17 @@ module acq_threshold (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (insert_valid & insert_above[0]) begin
+  logic slot_clk;
+
+  acq_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (insert_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (insert_above[0]) begin
       slot_energy[0] <= insert_energy;
       slot_phase[0]  <= insert_phase;
       slot_bin[0]    <= insert_bin;
@@ -311,8 +321,8 @@ module acq_threshold (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (insert_valid & insert_above[k]) begin
+    always_ff @(posedge slot_clk) begin
+      if (insert_above[k]) begin
         if (insert_above[k - 1]) begin
           slot_energy[k] <= slot_energy[k - 1];
           slot_phase[k]  <= slot_phase[k - 1];
@@ -352,29 +362,28 @@ module acq_threshold (
     end
   end
 
-  logic [39:8] product_next;
-  logic [15:0] multiplier_next;
-  logic [23:0] addend_next;
+  logic        multiply_load;
+  logic        multiply_clk;
 
-  always_comb begin
-    product_next    = product;
-    multiplier_next = multiplier;
-    addend_next     = addend;
+  assign multiply_load = (state == SCAN) | (state == MULTIPLY);
+
+  acq_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_load),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     if (state == SCAN) begin
-      product_next    = 32'd0;
-      multiplier_next = search_threshold;
-      addend_next     = 24'd0;
-    end else if (state == MULTIPLY) begin
-      product_next    = {partial, product[15:9]};
-      multiplier_next = {1'b0, multiplier[15:1]};
-      addend_next     = multiplier[0] ? mean : 24'd0;
+      product    <= 32'd0;
+      multiplier <= search_threshold;
+      addend     <= 24'd0;
+    end else begin
+      product    <= {partial, product[15:9]};
+      multiplier <= {1'b0, multiplier[15:1]};
+      addend     <= multiplier[0] ? mean : 24'd0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    product    <= product_next;
-    multiplier <= multiplier_next;
-    addend     <= addend_next;
   end
 
   // Bar and detections
@@ -384,12 +393,21 @@ module acq_threshold (
   logic [23:0] bar;
   logic [3:0]  detect;
   logic [3:0]  allowed;
+  logic        bar_load;
+  logic        bar_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == BAR) begin
-      bar_reachable <= (product[39:32] == 8'd0);
-      bar           <= product[31:8];
-    end
+  assign bar_load = (state == BAR);
+
+  acq_clock_gate u_bar_gate (
+    .clk         (clk),
+    .enable      (bar_load),
+    .test_enable (scan_en),
+    .gated_clk   (bar_clk)
+  );
+
+  always_ff @(posedge bar_clk) begin
+    bar_reachable <= (product[39:32] == 8'd0);
+    bar           <= product[31:8];
   end
 
   // RECORDS of 0 allows all four ranks.
@@ -437,19 +455,15 @@ module acq_threshold (
 
   logic        rec_valid_next;
   logic [1:0]  send_index_next;
-  logic [63:0] rec_data_next;
 
   always_comb begin
     rec_valid_next  = rec_valid;
     send_index_next = send_index;
-    rec_data_next   = rec_data;
     if (state == LOAD) begin
       rec_valid_next  = 1'b1;
       send_index_next = 2'd0;
-      rec_data_next   = record_word[0];
     end else if (state == SEND && rec_ready) begin
       send_index_next = send_index + 2'd1;
-      rec_data_next   = record_word[send_index + 2'd1];
       if (send_done) begin
         rec_valid_next = 1'b0;
       end
@@ -468,8 +482,25 @@ module acq_threshold (
     end
   end
 
-  always_ff @(posedge clk) begin
-    rec_data <= rec_data_next;
+  // Record register
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = (state == LOAD) | ((state == SEND) & rec_ready);
+
+  acq_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (state == LOAD) begin
+      rec_data <= record_word[0];
+    end else begin
+      rec_data <= record_word[send_index + 2'd1];
+    end
   end
 
   // Invariants

@@ -232,6 +232,7 @@ module acq_top
   acq_code_generator u_code_generator (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .preload_start (preload_start),
     .seed_a        (preload_seed_a),
     .seed_b        (preload_seed_b),
@@ -454,6 +455,7 @@ module acq_top
   acq_tally u_tally (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .upd_valid        (upd_valid),
     .upd_phase        (upd_phase),
     .upd_bin          (upd_bin),
@@ -476,6 +478,7 @@ module acq_top
   acq_threshold u_threshold (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .scan_start       (scan_start),
     .search_tag       (search_tag),
     .search_threshold (search_threshold),
@@ -495,6 +498,7 @@ module acq_top
   acq_handoff u_handoff (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .rec_valid    (rec_valid),
     .rec_data     (rec_data),
     .rec_ready    (rec_ready),
