@@ -41,8 +41,18 @@ report_checks -path_delay min_max -group_path_count 20 -endpoint_path_count 1 -d
 # again.
 set setup [worst_slack max]
 set hold [worst_slack min]
-if {$setup < 0 || $hold < $hold_margin} {
+
+# Slew and capacitance
+# Setup repair at the tree stage once drove a CKINVDCx16 rebuffer (9 fF)
+# from synthesis's INVxp33, 340 ps of slew against Liberty's 320, and no
+# later stage looked (sign-off's electrical check, run 047).
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "routed: $electrical slew and capacitance violations"
+if {$setup < 0 || $hold < $hold_margin || $electrical} {
     global_route -start_incremental
+    if {$electrical} {
+        repair_design
+    }
     if {$setup < 0} {
         set_dont_use {HB*_ASAP7_75t_L}
         repair_timing -setup -skip_pin_swap
