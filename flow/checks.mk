@@ -41,7 +41,7 @@ CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 check_lefs = $(CELL_LEFS) $(if $(filter acq_top,$(1)),$(SRAM_LEFS) $(CHECK_TILE_LEF))
 check_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" REPORTS=$(CHECKS)/$(1)/reports PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: checks check-placed check-floorplan check-pin-order check-slvt check-clock check-flat-timing check-scan check-reset-x check-latency \
+.PHONY: checks check-placed check-routed check-floorplan check-pin-order check-slvt check-clock check-flat-timing check-scan check-reset-x check-latency \
     check-clones check-sram-edges power-breakdown power-estimate
 
 # Run-time copies of the kit's cell models, one set per flavour
@@ -55,12 +55,18 @@ $(CHECKS)/%/layout.v: FORCE
 	    IN=$(CHECK_DEF_$*) OUT=$@ $(PNR) flow/checks/def_netlist.tcl > $(@D)/layout.log 2>&1 \
 	    || { echo "FAIL: no netlist from $(CHECK_DEF_$*), see $(@D)/layout.log"; exit 1; }
 
-# Floorplan and scan targets, in CI on each placed level
+# Floorplan and scan targets, in CI on each placed level and again on each
+# routed one, where the spare groups must still be whole and within reach
 PLACED_DEFS := CHECK_DEF_acq_tile=build/acq_tile/7_detail.def CHECK_DEF_acq_top=build/acq_top/7_detail.def
+ROUTED_DEFS := CHECK_DEF_acq_tile=build/acq_tile/final.def CHECK_DEF_acq_top=build/acq_top/final.def
 
 check-placed:
 	$(MAKE) --no-print-directory check-floorplan LEVEL=acq_tile $(PLACED_DEFS)
 	$(MAKE) --no-print-directory check-floorplan LEVEL=acq_top $(PLACED_DEFS)
+
+check-routed:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=acq_tile $(ROUTED_DEFS)
+	$(MAKE) --no-print-directory check-floorplan LEVEL=acq_top $(ROUTED_DEFS)
 
 check-floorplan: $(if $(filter acq_top,$(LEVEL)),check-pin-order)
 	python3 flow/checks/floorplan.py --def $(CHECK_DEF_$(LEVEL)) --lef $(call check_lefs,$(LEVEL)) \

@@ -75,6 +75,7 @@ $(foreach level,$(LEVELS),ci-equiv-$(level)): ci-equiv-%:
 $(foreach level,$(LEVELS),ci-routed-$(level)): ci-routed-%:
 	signoff run signoff/$*.toml --only $(CI_ROUTED) -j $(THREADS) --out $(CI_OUT)/$*.routed
 
-# Floorplan and scan targets on the placed layouts
+# Floorplan and scan targets on the placed and the routed layouts
 ci-placed:
 	$(call ci_step,check-placed)
+	$(call ci_step,check-routed)
