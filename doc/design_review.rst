@@ -146,3 +146,87 @@ until hof_ready had been high, and the case has passed since (run 041b).
      - The model notes take release 1.2's expected records from the copy that ``make eco1-src`` makes, but the copy holds ``tests/*.py`` without ``tests/cases/``. Its case check compares the regenerated cases with a folder that is not there. ``gen_cases.py --check`` in the copy (RTL patch only) reports 19 files differ and exits 1, where the same check in the project passes.
      - The model patch makes the copy's generator read and write the project's ``tests/cases/``, run from the project root, so the RECORDS cases are checked beside release 1.1's.
      - The patched test_model.py (test_cases_are_current) on the copy, run from the project root, failed once with one record of records/expect.hex changed and passed again when it was restored (run 039); CI runs the copy's model tests and case check.
+
+Release 2.0 review
+------------------
+
+Release 2.0 folds ECO 1 into the RTL, retires ECO 1's patched copy and its
+targets, and puts spare cells into both levels for a later change in the
+metal layers alone. The spare-cell plan (specification, sections Spare cells
+and Port budgets), the scripts that carry it out and the retirement were
+reviewed against the requirements and the changed text alone. The review
+mapped ECO 1's gates onto the spare types, recomputed the reach and the
+power from the kit's Liberty, traced a used spare flop's pins, and ran
+``make proofs`` and ``make -n`` of every target that named ECO 1. It found
+that a spare flop can be put to use by rewiring its D and QN alone, and that
+a rewired gate leaves its tie cell driving the rest of its group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 25 25
+
+   * - finding
+     - severity
+     - failing case against the changed text
+     - fix
+     - test or run
+   * - B1
+     - serious
+     - The plan took about 1.5 spare gates for each of ECO 1's gates, 96 in all. Mapped onto INV, NAND2, NOR2, AOI22 and OAI22, an AO32 takes 4, an OA331 7, an OA211 or AO221 3, and ECO 1's 40 most common gates take 94. Its enabled and gated flops each need an AOI22 and an inverter in front of D. The change needs about 150 spare gates, or 30 groups, not 19.
+     - The specification gives the mapped count (about 150 gates, 9 flops, 30 buffers, about 30 groups) and shows that the five units that ECO 1 changed have 31 groups within reach. A larger change takes groups from further away.
+     - Run 047: groups within 20 um of each unit's registers on the placed top.
+   * - B2
+     - serious
+     - The reach took 2.6 ps per fF, the slope of INVx2 and BUFx2. The spare x1 gates take about 5 ps per fF at SS, so wire costs about 0.85 ps per um, and splitting an AO32 adds 15 to 23 ps. The 19 ps budget then allows about 11 um, not 21.
+     - The reach stays 20 um, set by the top's 2% area bound, and the specification says what it costs (up to about 55 ps a spare gate) and that nine in ten of the changed units' register inputs have more slack than that.
+     - Run 047: setup slack of the five units' register inputs on the routed top.
+   * - B3
+     - serious
+     - Repair moved the tile's tie cells and the gates behind them toward their pins although they were held (RSZ moves in the clock-tree stage). One group's gates ended 32 um from its flop, and the check, which measured to the flop, passed.
+     - The spare cells are fixed in place once detailed placement has made them legal, and the check measures a register's distance to the farthest cell of its nearest group.
+     - The check failed on the tile built before the fix (26.30 um, 540 registers over 20 um) and passes on the rebuilt layouts (run 047).
+   * - B4
+     - serious
+     - The ECO stages left in flow/eco/ take fillers out, add cells, sweep dead logic and resize, so a change made with them cannot pass a frozen check that keeps every cell in place. None of them maps a change onto spare cells.
+     - None in release 2.0. The metal-only stage (a patch mapped onto spare_N cells, rewired, and routed with every other wire held) is written with the next change, which is the first to use the spares. flow/eco/ stays for a change that must add cells.
+     - None yet. The next change's own frozen check.
+   * - B5
+     - minor
+     - The floorplan check asks every spare input to sit on its group's tie net, so a spare put to use fails it as if broken.
+     - None in release 2.0, where no spare is used. The next change makes the check count used spares apart.
+     - None yet.
+   * - B6
+     - minor
+     - The plan ruled out a spare clock gate because a gate with its enable tied high hides its registers from the flow, but a spare gate would be tied low with nothing behind it.
+     - The specification now gives the real reasons: about 2 uW for a clocked gate, and a spare flop with an AOI22 load-enable mux makes a gated register. A change that adds a gate must take its enable from logic.
+     - None needed beyond B1's count.
+   * - B7
+     - minor
+     - The plan took 0.5 uW for a clocked spare flop. Its Liberty gives about 1.25 uW at TT, and run 033 measured 1.79 uW for an idle register with a toggling scan input, so 315 flops take 0.4 to 0.6 mW of the 0.60 mW margin.
+     - The specification gives the range and names run 033's idle-register clock gating as the lever if the margin is exceeded.
+     - Runs 047 and 048: the top's own cells at 52.06 mW before the clock gating and 50.47 mW after it, and the hierarchy's logic against 325 mW.
+   * - B8
+     - minor
+     - The plan said every path from an input keeps 25 ps of hold, but the script leaves loads with little setup to the repair, and one build ended with two paths below 25 ps. Its 30 ps setup guard was below a BUFx2's SS delay plus the flat check's 9.6 ps.
+     - The specification says the margin applies where the load has 40 ps of setup, the guard is 40 ps, and the stage prints the paths left below.
+     - Flat timing of the hierarchy, hold at FF in both modes (run 047).
+   * - B9
+     - minor
+     - The plan said hold repair leaves the configuration word's load enable alone, but the enable's own hold was padded on smp_valid's path, which all 64 bits share.
+     - The specification says the enable pays for its own hold on smp_valid's path, and gives the flat setup of the top's paths.
+     - Flat timing of the hierarchy at func SS, top paths (run 047).
+   * - B10
+     - minor
+     - The plan cited a run record of the layout figures before it was written, and the top's group count changed between builds (121 and 123).
+     - Run 047 gives the figures of the layout that release 2.0 is built from.
+     - Run 047.
+   * - B11
+     - minor
+     - The model notes, the check notes, the tool notes, the integration notes, the README and two pending rows still described ECO 1's patched copy and its retired targets.
+     - Those files describe release 2.0, and release 1.2's history names its commit and runs.
+     - grep for eco1 outside runs/.
+   * - B12
+     - minor
+     - doc/acq_top_eco1.png stayed in the repository after its generator was removed.
+     - The picture is removed; it stays in release 1.2's commit with its generator.
+     - None.

@@ -105,15 +105,17 @@ for repair buffers.
 Stage A has 180 registers for each tile column. Each column's registers and
 their bus drivers are held in a box 15 um wide at the east edge of the
 feeder strip, as tall as 40% density needs (15.3 um), because at half
-density the repair's sizing filled a box to its last site. Column 0's box is
-centred on the spine and kept 0.54 um short of the spine's height (9.18 um,
-and 25 um wide), so its bus enters the spine as a band of the spine's own
-height. When it was 15.3 um tall, its wires squeezed into the spine within
-5 um of the mouth, and global routing overflowed there by a track in four
-gcells (runs 018 and 024). The others
-stand level with the tile row that their bus crosses: column 1 at 0.35 and
-column 3 at 0.70 of the tile height above the spine, column 2 at 0.35 below
-it. The inverter after each stage A register (SDFH has only QN) is the bus
+density the repair's sizing filled a box to its last site. Every box stands
+level with the tile row that its bus crosses: column 1 at 0.35 and column 3
+at 0.70 of the tile height above the spine, column 2 at 0.35 and column 0
+at 0.70 below it. Until release 2.0 column 0's box was centred on the spine,
+0.54 um short of its height, so that its bus entered the spine as a band of
+the spine's own height. Its 160 nets then shared the spine's mouth with the
+results on their way west, and global routing ended a track or two over
+there, in release 1.1, with ECO 1 and with release 2.0's spare cells (runs
+036, 043 and 047). Its buses now cross tile 1 like the others, about 90 um
+longer, which we estimate at 0.8 mW more from their wire at the
+workload's activity (not measured apart). The inverter after each stage A register (SDFH has only QN) is the bus
 driver. It is held in the same box, sized to INVx8, and its net to stage B is
 kept from repair, so the bus leaves the box on M6 over a tile row and drops
 on M7 into the spine at its own column. A net of up to 250 um over a tile
@@ -423,13 +425,12 @@ pins, and 20% of the layers above. Its congestion map
 (``groute_congestion.ppm`` in the top's reports) is drawn from the router's
 own demand and capacity. From run 024 to release 1.0 global routing ended
 with no overflow, and in run 027 its fullest layer was M3 at 16.5% of its
-capacity. In run 036 it ends with two gcell edges over their adjusted
-capacity by one track each, one on M4 and one on M6 by the final congestion
-report. Both lie in the spine between tiles 0 and 1, about 29 um east of
-its mouth (x = 165.3 um, y = 128.3 and 131.1 um), among the nets of column
-0's stage A sample bus. The router reports free tracks on both, because the
-extra track comes out of the 20% that the adjustment holds back, and the
-detailed route leaves no marker there. The fullest layer is M3 at 17.7%.
+capacity. In run 036 (release 1.1) it ended with two gcell edges over their
+adjusted capacity by one track each, in the spine between tiles 0 and 1,
+among the nets of column 0's stage A sample bus. Since column 0's box moved
+below the spine, global routing ends with no overflow again, also when the
+finished top is routed again from scratch (``make acq_top-groute``, run
+047).
 
 The detailed route and the antenna check follow (the kit's LEF gives no
 antenna rules), then an ECO on the extracted wires and fillers of both

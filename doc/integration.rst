@@ -423,8 +423,9 @@ instance           cell                   connection
 ``spare_N_tie``    TIELOx1_ASAP7_75t_L    drives ``spare_N_low``
 ``spare_N_flop``   SDFHx1_ASAP7_75t_L     D on ``spare_N_low``, clock, scan
                                           enable and scan chain as any flop
-``spare_N_inv``    INVx2_ASAP7_75t_L      inputs on ``spare_N_low``, output
+``spare_N_inv_a``  INVx2_ASAP7_75t_L      input on ``spare_N_low``, output
                                           open
+``spare_N_inv_b``  INVx2_ASAP7_75t_L      the same
 ``spare_N_nand``   NAND2x1_ASAP7_75t_L    the same
 ``spare_N_nor``    NOR2x1_ASAP7_75t_L     the same
 ``spare_N_aoi``    AOI22x1_ASAP7_75t_L    the same
@@ -433,9 +434,9 @@ instance           cell                   connection
 ``spare_N_buf4``   BUFx4_ASAP7_75t_L      the same
 ================== ====================== ===================================
 
-Every tile holds 24 groups (``u_tile_K/spare_0_tie`` to ``spare_23_buf4`` in
-the hierarchy), and the top holds 123 as placed, in the west strip, the
-feeder, the SRAM channels and the spine. The groups are spread so that every
+Every tile holds 22 groups (``u_tile_K/spare_0_tie`` to ``spare_21_buf4`` in
+the hierarchy), and the top holds 79, in the west strip, the feeder, the
+SRAM channels and the spine (run 047). The groups are spread so that every
 register has all cells of one group within 20 um, which the floorplan check
 measures. The global placement stage of each level writes every group's
 number and centre into ``build/LEVEL/reports/spares.txt``, and the cells

@@ -13,8 +13,9 @@ twelve of these engines. Each is an ASAP7 hard macro with one compute clock of
 This document is the specification. What is visible at the ports and
 registers, including every case where requests meet, is in "Balcony-ACQ
 interface". The findings of the plan review and their tests are in "Plan
-review". It describes release 1.2, which is release 1.1 with ECO 1. Text that
-is new in release 1.2 says so, and the last section lists the changes.
+review". It describes release 2.0, whose function is release 1.2's (release
+1.1 with ECO 1) and whose layouts carry spare cells. Text that is new in
+release 1.2 says so, and the last sections list the changes.
 
 Rates and search arithmetic
 ---------------------------
@@ -359,7 +360,10 @@ tile ``c / 2`` and then through a segment of top flops to ``scan_out[c]``, so
 the 16 top chains have equal length. No chain ends on a synchronizer stage.
 ``acq_clock_gate`` (the ICG cell) gates the squarer, noncoherent and result
 registers, the configuration and snapshot registers, and each tile's datapath
-between searches. Its test enable is scan_en.
+between searches. Since release 2.0 it also gates the top's registers that
+load seldom: the hand-off queue, the code generator's first window, the
+threshold unit's slots, product, bar and record registers, and each tally
+bank's read register. Its test enable is scan_en.
 
 LVT is the base flavour. SLVT is used only where timing needs it, on at most
 35% of cells.
@@ -381,6 +385,22 @@ res_energy and res_valid, both against its mean clock arrival. That leaves the
 top 423 ps for the clock-to-output of stage B and the drop into the tile, and
 323 ps for the result bus's run to the collector. Flat timing of the whole
 hierarchy checks both sides together.
+
+The input budgets have a hold side too, with 0 ps of minimum input delay. At
+the top alone they count from the mean arrival of the top's registers, but in
+flat timing of the hierarchy from that of all registers, which the tiles'
+dominate. At FF the tiles' registers are clocked earlier than the top's, and
+in release 2.0's first layout the flat reference stood 16.6 ps ahead of the
+top's own, so a sample bit with 13.7 ps of hold at the top alone had -2.9 ps
+in the hierarchy (run 047). The top's flow therefore gives every path from
+an input 25 ps of hold where its load has 40 ps of setup to spare, the rest
+of its paths keeping the repair's own margin, and prints the paths left
+below. Each bit of the configuration word loads through a gate that takes
+both the sample bit and the late load enable from smp_valid. Hold delay goes
+in front of that gate, never after it, so the sample bit's delay sits on its
+own branch and the enable pays only for its own hold, on smp_valid's path.
+Release 2.0's flat check reads +29.7 ps of setup on the worst top path and
+more on the word's (run 047).
 
 Levels and floorplan
 --------------------
@@ -434,6 +454,101 @@ its cells' powers. On the final layout it reads 1.86% on VDD and 1.64% on
 VSS at the top's cells, and sign-off's check reads 0.45% in the tile
 (run 027).
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later fix can be made in
+the metal layers alone. A group holds a tie-low cell, one scan flop, six
+gates (two INVx2, NAND2x1, NOR2x1, AOI22x1 and OAI22x1) and two buffers
+(BUFx2 and BUFx4), all LVT. Every gate input is tied to the group's tie cell and
+every gate output is left open. The flop's D is tied too. The flow places the
+groups after global placement (``flow/spares.tcl``) and names each cell
+``spare_N_ROLE``.
+
+The mix comes from ECO 1, the one functional change made so far. It copied
+64 gates, added 9 flops and took 22 setup and 8 hold buffers at the top.
+Mapped onto the spare types, its complex cells take several spare gates
+each (an AO32 four, an OA331 seven, an OA211 or AO221 three, an AO21 or
+XNOR2 two), and each of its flops that loads on an enable or behind a clock
+gate needs an AOI22 and an inverter in front of D. That change needs about
+150 spare gates, over a third of them inverters, 9 flops and 30 buffers, or
+about 25 groups of six gates and two buffers. A change in the tile is taken
+as a third of that, about 8 groups.
+
+The reach is set by area rather than by timing. A spare x1 gate at SS takes
+about 5 ps per fF of load and a wire about 0.17 fF per um (the platform's
+estimate), so each micron costs about 0.85 ps. A spare gate at distance d
+puts about 2d of wire into its path, out and back, and splitting a complex
+cell into spare gates adds 15 to 23 ps of logic (an AO32). At a reach of
+20 um a spare gate therefore costs up to about 55 ps of setup. On release
+2.0's top the register inputs of the five units that ECO 1 changed have a
+10th percentile of 67.5 to 215 ps of setup slack, unit by unit (run 047), so
+such a change fits on nine paths in ten, and the rest take a nearer group or
+drive the way back with the group's BUFx4 (about 0.23 ps per um). A reach
+that suits the thinnest paths, about 11 um, would take about four times as
+many groups, far beyond 2% of the top's cell area. So no register may lie
+farther than 20 um (x plus y) from every cell of its nearest group.
+
+The flow cuts each core into the fewest equal rectangles whose half width
+and half height add up to 18 um, 90% of the reach, and puts one group at the
+centre of each rectangle that holds registers. The other 10% is left for
+legalization, after which the spare cells are fixed in place, because repair
+moves even held cells toward their pins. The rectangles with the most
+registers take their groups first, and a rectangle whose every register
+already lies within 18 um of a group gets none. Where a centre falls on a
+macro, the group goes to the register nearest the middle of the rectangle's
+registers. At the top the rows are odd in number, so that no row edge runs
+along the spine on the core's middle line and splits its registers between
+two groups.
+
+In the tile that gives 3 by 8 rectangles of 20.30 by 15.19 um and 22
+groups, of which a change needs about 8. At the top it gives 26 by 13
+rectangles of 16.00 by 19.77 um and 79 groups, in the west strip, the
+feeder, the SRAM channels and the spine (run 047). The registers of the
+five units that ECO 1 changed (configuration, capture, search control,
+threshold and hand-off) have 21 groups within 20 um, somewhat fewer than the
+25 that a change of ECO 1's size takes, and the hand-off unit alone has 3.
+Such a change, or one packed into a single unit, takes some groups from
+further away and pays for the wire in setup.
+
+Clocking
+~~~~~~~~
+
+A spare flop is clocked from an ungated leaf of the tree, like any register
+on ``clk``, and it is stitched into a scan chain, so it is tested with the
+others and needs no rewiring of its clock or scan pins when it is used. A
+change that uses it connects its D and its QN in metal, and a load enable is
+made from spare gates in front of D. We place no spare clock gate. It would
+take about 2 uW clocked, and a gated register is made as well from a spare
+flop with an AOI22 as its load-enable mux. A change that adds a clock gate
+all the same must take its enable from the logic, never a tie high, because
+the flow's timer leaves the registers behind a gate whose enable or test
+enable is tied high untimed, while sign-off times them.
+
+The gates and tie cells are held against removal and resizing from the
+moment they are placed. The flops are held only once the clock tree is
+built, because the tree builder stops on a held register
+(``flow/spares_hold.tcl``).
+
+Cost
+~~~~
+
+Spares must stay within 2% of a level's standard-cell area, and they count
+toward no size figure of the function. A group takes about 1.17 um2, so the
+tile's 22 groups are 0.45% of its cells' area and the top's 79 groups 1.20%
+(run 047).
+
+A clocked spare flop costs more than its 0.5 uW clock pin. Its Liberty gives
+about 1.25 uW at TT, and run 033 measured 1.79 uW for an idle register whose
+scan input toggles, which a spare flop in a chain has too. The tile's 24
+flops count eight times, so the hierarchy carries 255 clocked spare flops,
+0.3 to 0.5 mW, most of the 0.60 mW that release 1.2 left below 325 mW. The
+gates only leak. In the rebuilt top the spares and the longer buses of
+column 0 (section Levels and floorplan of the floorplan notes) took the
+top's own cells from 50.68 to 52.06 mW and the hierarchy over 325 mW (run
+047). So the top's registers that load seldom are clock gated, as run 033
+proposed, which brought the top's own cells to 50.47 mW (run 048).
+
 Unit interfaces inside the top
 ------------------------------
 
@@ -482,7 +597,23 @@ kept the record in its slot.
 
 The register, the record rules at the ports and the outcomes where RECORDS
 meets other requests are in "Balcony-ACQ interface", sections Registers,
-Hand-off records and Where requests meet. The RTL, testbench and model in
-the repository stay at release 1.1, so that release 1.1 rebuilds unchanged.
-ECO 1's changes to these files are patches in ``eco/eco1/``, which ``make
-eco1-src`` applies to a copy in ``build/acq_top_eco1/src/``.
+Hand-off records and Where requests meet. Release 2.0 folds ECO 1's patches
+into the RTL, the model and the case generator, so that the repository's
+files are release 1.2's function.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new base for later changes. Its function, ports, pins, pin
+order, clock, modes and budgets are release 1.2's. These things changed:
+
+* ECO 1 is part of the RTL, and both levels are built again from it by the
+  flow, no longer by an ECO on release 1.1's layout.
+* Both levels carry spare cells (section Spare cells).
+* The top's registers that load seldom are clock gated, which saves about
+  1.7 mW, because the spare flops and the rebuilt top took the logic of the
+  hierarchy over 325 mW (run 047).
+* Hold repair at the top puts the configuration word's hold delays on the
+  branches in front of its load gates, never after them, and paths from the
+  top's inputs keep 25 ps of hold where setup allows (section Port budgets).
+
