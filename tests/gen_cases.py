@@ -204,7 +204,8 @@ def target_phases(targets):
 
 
 def despread_terms(words, snapshot, phase, bin_index):
-    """Despread I and Q samples of the one correlator that tests this phase in this bin, as [segment, cycle, lane]."""
+    """Code signs and despread I and Q samples of the one correlator that tests this phase in this bin, each as
+    [segment, cycle, lane]."""
     (tile, local), = tested_by(phase)
     correlator = tile * CORRELATORS + local
     offset = phase - correlator
@@ -215,7 +216,7 @@ def despread_terms(words, snapshot, phase, bin_index):
                                           (increment * np.arange(model.PASS_SAMPLES)) & model.PHASE_MASK)
     code = model.code_matrix(snapshot.seed_a, snapshot.seed_b, CORRELATORS)[correlator]
     shape = (model.SEGMENTS, model.SEGMENT_SAMPLES // model.LANES, model.LANES)
-    return (code * rotated_i).reshape(shape), (code * rotated_q).reshape(shape)
+    return code.reshape(shape), (code * rotated_i).reshape(shape), (code * rotated_q).reshape(shape)
 
 
 def noncoherent_sums(totals_i, totals_q):
@@ -229,7 +230,7 @@ def noncoherent_sums(totals_i, totals_q):
 
 def partial_sums(words, snapshot, phase, bin_index):
     """Noncoherent sum after each segment, for the one correlator that tests this phase in this bin."""
-    terms_i, terms_q = despread_terms(words, snapshot, phase, bin_index)
+    _, terms_i, terms_q = despread_terms(words, snapshot, phase, bin_index)
     return noncoherent_sums(terms_i.sum(axis=(1, 2)), terms_q.sum(axis=(1, 2)))
 
 
@@ -808,21 +809,35 @@ ECO_CASE_BUILDERS = [records_case, records_write_case]
 # Faults of one correlator
 # Bit 0 of a quad or half sum moves a segment total by at most one a cycle, and the dump drops the six
 # lowest bits, so a record shows such a fault only where the fault carries a total across a multiple of 64.
+# A lane's code bit also enters its quad sum as the carry of the negation, and a stuck carry moves the
+# total by one in about half the cycles.
 
 def fault_energies(words, snapshot, phase, bin_index):
-    """Energy of the correlator that tests this phase, and the same with bit 0 of one of its sums faulty."""
-    terms = dict(zip("IQ", despread_terms(words, snapshot, phase, bin_index)))
+    """Energy of the correlator that tests this phase, and the same with bit 0 of one of its sums or one
+    lane's carry faulty."""
+    code, *despread = despread_terms(words, snapshot, phase, bin_index)
+    terms = dict(zip("IQ", despread))
     totals = {name: values.sum(axis=(1, 2)) for name, values in terms.items()}
+    negated = (code < 0).astype(np.int64)
     energies = {}
+
+    def faulty_energy(name, change):
+        changed = dict(totals)
+        changed[name] = totals[name] + change.sum(axis=1)
+        return noncoherent_sums(changed["I"], changed["Q"])[-1]
+
     for name, values in terms.items():
         sums = [(f"half {half}", values[:, :, 8 * half:8 * half + 8].sum(axis=2)) for half in range(2)]
         sums += [(f"quad {quad}", values[:, :, 4 * quad:4 * quad + 4].sum(axis=2)) for quad in range(4)]
         for label, cycle_sums in sums:
             odd = cycle_sums & 1
             for fault, change in (("inverted", 1 - 2 * odd), ("stuck at 0", -odd), ("stuck at 1", 1 - odd)):
-                changed = dict(totals)
-                changed[name] = totals[name] + change.sum(axis=1)
-                energies[f"{name} {label} {fault}"] = noncoherent_sums(changed["I"], changed["Q"])[-1]
+                energies[f"{name} {label} {fault}"] = faulty_energy(name, change)
+
+        for lane in range(model.LANES):
+            carry = negated[:, :, lane]
+            for fault, change in (("stuck at 0", -carry), ("stuck at 1", 1 - carry)):
+                energies[f"{name} carry {lane} {fault}"] = faulty_energy(name, change)
     return noncoherent_sums(totals["I"], totals["Q"])[-1], energies
 
 
@@ -830,13 +845,13 @@ def correlators_case():
     stimulus = Stimulus()
     seeds = (0x0D1E, 0x1357)
     start, step = 0x00_1000, 0x00_1000
-    targets = [(4, 15), (3, 35), (6, 33)]
+    targets = [(4, 15), (3, 35), (6, 33), (0, 18)]
     phases = target_phases(targets)
 
     # The noise seed is one of the few that let every fault below reach the records.
     words = burst_words(*seeds, [Arrival(phase, start, amplitude, carrier=0.7 * index)
-                                 for index, (phase, amplitude) in enumerate(zip(phases, (48.0, 38.0, 30.0)))],
-                        noise=20.0, seed=1345)
+                                 for index, (phase, amplitude) in enumerate(zip(phases, (48.0, 38.0, 30.0, 24.0)))],
+                        noise=20.0, seed=1326)
     snapshot = model.Config(*seeds, start, step, 1).snapshot(0xD0)
 
     stimulus.reset()
@@ -859,9 +874,9 @@ def correlators_case():
             expect(not hidden, f"correlator {target} at phase {phase} hides {hidden}")
 
     return Case("correlators", f"One burst (1 bin) with detections at phases {', '.join(map(str, phases))}, "
-                "tested by u_tile_4 correlator 15, u_tile_3 correlator 35 and u_tile_6 correlator 33. Bit 0 of "
-                "any quad or half sum of the three stuck at 0 or 1, or of a half sum of the first inverted, "
-                "changes a record.",
+                "tested by u_tile_4 correlator 15, u_tile_3 correlator 35, u_tile_6 correlator 33 and u_tile_0 "
+                "correlator 18. Bit 0 of any quad or half sum of the four or any lane's carry stuck at 0 or 1, "
+                "or bit 0 of a half sum of the first inverted, changes a record.",
                 stimulus, [checks])
 
 
