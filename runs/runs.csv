@@ -63,3 +63,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 044,acq_top_eco1,make signoff from a clean clone of 0b41e46 (ECO 1 rebuilt to run 041b's final.def; whole sign-off open on the same two items; frozen check passes),34.4,0.0,6.1,4,572,7462,0b41e46
 045,acq_tile,mutant check of the folded RTL's draw (30 of 30 and 18 of 20 caught; survivors 99 and 101 as listed),,,,,,,a54ad22
 045,acq_top,mutant check of the folded RTL's draw with the correlators case (30 of 30 and 17 of 20 caught; 27 of 30 before it),,,,,,,868067c
+046,acq_top,SRAM stubs with 24 nm obstruction bars clear of each stub's end-of-line zone (router's report: 32 markers to 0; same wires and guides),13.1,0.0,-9.6,2,0,,c1d5e28
+047,acq_top,eighth build of release 2.0's layouts: spares (79 groups); column 0's stage A below the spine; input paths keep 25 ps of hold; routed ECO (flat: top paths +16.0 ps; hold +6.6 ps at FF),22.1,0.0,6.7,0,0,7687,0708ce8
+047,acq_tile,eighth build of release 2.0's layouts: spares (22 groups); threshold recovery to 14 ps; slew repair in the routed ECO (flat: inside the tiles +10.4 ps),14.0,0.0,9.6,0,0,5744,0708ce8
+049,acq_top,mutant check of the gated RTL's draw with the extended correlators case (30 of 30 and 17 of 20 caught; 29 of 30 before it),,,,,,,c86597b
