@@ -9,9 +9,11 @@ times the macro. What the ports do is specified in the interface
 description, and the floorplan and grid are derived in "Top floorplan, power
 grid and back end". The current release is 2.0. Its function is release
 1.2's, and both levels are laid out again with spare cells (section Release
-2.0). No run record gives figures of release 2.0's layouts yet, so the
-figures below are those of run 036, the layouts of release 1.1 (commit
-04f0175). They were read from both levels' reports and from the views of
+2.0). Release 2.0's layouts have whole sign-off runs in the working build
+(runs 047 and 048) but no record from a clean ``make signoff`` and no
+hand-off views checked yet, so the figures below are those of run 036, the
+layouts of release 1.1 (commit 04f0175), unless a sentence names run 047 or
+048. They were read from both levels' reports and from the views of
 that build. ``make handoff`` in the same clone wrote the views of both
 levels from those layouts and checked them (run 038); the figures of the
 views below were first read from a copy of that build, made with the same
@@ -527,8 +529,11 @@ proofs of run 042 show to change no output of the top, with three facts read
 from the RTL rather than proved. A clean ``make signoff`` of release 1.2
 (run 044) rebuilt the same layouts and gave the same verdicts and figures.
 
-Release 2.0 is not signed off. No sign-off run of its layouts has a record
-yet, so none of the verdicts above is known to hold for it.
+Release 2.0 is not signed off. In run 048, made in the working build and
+not from a clean checkout, the tile's whole run gave SIGNOFF PASS and the
+top's SIGNOFF OPEN on the check's three items at the tile nodes and in the
+SRAM abstract alone. Its release record must come from one clean ``make
+signoff`` of its commit.
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.

@@ -544,10 +544,14 @@ scan input toggles, which a spare flop in a chain has too. The tile's 24
 flops count eight times, so the hierarchy carries 255 clocked spare flops,
 0.3 to 0.5 mW, most of the 0.60 mW that release 1.2 left below 325 mW. The
 gates only leak. In the rebuilt top the spares and the longer buses of
-column 0 (section Levels and floorplan of the floorplan notes) took the
-top's own cells from 50.68 to 52.06 mW and the hierarchy over 325 mW (run
-047). So the top's registers that load seldom are clock gated, as run 033
-proposed, which brought the top's own cells to 50.47 mW (run 048).
+column 0 ("Top floorplan, power grid and back end", section Tiles and
+spine) took the
+top's own cells from 50.68 to 52.06 mW and the hierarchy to about
+324.7 mW, and the tile's threshold recovery to 14 ps (run 047) was to
+add about 0.6 mW more. So the top's
+registers that load seldom are clock gated, as run 033 proposed, which
+brought the top's own cells to 50.47 mW and the hierarchy to 323.23 mW
+(run 048).
 
 Unit interfaces inside the top
 ------------------------------
@@ -612,7 +616,8 @@ order, clock, modes and budgets are release 1.2's. These things changed:
 * Both levels carry spare cells (section Spare cells).
 * The top's registers that load seldom are clock gated, which saves about
   1.7 mW, because the spare flops and the rebuilt top took the logic of the
-  hierarchy over 325 mW (run 047).
+  hierarchy to within 0.3 mW of 325 mW before the tile's slower recovery
+  (run 047).
 * Hold repair at the top puts the configuration word's hold delays on the
   branches in front of its load gates, never after them, and paths from the
   top's inputs keep 25 ps of hold where setup allows (section Port budgets).

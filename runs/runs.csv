@@ -67,3 +67,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 047,acq_top,eighth build of release 2.0's layouts: spares (79 groups); column 0's stage A below the spine; input paths keep 25 ps of hold; routed ECO (flat: top paths +16.0 ps; hold +6.6 ps at FF),22.1,0.0,6.7,0,0,7687,0708ce8
 047,acq_tile,eighth build of release 2.0's layouts: spares (22 groups); threshold recovery to 14 ps; slew repair in the routed ECO (flat: inside the tiles +10.4 ps),14.0,0.0,9.6,0,0,5744,0708ce8
 049,acq_top,mutant check of the gated RTL's draw with the extended correlators case (30 of 30 and 17 of 20 caught; 29 of 30 before it),,,,,,,c86597b
+048,acq_tile,whole sign-off with --record in the working build (first run failed electrical on one net; after the ECO's slew repair SIGNOFF PASS),16.8,0.0,4.4,,0,5744,0708ce8
+048,acq_top,whole sign-off with --record in the working build (open on the check's tile nodes and SRAM abstract gaps alone; logic of the hierarchy 323.23 mW),19.0,0.0,6.4,0,576,7687,c86597b
