@@ -7,8 +7,9 @@ wherever two requests meet. All timing is in cycles of ``clk`` (694.4 ps). A
 signal is sampled at a rising edge, and "cycle c" is the clock period that
 ends with the edge that samples it.
 
-This description is of release 1.2, which is release 1.1 with ECO 1. Text
-that is new in release 1.2 says so, and the last section lists the changes.
+This description is of release 2.0, whose ports and behaviour are release
+1.2's (release 1.1 with ECO 1). Text that is new in release 1.2 says so,
+and the last section lists the changes.
 
 Ports
 -----
