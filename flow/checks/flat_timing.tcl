@@ -48,7 +48,7 @@ if {$unannotated} { puts "  such as [lrange $missing 0 9]" }
 # The constraints count each port's budget from the register nearest the
 # mean clock arrival of all registers. Here nine in ten of those are the
 # tiles', which the top's tree clocks earlier or later than its own
-# registers depending on the corner, and the register picked moved by 67 ps
+# registers depending on the corner, and the register picked moved by 69 ps
 # at FF between two builds of the tile (run 047). The top's own sign-off
 # counts the budgets from the top's registers, and so does this check: every
 # port delay is set again against the top's register nearest their mean

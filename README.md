@@ -93,6 +93,13 @@ top and the hierarchy with it.
 | scan shift through every chain, routed | all | 2 tile chains, 16 top chains of 3,799 or 3,800 flops with their tiles | 16 top chains |
 | testbench, twelve runs on RTL | 40 s | 31.9 s in the tile's whole run | eleven runs, 25.4 s |
 
+Flat timing of the hierarchy counts the port budgets from the top's own
+registers since ebd403c, as the top's sign-off does. Release 1.2's figures
+came from the register nearest the mean of all registers, tiles included,
+which on release 2.0's layout reads -15.6 ps on top paths and -12.4 ps of
+hold at FF, because that register moved by 69 ps at FF between two builds
+of the tile (run 047).
+
 ## Spare cells
 
 The spares are listed apart from the function's cells and count toward no
@@ -128,7 +135,8 @@ figure less both SRAM shares.
 
 The spares, the input-hold buffers and column 0's longer buses took the
 top's own cells to 52.06 mW (run 047), which would have left the hierarchy
-at about 324.7 mW. The top's seldom-loaded registers are therefore clock
+at about 324.7 mW with a tile that the later threshold recovery to 14 ps
+makes about 0.08 mW dearer. The top's seldom-loaded registers are therefore clock
 gated (c8c5f84, with run 033's report as its reason), which brought the
 top's own cells to 50.47 mW.
 
