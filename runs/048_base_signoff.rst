@@ -98,9 +98,13 @@ global route from scratch                 0 edges over capacity
 What failed or was not run
 --------------------------
 
+``make handoff`` then wrote both levels' views in the same build and passed
+every view check: the LEF pins against the DEFs and the pin order, and 436
+tile and 327 top port slacks at SS, TT and FF, none outside 1% or 0.5 ps of
+the layout's.
+
 The tile's first whole run failed on slew, as above. The clock of the
 hierarchy misses our own limits, more than in release 1.2 (57.0 ps), and
-stays listed. ``make signoff-release``, ``make handoff`` and a clean ``make
-signoff`` of the commit were not run, and neither was CI on release 2.0's
-commits. The own checks read the repaired tile, and their flat figures
+stays listed. A clean ``make signoff`` of the commit was not run, and
+neither was CI on release 2.0's commits. The own checks read the repaired tile, and their flat figures
 equal those of run 047's last build, whose tile had not yet been repaired.

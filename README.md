@@ -161,9 +161,11 @@ report without markers (runs 046, 047), the proofs of formal/ (run 042),
 and for release 1.2 everything that run 044 recorded.
 
 Not done yet for release 2.0: one clean `make signoff` of its commit, which
-records it, `make signoff-release` with the release bars, `make handoff`
-of its views, and a CI run on its commit. Run 048's whole runs were made in
-the working build folder.
+records it, `make signoff-release` and `make handoff` from that clean
+checkout, and a CI run on its commit. Run 048's whole runs were made in the
+working build folder, and there `make handoff` wrote both levels' views and
+passed every view check (LEF pins and pin order, and 436 tile and 327 top
+port slacks at SS, TT and FF within 1% or 0.5 ps of the layout's).
 
 Open, each with its figure and cause in signoff/pending:
 
