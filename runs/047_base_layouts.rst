@@ -82,7 +82,7 @@ with no overflow since, and so did ``make acq_top-groute`` from scratch.
 Paths inside the tiles. Flat timing read -0.6 ps on a correlator's half sum
 in one tile, where the tile alone read +7.5 ps on the same SPEF. The
 despread AND3 before it took 10.7 ps more in the hierarchy because its
-inputs switch together there (``set_joint_inputs``; 0 gave +6 ps and more),
+inputs switch together there (timed one by one, it read +6 ps and more),
 and the SPEF that the final stage writes reads about 7 ps worse than the
 ECO stage's own extraction. A threshold recovery to 14 ps instead of 10
 gave +6.4 ps, and 18 ps gave +12.3 ps, for about 0.08 and 0.15 mW more a
