@@ -89,7 +89,7 @@ top and the hierarchy with it.
 | DRC, LVS | clean | tile clean; top LVS clean, sign-off's routing check 0, DRC 576 M4.S.2 inside the SRAM abstract (open) | LVS clean, DRC 572 M4.S.2 inside the SRAM abstract (open) |
 | coverage, lines and branches | 90% | tile 98.6%, 97.4%; top 99.7%, 99.8% | top 99.7%, 99.8% |
 | mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 100%, 85% (run 049; the whole run 30 of 30 and 17 of 20) | top 90%, 85% |
-| equivalence of the routed netlist with the RTL | proved | both levels | both |
+| equivalence of the routed netlist with the RTL | proved | both levels, spares included (sign-off's check and our own) | both |
 | scan shift through every chain, routed | all | 2 tile chains, 16 top chains of 3,799 or 3,800 flops with their tiles | 16 top chains |
 | testbench, twelve runs on RTL | 40 s | 31.9 s in the tile's whole run | eleven runs, 25.4 s |
 
