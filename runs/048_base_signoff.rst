@@ -102,6 +102,11 @@ The equivalence checker proved both routed netlists, spares included, equal
 to the RTL (``make acq_tile-equiv``, 28 s, and ``make acq_top-equiv``, 26 s,
 with scan_en held at 0), as CI does after routing.
 
+``make signoff-release`` then ran the tile's whole sign-off with the release
+bars, which compares its figures with those that the first run recorded::
+
+    SIGNOFF PASS acq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 ``make handoff`` then wrote both levels' views in the same build and passed
 every view check: the LEF pins against the DEFs and the pin order, and 436
 tile and 327 top port slacks at SS, TT and FF, none outside 1% or 0.5 ps of

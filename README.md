@@ -25,7 +25,7 @@ Both come from the layouts of run 048 at commit 0708ce8.
 | 1.0 | 1a4a1bf | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
 | 1.1 | f08ec03 | 06c65aa | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
 | 1.2 (ECO 1 on 1.1) | 0b41e46 | 1ddf78c | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN and acq_top_eco1 SIGNOFF OPEN (`ir`, `drc`, the same faults of the check alone) | 039 to 044 |
-| 2.0 (new base) | not recorded yet | 0708ce8 | not recorded: in run 048 (working build, not a clean checkout) acq_tile SIGNOFF PASS and acq_top SIGNOFF OPEN (`ir:drop/VDD`, `ir:drop/VSS`, `drc:rule/M4.S.2`, the faults of the check) | 045 to 048 |
+| 2.0 (new base) | not recorded yet | 0708ce8 | not recorded: in run 048 (working build, not a clean checkout) acq_tile SIGNOFF PASS, also with `--release`, and acq_top SIGNOFF OPEN (`ir:drop/VDD`, `ir:drop/VSS`, `drc:rule/M4.S.2`, the faults of the check) | 045 to 048 |
 
 A release is named by the commit that its whole runs were made from, from
 a clean checkout. The commit of its design files is the last one that
@@ -163,7 +163,9 @@ and for release 1.2 everything that run 044 recorded.
 Not done yet for release 2.0: one clean `make signoff` of its commit, which
 records it, `make signoff-release` and `make handoff` from that clean
 checkout, and a CI run on its commit. Run 048's whole runs were made in the
-working build folder, and there `make handoff` wrote both levels' views and
+working build folder. There the tile's release run (`make signoff-release`)
+gave SIGNOFF PASS with 28 checks and its record passing, and `make handoff`
+wrote both levels' views and
 passed every view check (LEF pins and pin order, and 436 tile and 327 top
 port slacks at SS, TT and FF within 1% or 0.5 ps of the layout's).
 
