@@ -6,9 +6,10 @@ set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Mode
-# scan_en is held high in shift mode: every scan flop takes SI, and the clock
-# gates stay open through their test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that its paths to the scan flops' SE
+# pins and the clock gates' TE pins are timed against its port budget below.
+# The functional paths through the scan muxes are timed as well, at the shift
+# period, which holds more paths than the tester uses and none fewer.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -6,9 +6,10 @@ set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Mode
-# Every scan flop takes its scan input, and every clock gate is held open by
-# its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that its paths to the scan flops' SE
+# pins and the clock gates' TE pins are timed against its port budget below.
+# The functional paths through the scan muxes are timed as well, at the shift
+# period, which holds more paths than the tester uses and none fewer.
 
 # Derates
 set_timing_derate -early -cell_delay 0.95
