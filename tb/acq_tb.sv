@@ -193,7 +193,7 @@ module acq_tb;
   endtask
 
   // Input drivers
-  logic [1:0]  ready_mode = 2'd0;
+  logic [2:0]  ready_mode = 3'd0;
   logic        ready_toggle = 1'b0;
   logic [15:0] ready_random = 16'h1;
   int          driven_edge = 0;
@@ -208,21 +208,28 @@ module acq_tb;
     logic ready;
 
     case (ready_mode)
-      2'd0: ready = 1'b1;
-      2'd1: ready = 1'b0;
-      2'd2: begin
+      3'd0: ready = 1'b1;
+      3'd1: ready = 1'b0;
+      3'd2: begin
         ready_toggle = ~ready_toggle;
         ready = ready_toggle;
       end
-      default: begin
+      3'd3: begin
         ready_random ^= ready_random << 7;
         ready_random ^= ready_random >> 9;
         ready_random ^= ready_random << 8;
         ready = ready_random[0];
       end
+      default: ready = 1'b0;
     endcase
 
     @(negedge clk);
+
+    // Mode 4 is a receiver that raises hof_ready only while a record is
+    // offered, which a valid/ready receiver may do.
+    if (ready_mode == 3'd4)
+      ready = hof_valid === 1'b1;
+
     rst_n = reset_n & powered_up;
     smp_valid = valid;
     smp_data = data;
@@ -314,7 +321,11 @@ module acq_tb;
         end
 
         CMD_READY: begin
-          ready_mode = argument[1:0];
+          if (argument[15:0] > 16'd4) begin
+            fail($sformatf("stim line %0d: unknown ready mode %0d", index + 1, argument[15:0]));
+            finish_run();
+          end
+          ready_mode = argument[2:0];
           ready_random = argument[31:16] == 16'h0 ? 16'h1 : argument[31:16];
         end
 
