@@ -1,8 +1,9 @@
 // Hand-off to tracking. Search records wait in a four-entry queue and a
 // dropped START is counted into a single slot, which goes out ahead of the
-// queue. Both feed an output register with a skid buffer behind it, so the
-// decision to move a record forward is taken from our own state and hof_ready
-// only steers the load enables of those two registers.
+// queue. Both feed an output register with a skid buffer behind it. A record
+// moves forward whenever the skid buffer is empty, whatever hof_ready is, so
+// a record is offered without waiting for tracking, and hof_ready only steers
+// the load enables of the output and skid registers.
 module acq_handoff (
   input  logic        clk,
   input  logic        rst,
@@ -89,7 +90,8 @@ module acq_handoff (
   end
 
   // A drop in the cycle the slot is unloaded starts a new record, since
-  // the old one is already on its way to the output.
+  // the old one is already on its way to the output. Later drops are counted
+  // into the slot's record while it waits behind a full skid buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_tag   <= 8'd0;
@@ -106,21 +108,6 @@ module acq_handoff (
     end
   end
 
-  // Ready seen
-  // A dropped record leaves its slot only after tracking has been ready for
-  // a cycle, so that drops during a stall are counted into it instead of
-  // starting records of their own. The register keeps hof_ready, which
-  // arrives late, off the slot's logic.
-  logic ready_seen;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_seen <= 1'b0;
-    end else begin
-      ready_seen <= hof_ready;
-    end
-  end
-
   // Next record for the output
   logic        skid_valid;
   logic [63:0] skid_data;
@@ -131,7 +118,9 @@ module acq_handoff (
   assign dropped_record = {slot_tag, 2'd0, 1'b0, 1'b1, 1'b1, 8'd0, 11'd0, 2'd0, 6'd0,
                            16'd0, slot_count};
 
-  assign forward_valid = ~skid_valid & (slot_valid ? ready_seen : (queue_count != 3'd0));
+  // The slot goes ahead of the queue. Neither waits for hof_ready: a record
+  // waits only behind one that the output offers.
+  assign forward_valid = ~skid_valid & (slot_valid | (queue_count != 3'd0));
   assign forward_data  = slot_valid ? dropped_record : queue_data[queue_head];
   assign slot_unload   = forward_valid & slot_valid;
   assign queue_pop     = forward_valid & ~slot_valid;
@@ -185,5 +174,10 @@ module acq_handoff (
 
   a_output_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     hof_valid & ~hof_ready |=> hof_valid & $stable(hof_data));
+
+  // A record that waits in the slot or the queue is offered at the output by
+  // the next edge, or waits behind one that is offered.
+  a_never_held_back: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    slot_valid | (queue_count != 3'd0) |=> hof_valid);
 
 endmodule
