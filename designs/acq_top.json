@@ -59,7 +59,7 @@
       "+test=random",
       "+test=records",
       "+test=records_write",
-      "+test=correlators"
+      "+test=ready_follows_valid"
     ],
     "timescale": "1ns/1ps"
   },

@@ -52,6 +52,11 @@ READY_HIGH = 0
 READY_LOW = 1
 READY_TOGGLE = 2
 READY_RANDOM = 3
+READY_FOLLOWS_VALID = 4
+READY_MODES = (READY_HIGH, READY_LOW, READY_TOGGLE, READY_RANDOM, READY_FOLLOWS_VALID)
+
+# Records offered on hof_data plus the one behind it
+OUTPUT_DEPTH = 2
 
 
 # Sizing
@@ -441,6 +446,7 @@ class Engine:
         self.idle_since = cycle
         self.queue = []
         self.dropped = None
+        self.output = []
         self.ignore_until = -1
 
     def log(self, kind, **details):
@@ -451,24 +457,32 @@ class Engine:
             return "scan" if self.now >= self.search.free_cycle else "search"
         if self.capture is not None:
             return "capture"
-        if self.queue or self.dropped is not None:
+        if self.waiting():
             return "hand-off"
         return "idle"
+
+    def waiting(self):
+        return bool(self.queue or self.output) or self.dropped is not None
+
+    def held_search_records(self):
+        return len(self.queue) + sum(not record.dropped for _, record in self.output)
 
     # Inputs
 
     def reset(self, assert_cycle, release_edge):
         self.advance(assert_cycle)
-        if self.ready_mode != READY_LOW and (self.queue or self.dropped is not None):
+        if self.ready_mode != READY_LOW and self.waiting():
             raise ModelError(f"reset at cycle {assert_cycle} while records may still be taken")
         self.log("reset", during=self.phase(),
-                 lost=[str(record) for _, record in self.queue]
+                 lost=[str(record) for _, record in self.output + self.queue]
                  + ([str(self._dropped_record())] if self.dropped else []))
         self._clear(release_edge)
         self.now = release_edge
         self.ignore_until = release_edge + 2
 
     def set_ready(self, cycle, mode):
+        if mode not in READY_MODES:
+            raise ModelError(f"unknown ready mode {mode}")
         self.advance(cycle)
         self.ready_mode = mode
         self.ready_since = cycle
@@ -514,7 +528,7 @@ class Engine:
         elif not free:
             reason = "no free bank"
         elif self.dropped is not None:
-            reason = "dropped record waiting"
+            reason = "dropped record in its slot"
         else:
             bank = self.banks[free[0]]
             bank.state = "capturing"
@@ -548,19 +562,21 @@ class Engine:
         if search is not None:
             if self.banks[search.bank].state == "searching":
                 choices.append((max(search.free_cycle, self.now), 1, self._free_bank))
-            if len(self.queue) < timing.queue_capacity:
+            if self.held_search_records() < timing.queue_capacity:
                 cycle = search.record_cycle + search.entered
                 choices.append((max(cycle, self.now), 2, self._enter_record))
 
-        if self.ready_mode != READY_LOW and (self.queue or self.dropped is not None):
-            interval = 1 if self.ready_mode == READY_HIGH else timing.ready_interval
-            earliest = max(self.last_delivery + interval, self.ready_since + 1)
-            available = []
+        # Slot and queue move on whatever hof_ready does
+        if len(self.output) < OUTPUT_DEPTH:
             if self.dropped is not None:
-                available.append(self.dropped["cycle"] + timing.drop_delay)
+                choices.append((max(self.dropped["cycle"] + 1, self.now), 3, self._move_dropped))
             if self.queue:
-                available.append(self.queue[0][0] + 1)
-            choices.append((max(earliest, min(available), self.now), 3, self._deliver))
+                choices.append((max(self.queue[0][0], self.now), 4, self._move_queued))
+
+        if self.ready_mode != READY_LOW and self.output:
+            interval = 1 if self.ready_mode in (READY_HIGH, READY_FOLLOWS_VALID) else timing.ready_interval
+            earliest = max(self.last_delivery + interval, self.ready_since + 1)
+            choices.append((max(earliest, self.output[0][0], self.now), 5, self._deliver))
 
         return min(choices, key=lambda choice: choice[:2]) if choices else None
 
@@ -604,12 +620,18 @@ class Engine:
             self.search = None
             self.idle_since = self.now
 
+    # A drop is placed at its START's edge and leaves the slot one edge later, as the drops of
+    # consecutive STARTs do in the hardware. drop_delay only moves the cycle it can be taken.
+    def _move_dropped(self):
+        self.output.append((self.dropped["cycle"] + self.timing.drop_delay, self._dropped_record()))
+        self.dropped = None
+
+    def _move_queued(self):
+        entered, record = self.queue.pop(0)
+        self.output.append((entered + 1, record))
+
     def _deliver(self):
-        if self.dropped is not None and self.dropped["cycle"] + self.timing.drop_delay <= self.now:
-            record = self._dropped_record()
-            self.dropped = None
-        else:
-            record = self.queue.pop(0)[1]
+        record = self.output.pop(0)[1]
         self.delivered.append((self.now, record))
         self.last_delivery = self.now
 
@@ -632,7 +654,7 @@ class Engine:
                 break
             self.now = event[0]
             event[2]()
-        if self.queue or self.dropped is not None or self.search is not None:
+        if self.waiting() or self.search is not None:
             raise ModelError("records still wait at the end of the run (hof_ready low?)")
         if self.capture is not None:
             self.log("capture unfinished", tag=self.banks[self.capture].snapshot.tag)
@@ -676,7 +698,7 @@ def replay(entries, correlators=32, timing=None, cache=None):
             edge = assert_cycle + length
             engine.reset(assert_cycle, edge)
         elif command == CMD_READY:
-            engine.set_ready(edge, argument & 3)
+            engine.set_ready(edge, argument & 0xFFFF)
         elif command == CMD_IDLE:
             edge += argument & 0xFFFF_FFFF
         elif command == CMD_WAIT_RECORDS:

@@ -6,6 +6,7 @@ import filecmp
 import re
 import sys
 import tempfile
+import textwrap
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -124,6 +125,8 @@ class Stimulus:
         self.word(model.header(model.OP_START, tag), gap)
 
     def ready(self, mode, seed=0):
+        if mode not in model.READY_MODES:
+            raise ValueError(f"unknown ready mode {mode}")
         self.add(model.CMD_READY, 0, (seed & 0xFFFF) << 16 | mode)
 
     def idle(self, cycles):
@@ -761,7 +764,8 @@ def records_write_case():
     stimulus.words(first[1000:])
     stimulus.idle(1000)
 
-    # hof_ready falls, so the dropped record of C2 waits in its slot while both capped searches fill the queue.
+    # hof_ready falls, so the dropped records of C2 and C3 wait at the output while both capped searches fill
+    # the queue behind them.
     stimulus.ready(model.READY_LOW)
     stimulus.write(model.REG_THRESHOLD, model.threshold_value(0x0800, 3))
     stimulus.start(0xC1)
@@ -780,30 +784,42 @@ def records_write_case():
         expect(found == 4, f"tag C0 has {found} detections, wanted four")
         found = expect_capped(engine, 0xC1, second, seeds, doppler, 3)
         expect(found == 2, f"tag C1 has {found} detections, wanted two")
-        expect(records_of(engine, 0xC2, dropped=True) == [model.dropped_record(0xC2, 3)],
-               "C2, C3 and C4 must share one dropped record")
+
+        # C2's record leaves its slot for the empty output at the edge where C3's drop arrives, so C3 starts
+        # a record of its own.
+        for tag in (0xC2, 0xC3):
+            expect(records_of(engine, tag, dropped=True) == [model.dropped_record(tag, 1)],
+                   f"tag {tag:#04x} must be dropped alone")
         starts = {event["tag"]: event.get("reason") for event in events_of(engine, "start")}
         expect(starts == {0xC0: None, 0xC1: None, 0xC2: "capture running", 0xC3: "capture running",
-                          0xC4: "dropped record waiting"}, f"drop reasons {starts}")
+                          0xC4: None}, f"drop reasons {starts}")
         writes = events_of(engine, "write")
         expect([write["during"] for write in writes[3:5]] == ["capture", "search"],
                f"the RECORDS writes did not land during the capture and the search: {writes[3:5]}")
 
-        # The dropped record waits while both searches put their records into the queue, and leaves first.
+        # Dropped records at the output do not hold back a START, and C4's capture gets no words.
+        unfinished = [event["tag"] for event in events_of(engine, "capture unfinished")]
+        expect(unfinished == [0xC4], f"captures left unfinished: {unfinished}")
+        expect(not records_of(engine, 0xC4) and not records_of(engine, 0xC4, True), "tag C4 must send nothing")
+
+        # Both searches fill the queue behind the dropped records, which leave first.
         first_delivery = engine.delivered[0][0]
         scans = [cycle for cycle, kind, _ in engine.events if kind == "scan done"]
         expect(len(scans) == 2 and scans[-1] < first_delivery, "both scans must end before hof_ready rises")
-        expect(engine.delivered[0][1].dropped, "the dropped record must leave first")
+        order = [(record.tag, record.dropped) for _, record in engine.delivered[:2]]
+        expect(order == [(0xC2, True), (0xC3, True)], f"the dropped records must leave first, not {order}")
+        expect(len(engine.delivered) == 6, f"{len(engine.delivered)} records, wanted 6")
 
     return Case("records_write", "WRITEs of RECORDS during a capture (RECORDS 2 kept) and during the "
                 "search (RECORDS 3 for the next START), 1 bin. hof_ready low while both searches send, four "
-                "detections capped at two and two detections under RECORDS 3, and a dropped record that "
-                "waits meanwhile (tag C2, count 3: two STARTs during the capture and one while it waits).",
+                "detections capped at two and two detections under RECORDS 3. STARTs on consecutive words "
+                "during the capture give a dropped record each (tags C2 and C3, count 1), because C2's leaves "
+                "its slot for the empty output as C3's drop arrives. Both wait at the output, so a later START "
+                "(C4) finds the slot empty and is accepted, and its capture gets no words.",
                 stimulus, [checks])
 
 
-# Written beside the released cases, and left out of their README and correlator reach
-ECO_CASE_BUILDERS = [records_case, records_write_case]
+RECORDS_CASE_BUILDERS = [records_case, records_write_case]
 
 
 # Faults of one correlator
@@ -841,7 +857,10 @@ def fault_energies(words, snapshot, phase, bin_index):
     return noncoherent_sums(totals["I"], totals["Q"])[-1], energies
 
 
-def correlators_case():
+# Hand-off to a receiver that raises hof_ready only while hof_valid is high
+# The same burst carries the correlator targets whose faults the check below holds to the records.
+
+def ready_follows_valid_case():
     stimulus = Stimulus()
     seeds = (0x0D1E, 0x1357)
     start, step = 0x00_1000, 0x00_1000
@@ -855,15 +874,24 @@ def correlators_case():
     snapshot = model.Config(*seeds, start, step, 1).snapshot(0xD0)
 
     stimulus.reset()
-    stimulus.ready(model.READY_HIGH)
+    stimulus.ready(model.READY_FOLLOWS_VALID)
     configure(stimulus, config_values(*seeds, start, step, 1))
     stimulus.start(0xD0)
-    stimulus.words(words)
+    stimulus.words(words[:1000])
+    stimulus.start(0xD1)
+    stimulus.words(words[1000:])
     stimulus.end()
 
     def checks(engine):
+        starts = {event["tag"]: event.get("reason") for event in events_of(engine, "start")}
+        expect(starts == {0xD0: None, 0xD1: "capture running"}, f"drop reasons {starts}")
         expect_detections(engine, 0xD0, [(phase, 0) for phase in phases])
-        for target, phase, record in zip(targets, phases, records_of(engine, 0xD0)):
+        searched = records_of(engine, 0xD0)
+        expect([(record.rank, record.last) for record in searched] == [(rank, rank == 3) for rank in range(4)],
+               f"tag D0 ranks {[str(record) for record in searched]}")
+
+        # Correlator faults
+        for target, phase, record in zip(targets, phases, searched):
             energy, faulty = fault_energies(words, snapshot, phase, 0)
             expect(energy == record.energy, f"phase {phase}: correlator energy {energy}, record {record}")
 
@@ -873,15 +901,26 @@ def correlators_case():
                       if value == energy and ("stuck" in fault or target == targets[0] and "half" in fault)]
             expect(not hidden, f"correlator {target} at phase {phase} hides {hidden}")
 
-    return Case("correlators", f"One burst (1 bin) with detections at phases {', '.join(map(str, phases))}, "
-                "tested by u_tile_4 correlator 15, u_tile_3 correlator 35, u_tile_6 correlator 33 and u_tile_0 "
-                "correlator 18. Bit 0 of any quad or half sum of the four or any lane's carry stuck at 0 or 1, "
-                "or bit 0 of a half sum of the first inverted, changes a record.",
+        # Nothing is offered before the drop, so hof_ready has never been high when its record leaves.
+        records = [record for _, record in engine.delivered]
+        expect(records == [model.dropped_record(0xD1, 1)] + searched,
+               f"records {[str(record) for record in records]}, wanted D1 dropped and then D0's")
+        scans = [cycle for cycle, kind, _ in engine.events if kind == "scan done"]
+        expect(engine.delivered[0][0] < scans[0], "the dropped record must leave before the scan ends")
+
+    testers = ", ".join(f"u_tile_{tile} correlator {local}" for tile, local in targets[:-1])
+    testers += f" and u_tile_{targets[-1][0]} correlator {targets[-1][1]}"
+    return Case("ready_follows_valid", "hof_ready equal to hof_valid from the first cycle (ready mode 4), so it "
+                "is high only while a record is offered, which a valid/ready receiver may do. One burst (1 bin) "
+                f"with detections at phases {', '.join(map(str, phases))}, tested by {testers}, and a START "
+                "between its words 1,000 and 1,001, dropped during the capture while nothing is offered (tag "
+                "D1, count 1). The dropped record leaves first, and the search's four records follow. Bit 0 of "
+                "any quad or half sum of the four correlators or any lane's carry stuck at 0 or 1, or bit 0 of "
+                "a half sum of the first inverted, changes a record.",
                 stimulus, [checks])
 
 
-# Written after the cases above, and also left out of the README
-FAULT_CASE_BUILDERS = [correlators_case]
+HANDOFF_CASE_BUILDERS = [ready_follows_valid_case]
 
 
 # Checking and writing
@@ -943,7 +982,8 @@ def readme_text(rows, reported):
         f"These files are generated by ``{COMMAND}`` from the reference model",
         f"(model/acq_model.py) with N = {CORRELATORS}. Do not edit them by hand. The generator",
         "uses fixed seeds and writes the same bytes on every run, and",
-        f"``{COMMAND} --check`` compares a fresh set with the committed one.",
+        f"``{COMMAND} --check`` compares a fresh set with the committed one",
+        "byte for byte, except for the expected records of the locked cases.",
         "",
         "Each case directory holds ``stim.hex`` (one command per line, 24 hex digits)",
         "and ``expect.hex`` (one record per line, 16 hex digits, in the order the",
@@ -951,6 +991,23 @@ def readme_text(rows, reported):
         "timing assumptions (search start latency, search tail within 1,500 cycles",
         "either way, queue depth 4 to 6, hand-off spacing), and the generator fails",
         "if any record or any accept or drop decision changes between them.",
+        "",
+    ]
+    lines += textwrap.wrap(
+        f"The stimulus and expected records of {', '.join(LOCKED_CASES[:-1])}, and the stimulus of "
+        f"{LOCKED_CASES[-1]}, are locked, because the released testbench runs them as they are. The "
+        "testbench matches each record that it receives with the first unmatched expected record of the "
+        "same tag and kind (search or dropped), so the order between tags does not matter to it. For a "
+        "locked expect.hex the check therefore also accepts an order between tags that differs from the "
+        "model's, as long as each tag's records, and the dropped records among themselves, come in the "
+        "model's order. It prints a line naming every such file.", 78)
+    lines += [
+        "",
+        "stall/expect.hex is locked and keeps the earlier model's order between",
+        "tags, with the dropped record (tag 54, count 255) first. The engine hands",
+        "that record off third, after the two search records of tag 50 that its",
+        "output stage already holds when hof_ready rises, and the model does the",
+        "same.",
         "",
         "The cycle count is the model's estimate of the run's length up to END. The",
         "search figure is the model's estimate of the longest MARK-to-last-record",
@@ -981,7 +1038,7 @@ def generate(output):
     cache = {}
     rows = []
     engines = []
-    for builder in CASE_BUILDERS:
+    for builder in CASE_BUILDERS + RECORDS_CASE_BUILDERS + HANDOFF_CASE_BUILDERS:
         case = builder()
         engine = run_case(case, cache)
         engines.append(engine)
@@ -989,30 +1046,66 @@ def generate(output):
         figures = engine.search_figure()
         rows.append((case.name, case.summary, len(engine.delivered), engine.now,
                      max(figures.values()) if figures else None))
-        print(f"{case.name:10s} {len(case.stimulus.entries):6d} entries {len(engine.delivered):3d} records"
+        print(f"{case.name:19s} {len(case.stimulus.entries):6d} entries {len(engine.delivered):3d} records"
               f" {engine.now:8d} cycles")
     reported = reported_correlators(engines)
     check_reach(reported)
     print(f"detections on {len(reported)} correlators")
     (output / "README.rst").write_text(readme_text(rows, reported))
 
-    for builders, label in ((ECO_CASE_BUILDERS, " (RECORDS)"), (FAULT_CASE_BUILDERS, "")):
-        for builder in builders:
-            case = builder()
-            engine = run_case(case, cache)
-            write_case(output / case.name, case, engine)
-            print(f"{case.name:10s} {len(case.stimulus.entries):6d} entries {len(engine.delivered):3d} records"
-                  f" {engine.now:8d} cycles{label}")
+
+# Locked files
+# The released testbench runs these as they are. Its matching takes each record against the first unmatched
+# expectation of the same tag and kind, so a locked expect.hex may keep another order between tags.
+
+LOCKED_CASES = ["workload", "detect", "nodetect", "config", "drops", "stall", "reset", "small", "random",
+                "records", "records_write"]
+LOCKED_FILES = ({f"{case}/{name}" for case in LOCKED_CASES for name in ("stim.hex", "expect.hex")}
+                - {"records_write/expect.hex"})
+
+
+def record_values(path):
+    lines = path.read_text().split("\n")
+    if lines[-1]:
+        raise ValueError(f"{path}: no newline at the end")
+    values = []
+    for number, line in enumerate(lines[:-1], 1):
+        if not re.fullmatch(r"[0-9a-f]{16}", line):
+            raise ValueError(f"{path}: line {number} is not a record")
+        values.append(int(line, 16))
+    return values
+
+
+def record_streams(values):
+    """Records per (tag, dropped), and the dropped records alone, each in file order."""
+    per_tag = {}
+    for value in values:
+        per_tag.setdefault((value >> 56, value >> 51 & 1), []).append(value)
+    return per_tag, [value for value in values if value >> 51 & 1]
+
+
+def same_per_tag(fresh, committed):
+    try:
+        return record_streams(record_values(fresh)) == record_streams(record_values(committed))
+    except ValueError:
+        return False
 
 
 def compare(generated, committed):
+    """Files that differ, and locked expect.hex files that differ only in the order between tags."""
     differences = []
+    reordered = []
     for path in sorted(generated.rglob("*")):
         if path.is_file():
-            twin = committed / path.relative_to(generated)
-            if not twin.is_file() or not filecmp.cmp(path, twin, shallow=False):
-                differences.append(str(path.relative_to(generated)))
-    return differences
+            name = path.relative_to(generated).as_posix()
+            twin = committed / name
+            if twin.is_file() and filecmp.cmp(path, twin, shallow=False):
+                continue
+            if name in LOCKED_FILES and path.name == "expect.hex" and twin.is_file() and same_per_tag(path, twin):
+                reordered.append(name)
+            else:
+                differences.append(name)
+    return differences, reordered
 
 
 def main(argv=None):
@@ -1027,7 +1120,9 @@ def main(argv=None):
 
     with tempfile.TemporaryDirectory() as scratch:
         generate(Path(scratch))
-        differences = compare(Path(scratch), options.out)
+        differences, reordered = compare(Path(scratch), options.out)
+    for name in reordered:
+        print(f"order between tags differs from the model's: {name} (locked, each tag's records match)")
     for name in differences:
         print(f"differs: {name}")
     print("cases up to date" if not differences else f"{len(differences)} files differ")

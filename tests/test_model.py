@@ -372,7 +372,100 @@ def test_dropped_count_saturates():
     feed(engine, [model.header(model.OP_START, tag & 0xFF) for tag in range(1, 302)])
     engine.set_ready(400, model.READY_HIGH)
     engine.finish()
-    assert [record for _, record in engine.delivered] == [model.Record(tag=2, dropped=True, energy=255)]
+
+    # Drops 2 and 3 each leave the slot for the empty output stage, and the other 298 share the slot.
+    assert [record for _, record in engine.delivered] == [
+        model.dropped_record(2, 1), model.dropped_record(3, 1), model.Record(tag=4, dropped=True, energy=255)]
+
+
+# Output stage of two records
+
+def test_drop_in_stall_is_offered_at_once():
+    engine = model.Engine()
+    engine.set_ready(0, model.READY_LOW)
+    feed(engine, [model.header(model.OP_START, 1), model.header(model.OP_START, 2)])
+    engine.advance(20)
+    assert engine.dropped is None
+    assert [record for _, record in engine.output] == [model.dropped_record(2, 1)]
+
+    feed(engine, [model.header(model.OP_START, 3)], 30)
+    engine.advance(40)
+    assert [record for _, record in engine.output] == [model.dropped_record(2, 1), model.dropped_record(3, 1)]
+    engine.set_ready(50, model.READY_HIGH)
+    engine.finish()
+    assert [record for _, record in engine.delivered] == [model.dropped_record(2, 1), model.dropped_record(3, 1)]
+
+
+def test_six_drops_in_a_stall_form_three_records():
+    engine = model.Engine()
+    engine.set_ready(0, model.READY_LOW)
+    edge = feed(engine, [model.header(model.OP_START, 0x20)] + [0] * 100)
+    feed(engine, [model.header(model.OP_START, tag) for tag in range(0x21, 0x27)], edge)
+    engine.advance(edge + 20)
+    assert [record for _, record in engine.output] == [model.dropped_record(0x21, 1), model.dropped_record(0x22, 1)]
+    assert engine.dropped["tag"] == 0x23 and engine.dropped["count"] == 4
+
+
+def test_dropped_record_at_output_does_not_block_start():
+    engine = model.Engine()
+    engine.set_ready(0, model.READY_LOW)
+    edge = feed(engine, [model.header(model.OP_START, 1), model.header(model.OP_START, 2)] + [0] * 2048)
+    feed(engine, [model.header(model.OP_START, 3)], edge + 10)
+    assert engine.capture == 1
+    assert engine.banks[1].snapshot.tag == 3
+    assert [record for _, record in engine.output] == [model.dropped_record(2, 1)]
+
+
+def test_drops_merge_while_two_records_are_held():
+    engine = model.Engine()
+    engine.set_ready(0, model.READY_LOW)
+    edge = feed(engine, [model.header(model.OP_START, 1), model.header(model.OP_START, 2)])
+    edge = feed(engine, [model.header(model.OP_START, 3)], edge + 10)
+    for tag in (4, 5, 6):
+        edge = feed(engine, [model.header(model.OP_START, tag)], edge + 10)
+    assert len(engine.output) == model.OUTPUT_DEPTH
+    assert engine.dropped == {"tag": 4, "count": 3, "cycle": 33}
+
+    # The capture ends, and a START still finds the record in its slot.
+    edge = feed(engine, [0] * 2048, edge + 10)
+    feed(engine, [model.header(model.OP_START, 7)], edge + 10)
+    assert engine.events[-1][2] == {"tag": 7, "outcome": "dropped", "reason": "dropped record in its slot"}
+    assert engine.dropped["count"] == 4
+
+    engine.set_ready(edge + 20, model.READY_HIGH)
+    engine.finish()
+    assert [record for _, record in engine.delivered if record.dropped] == [
+        model.dropped_record(2, 1), model.dropped_record(3, 1), model.dropped_record(4, 4)]
+
+
+def test_ready_follows_valid_takes_every_record():
+    engine = model.Engine()
+    engine.set_ready(0, model.READY_LOW)
+    feed(engine, [model.header(model.OP_START, tag) for tag in range(1, 10)])
+    engine.set_ready(100, model.READY_FOLLOWS_VALID)
+    engine.finish()
+    assert [(cycle, record) for cycle, record in engine.delivered] == [
+        (101, model.dropped_record(2, 1)), (102, model.dropped_record(3, 1)), (103, model.dropped_record(4, 6))]
+
+
+def test_replay_takes_ready_mode_four():
+    entries = [(model.CMD_RESET, 0, 8), (model.CMD_READY, 0, 0x5EED << 16 | model.READY_FOLLOWS_VALID),
+               (model.CMD_WORD, 2, model.header(model.OP_START, 1)),
+               (model.CMD_WORD, 0, model.header(model.OP_START, 2)), (model.CMD_END, 0, 0)]
+    engine = model.replay(entries)
+    assert engine.ready_mode == model.READY_FOLLOWS_VALID
+    assert [record for _, record in engine.delivered] == [model.dropped_record(2, 1)]
+
+
+@pytest.mark.parametrize("argument", [5, 7, 0x0C, 0x0104])
+def test_unknown_ready_mode_refused(argument):
+    entries = [(model.CMD_RESET, 0, 8), (model.CMD_READY, 0, argument), (model.CMD_END, 0, 0)]
+    with pytest.raises(model.ModelError, match="unknown ready mode"):
+        model.replay(entries)
+    with pytest.raises(model.ModelError):
+        model.Engine().set_ready(0, argument)
+    with pytest.raises(ValueError):
+        gen_cases.Stimulus().ready(argument)
 
 
 def test_words_before_third_edge_after_reset_are_ignored():
@@ -387,3 +480,44 @@ def test_words_before_third_edge_after_reset_are_ignored():
 
 def test_cases_are_current():
     assert gen_cases.main(["--check"]) == 0
+
+
+# Order between tags in locked expect.hex files
+
+SEARCH_50 = [model.Record(tag=0x50, rank=rank, detection=True, last=rank == 1, phase=rank).value for rank in range(2)]
+DROPPED_54 = model.dropped_record(0x54, 255).value
+DROPPED_81 = model.dropped_record(0x81, 1).value
+
+
+def write_records(directory, name, values):
+    path = directory / name
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("".join(f"{value:016x}\n" for value in values))
+
+
+@pytest.mark.parametrize("name, committed, differs, reordered", [
+    ("stall/expect.hex", SEARCH_50 + [DROPPED_54, DROPPED_81], [], []),
+    ("stall/expect.hex", [DROPPED_54] + SEARCH_50 + [DROPPED_81], [], ["stall/expect.hex"]),
+    ("stall/expect.hex", [DROPPED_54] + SEARCH_50[::-1] + [DROPPED_81], ["stall/expect.hex"], []),
+    ("stall/expect.hex", [DROPPED_81] + SEARCH_50 + [DROPPED_54], ["stall/expect.hex"], []),
+    ("stall/expect.hex", [DROPPED_54] + SEARCH_50, ["stall/expect.hex"], []),
+    ("stall/stim.hex", [DROPPED_54] + SEARCH_50 + [DROPPED_81], ["stall/stim.hex"], []),
+    ("records_write/expect.hex", [DROPPED_54] + SEARCH_50 + [DROPPED_81], ["records_write/expect.hex"], []),
+    ("ready_follows_valid/expect.hex", [DROPPED_54] + SEARCH_50 + [DROPPED_81],
+     ["ready_follows_valid/expect.hex"], []),
+])
+def test_only_locked_records_may_change_order_between_tags(tmp_path, name, committed, differs, reordered):
+    write_records(tmp_path / "fresh", name, SEARCH_50 + [DROPPED_54, DROPPED_81])
+    write_records(tmp_path / "committed", name, committed)
+    assert gen_cases.compare(tmp_path / "fresh", tmp_path / "committed") == (differs, reordered)
+
+
+@pytest.mark.parametrize("text", [
+    f"{DROPPED_54:016x}\n{SEARCH_50[0]:016x}\n{SEARCH_50[1]:016x}",
+    f"{DROPPED_54:016x}\nxx\n{SEARCH_50[0]:016x}\n{SEARCH_50[1]:016x}\n",
+])
+def test_unreadable_locked_records_differ(tmp_path, text):
+    write_records(tmp_path / "fresh", "stall/expect.hex", SEARCH_50 + [DROPPED_54])
+    (tmp_path / "committed" / "stall").mkdir(parents=True)
+    (tmp_path / "committed" / "stall" / "expect.hex").write_text(text)
+    assert gen_cases.compare(tmp_path / "fresh", tmp_path / "committed") == (["stall/expect.hex"], [])
