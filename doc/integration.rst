@@ -193,7 +193,7 @@ ports                          functional mode  scan shift       note
 ``smp_data``, ``smp_valid``    280 ps input     5,000 ps input   registered at the pin
 ``hof_data``, ``hof_valid``    345 ps output    5,000 ps output  from registers, never from hof_ready
 ``hof_ready``                  345 ps input     5,000 ps input   drives the output and skid load enables
-``scan_en``, ``scan_in``       347.2 ps input   5,000 ps input   scan_en is held at 0 in functional mode
+``scan_en``, ``scan_in``       347.2 ps input   5,000 ps input   scan_en is held at 0 in functional mode and timed in scan shift
 ``scan_out``                   347.2 ps output  5,000 ps output
 ``rst_n``                      694.4 ps at most 5,000 ps input   asynchronous, no hold check
 ============================== ================ ================ ==========================================
@@ -382,16 +382,17 @@ each of its largest maxima that pass, up to ``R`` of them, where ``R`` is
 RECORDS, or four where RECORDS is 0. Rank 0 goes first, and ``last`` is set
 on the final record sent. Tracking should therefore end a burst on the
 ``last`` flag, not on a count of four. A search without a detection still
-sends its one record, and dropped records are as in release 1.1. The exact
-rules are in "Balcony-ACQ interface", sections Registers, Hand-off records
-and Where requests meet.
+sends its one record. The exact rules are in "Balcony-ACQ interface",
+sections Registers, Hand-off records and Where requests meet.
 
-Release 1.2 also mended the hand-off of dropped records. A dropped record
-stays in its slot, and counts every further drop, until hof_ready has been
-high for a cycle. In release 1.1 it could leave for an empty output register
-during a stall, so one stall could give several dropped records and a later
-START could be accepted. Tracking that holds hof_ready low therefore sees one
-dropped record, with the count of all STARTs lost meanwhile.
+Every record is offered without waiting for hof_ready, so tracking may raise
+hof_ready only while hof_valid is 1. The output holds one offered record and
+one behind it. While hof_ready stays low, a dropped record that forms with
+room at the output moves there at once, and the drops after that are counted
+into one record in the slot, with the count of all STARTs lost meanwhile.
+Tracking therefore sees up to three dropped records for one stall, each
+with its first tag and its count (saturating at 255), and every START is
+answered once, by its search's records or in the count of one dropped record.
 
 Release 2.0
 -----------

@@ -7,9 +7,7 @@ wherever two requests meet. All timing is in cycles of ``clk`` (694.4 ps). A
 signal is sampled at a rising edge, and "cycle c" is the clock period that
 ends with the edge that samples it.
 
-This description is of release 2.0, whose ports and behaviour are release
-1.2's (release 1.1 with ECO 1). Text that is new in release 1.2 says so,
-and the last section lists the changes.
+This description is of release 2.0.
 
 Ports
 -----
@@ -80,7 +78,7 @@ address name       bits    meaning and reset value
 0x02    THRESHOLD  15:0    detection threshold as a multiple of the mean, 8.8
                            unsigned, reset 16'h0800 (8.0)
                    17:16   RECORDS, the most records a search sends, 1 to 3,
-                           where 0 means 4, reset 2'd0 (new in release 1.2)
+                           where 0 means 4, reset 2'd0
 ======= ========== ======= ====================================================
 
 Other bits are ignored. Every START keeps its own copy of all three registers,
@@ -88,12 +86,9 @@ so a WRITE during a capture or a search changes only later bursts. BINS is
 clamped when the copy is taken: 0 searches one bin, and values above 64 search
 64.
 
-RECORDS is new in release 1.2, and release 1.1 ignores bits 17:16. A WRITE
-that leaves them at 0, and an engine whose THRESHOLD is never written, behave
-exactly as in release 1.1, because RECORDS of 0 allows four records. Every
-WRITE to THRESHOLD sets both fields, so a new threshold must be written
-together with the RECORDS that is wanted. A WRITE of the threshold with bits
-17:16 at 0 returns RECORDS to 0 (four records).
+Every WRITE to THRESHOLD sets both fields, so a new threshold must be
+written together with the RECORDS that is wanted. A WRITE of the threshold
+with bits 17:16 at 0 returns RECORDS to 0 (four records).
 
 Hand-off records
 ----------------
@@ -102,14 +97,14 @@ Hand-off records
 bits    field
 ======= ==============================================================
 63:56   burst tag
-55:54   rank (0 is the best)
-53      detection
-52      last record of this burst
+55:54   rank (0 is the best, and 0 in a dropped record)
+53      detection (0 in a dropped record)
+52      last record of this burst (1 in a dropped record)
 51      dropped record
 50:43   zero
-42:32   phase in half chips (0 to 2,047)
+42:32   phase in half chips (0 to 2,047), zero in a dropped record
 31:30   zero
-29:24   Doppler bin (0 to 63)
+29:24   Doppler bin (0 to 63), zero in a dropped record
 23:0    energy (for a dropped record: bits 23:8 zero, bits 7:0 the lost count)
 ======= ==============================================================
 
@@ -129,8 +124,7 @@ Records of one search leave in rank order. A dropped record leaves ahead of
 search records that are still waiting. Otherwise records leave in the order
 they were formed.
 
-The cap ``R`` is new in release 1.2. Release 1.1 behaves as ``R = 4``, the
-value after reset. Because the maxima are ranked by energy, the ones
+``R`` is 4 after reset. Because the maxima are ranked by energy, the ones
 that pass are always the top ranks, and ranks ``R`` to 3 are never sent. A
 dropped record is not a search record, so ``R`` does not apply to it.
 Example: a search with RECORDS = 2 whose three largest maxima pass sends
@@ -146,41 +140,69 @@ case                               outcome
 ================================== ============================================
 START while a capture is running   dropped, and the capture carries on
 START with no free bank            dropped
-START while a dropped record waits dropped, and counted into the waiting record
+START while a dropped record       dropped, and counted into the waiting record
+waits in its slot                  unless that record leaves its slot at the
+                                   edge that counts the drop (see below)
 WRITE during a capture             takes effect for later STARTs, and its two
                                    words are not stored
 WRITE during a search              takes effect for later STARTs only
 unknown opcode during a capture    ignored, and not stored
 burst full while a search runs     waits in its bank until the search and its
                                    scan are done
-hof_ready low                      records wait. Once the queue is full, the
-                                   scan of the finished search waits, so the
-                                   next search waits too, and new STARTs are
+hof_ready low                      one record is offered and one waits behind
+                                   it, the rest wait in the queue and the
+                                   slot. Once the queue is full, the scan of
+                                   the finished search waits, so the next
+                                   search waits too, and new STARTs are
                                    dropped as banks fill
 WRITE of RECORDS during a capture  takes effect for later STARTs. The burst
                                    being captured keeps the RECORDS of its own
-                                   START (new in release 1.2)
+                                   START
 WRITE of RECORDS during a search   takes effect for later STARTs only. The
                                    running search, and a burst that waits in
                                    its bank, keep the RECORDS of their STARTs
-                                   (new in release 1.2)
 more passing maxima than ``R``     the ``R`` largest are sent, rank ``R - 1``
                                    with ``last`` set, and the others are not
-                                   sent (new in release 1.2)
+                                   sent
 drop while a capped search sends   the dropped record leaves ahead of the
-                                   search records still waiting, as in release
-                                   1.1, and does not count toward ``R`` (new
-                                   in release 1.2)
+                                   search records still waiting, and does not
+                                   count toward ``R``
 reset                              see below
 ================================== ============================================
 
-A dropped record is formed in its slot on the first drop and counted up on
-each later one until the output takes it, which it does only in the cycle
-after hof_ready was high. While hof_ready stays low, every drop is counted
-into the one record. A drop in the cycle the output takes it starts a new
-record. In release 1.1 the output took the record as soon as the output
-register was empty, whatever hof_ready was, so drops during a stall could
-form several records and a later START could be accepted while they waited.
+Records go to the output without waiting for hof_ready. The output holds
+at most two records, the one offered on hof_data and one behind it, and a
+record leaves the queue or the slot at every edge at which the output does
+not hold two, the slot ahead of the queue.
+
+A START is accepted exactly when no capture is in progress, a bank is free
+and no dropped record waits in its slot. A START whose header is sampled at
+edge ``e`` is judged in the cycle that ends with edge ``e + 1``. If it is
+dropped, it is counted at edge ``e + 2``,
+into the dropped record that waits in the slot, or it starts a new record
+there if the slot is empty or its record leaves at that same edge. A dropped
+record waits from the edge that ends the cycle in which its first START is
+judged until the edge at which it leaves its slot, and every START judged
+while one waits is dropped. A record formed at edge ``f`` leaves its slot at
+edge ``f + 1``, unless the output then holds two records, in which case it
+leaves at the first edge after a record is taken.
+
+For a record that leaves its slot at edge ``u``, the STARTs whose headers are
+sampled at edges ``u - 2`` and ``u - 1`` are judged while it waits, so they
+are dropped, but they are counted at edges ``u`` and ``u + 1``, into a new
+record. That record leaves at edge ``u + 1`` if the output has room, so with
+the output free each of the two forms a record of its own. A START whose
+header is sampled at edge ``u``, with no START at the two edges before, is
+judged with the slot empty and can be accepted.
+
+A dropped record that has left its slot waits only at the output, on
+hof_data or behind the record offered there. It does not hold back the
+acceptance of a START, and later drops start a new record in the slot. So with hof_ready low and one record offered, the next dropped record
+moves behind it, and every drop after that is counted into the one record
+in the slot. Example: with the output empty and hof_ready held low, STARTs
+with tags 21 to 26 whose headers come at six consecutive edges during a
+capture give three records. Tag 21 (count 1) is offered, tag 22 (count 1)
+waits behind it, and tags 23 to 26 (count 4) wait in the slot.
 
 Reset
 -----
@@ -190,7 +212,9 @@ while rst_n is low, and rst_n must stay low for at least eight cycles. A reset
 aborts whatever is running: captures, searches, scans and queued records are
 lost without a record, both banks become free, and the registers return to
 their reset values. If F0 is the first edge at which the synchronizer samples
-rst_n low, hof_valid is 0 from edge F0 + 3 until a new record is formed.
+rst_n low, hof_valid is cleared by edge F0 + 3, so it is 0 when sampled at
+edge F0 + 4 and later until a new record is formed. A record offered at edge
+F0 + 3 can still be taken there.
 
 Let E0 be the first rising edge at which the synchronizer samples rst_n high.
 Words presented at edges up to and including E0 + 2 are ignored. The first word
@@ -201,22 +225,10 @@ Throughput
 ----------
 
 A burst searched with B bins, with the engine idle when its capture ends and
-hof_ready held high, sends its last record about ``B * G * 384 + 2,400`` cycles
-after its last word, where ``G = ceil(2048 / 8N)``. At N = 40 (the design's
-size) and 64 bins that is about 174,500 cycles, within one preamble time of
-524,288 cycles, so the engine keeps pace with back-to-back bursts.
-
-Changes in release 1.2
-----------------------
-
-Release 1.2 is ECO 1 on release 1.1. It adds RECORDS in bits 17:16 of the
-THRESHOLD register, so that the records of a search can be capped below four
-for beams on which tracking has fewer channels free. The ports, the packet
-and record formats and every other rule are those of release 1.1. These
-sections changed:
-
-* Registers: the RECORDS field with its reset value, and how a WRITE to
-  THRESHOLD sets it.
-* Hand-off records: the cap ``R`` on the records of a search, with examples.
-* Where requests meet: four rows on RECORDS, and when a dropped record
-  leaves its slot (a fix of release 1.1).
+hof_ready held high, hands off its last record ``B * G * 384 + 2,495 + K``
+cycles after its last word, counted from the edge that samples the last word
+to the edge that hands off the last record, where ``G = ceil(2048 / 8N)`` and
+``K`` is the number of records that the search sends. At N = 40 (the design's
+size, G = 7), 64 bins and four records that is 174,531 cycles, as the
+testbench's workload case measures it, within one preamble time of 524,288
+cycles, so the engine keeps pace with back-to-back bursts.

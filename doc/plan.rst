@@ -4,7 +4,7 @@ Balcony-ACQ specification
 Balcony-ACQ finds the code phase and Doppler offset of each user burst on one
 beam channel of the relay return-link receiver. It captures the 4,096-chip
 BPSK preamble of a burst into one of two sample banks, replays it 16 samples
-per cycle through a derotator, correlates it in 256 correlators spread over
+per cycle through a derotator, correlates it in 320 correlators spread over
 eight identical tiles, keeps the best energy of every code phase over up to 64
 Doppler bins, and hands the strongest peaks to tracking. The receiver carries
 twelve of these engines. Each is an ASAP7 hard macro with one compute clock of
@@ -13,9 +13,7 @@ twelve of these engines. Each is an ASAP7 hard macro with one compute clock of
 This document is the specification. What is visible at the ports and
 registers, including every case where requests meet, is in "Balcony-ACQ
 interface". The findings of the plan review and their tests are in "Plan
-review". It describes release 2.0, whose function is release 1.2's (release
-1.1 with ECO 1) and whose layouts carry spare cells. Text that is new in
-release 1.2 says so, and the last sections list the changes.
+review". It describes release 2.0.
 
 Rates and search arithmetic
 ---------------------------
@@ -64,8 +62,8 @@ tests ``tau = S + j`` with code half chip
 
 Because the replay starts ``8N`` samples after ``S``, ``h`` runs from 1 to
 ``8N + 6143`` and every correlator sees valid code in every cycle. Each of its
-three segments is a full 1,024 chips, and one dump serves all 256
-accumulators. The last sample read is ``S + 8N + 6143``, at most 8,191. The
+three segments is a full 1,024 chips, and one dump serves all 8N correlators
+(320 at N = 40). The last sample read is ``S + 8N + 6143``, at most 8,191. The
 first word read in a pass is ``(S + 8N) / 4``, a multiple of four because N is
 even, so a cycle always reads SRAMs 0 to 3 or 4 to 7 of one row.
 
@@ -177,6 +175,38 @@ Correlator tile
 Each tile holds N correlators, one shared squarer, the noncoherent sums and a
 result buffer. The tile registers every input at its ports.
 
+========== === ========= ===================================================
+port       dir width     use
+========== === ========= ===================================================
+clk        in  1         compute clock
+rst_n      in  1         reset, active low, synchronous, at least four
+                         cycles. A pass may begin in the first cycle after
+                         rst_n rises
+bc_sample  in  128       16 derotated samples, lane ``l`` in bits
+                         ``8l + 7 : 8l`` with I in the low four bits and Q in
+                         the high four, each two's complement from -7 to +7
+bc_code    in  N + 15    code window slice. Local correlator ``i`` in lane
+                         ``l`` uses bit ``N - 1 - i + l``, and a 1 negates
+bc_valid   in  1         a sample cycle. While it is 0 the tile ignores
+                         bc_sample, bc_code, bc_dump, bc_first and bc_last
+bc_dump    in  1         last sample cycle of a segment
+bc_first   in  1         the dump ends the first segment of a pass, read only
+                         in the cycle of bc_dump
+bc_last    in  1         the dump ends the last segment of a pass, read only
+                         in the cycle of bc_dump
+res_read   in  1         starts a read-out of the results
+res_energy out 24        result of one correlator per cycle, 0 otherwise
+res_valid  out 1         res_energy holds a result
+scan_en    in  1         scan shift enable
+scan_in    in  2         scan chain inputs
+scan_out   out 2         scan chain outputs
+========== === ========= ===================================================
+
+A pass has one or more segments, each of at most 1,170 cycles, so that the
+18-bit accumulators cannot overflow. A pass of one segment carries bc_first
+and bc_last on the same dump. The top's passes have three segments of 128
+cycles.
+
 Correlator ``i`` negates lane ``l``'s I and Q where its code bit is 1, adds the
 16 lanes (each sum lies in -112 to +112), and adds the sum into an 18-bit
 accumulator for I and one for Q. ``bc_dump`` marks the last sample cycle of a
@@ -190,16 +220,19 @@ dump value by an arithmetic shift, squares both and adds them:
 
     e = (D_I >>> 6)^2 + (D_Q >>> 6)^2
 
-The noncoherent sum of a correlator is ``e`` after the first segment of a pass
-(``bc_first``), ``sat24(nc + e)`` after the second, and the result
-``sat24(nc + e)`` after the last (``bc_last``), which goes into the result
-buffer. ``sat24`` saturates at 2^24 - 1. The largest possible segment sum is
-128 cycles of 112, so ``|D| <= 14,336``, ``e <= 100,352`` and the three-segment
-total stays far below the saturation point. Saturation is kept as a guard.
+The noncoherent sum of a correlator is ``e`` after the dump with bc_first,
+``sat24(nc + e)`` after each later dump, and the result ``sat24(nc + e)``
+after the dump with bc_last, which goes into the result buffer. ``sat24``
+saturates at 2^24 - 1. In the top's segments of 128 cycles the largest
+segment sum is 128 cycles of 112, so ``|D| <= 14,336``, ``e <= 100,352`` and
+the three-segment total stays far below the saturation point. Longer
+segments, or passes of more segments, can reach it.
 
 The results of a pass are all in the result buffer ``N + 16`` cycles after the
 cycle in which ``bc_valid``, ``bc_dump`` and ``bc_last`` were on the tile
-ports, and stay unchanged until at least ``384 + N + 4`` cycles after it.
+ports. They stay unchanged until ``N + 4`` cycles after the cycle in which
+the next pass's bc_dump with bc_last is on the ports (``384 + N + 4`` cycles
+with the top's passes).
 ``res_read`` in cycle ``r`` gives ``res_valid`` in cycles ``r + 2`` to
 ``r + N + 1``, with the results of correlators 0 to N - 1 in order on
 ``res_energy``. Both outputs are zero in every other cycle, so the top can OR
@@ -260,11 +293,10 @@ detections of ranks ``R`` to 3 are not sent. If the best candidate is not a
 detection, the search sends one record for that candidate with the detection
 flag clear. So a search sends one to ``R`` records.
 
-The cap ``R`` is new in release 1.2. It keeps the records of a search below
-four for beams on which tracking has fewer channels free. The scan still
-keeps the four largest local maxima, and the cap acts only when the
-detections are judged. Release 1.1 behaves as ``R = 4``, and so does release
-1.2 after reset.
+The cap ``R`` keeps the records of a search below four for beams on which
+tracking has fewer channels free. The scan still keeps the four largest local
+maxima, and the cap acts only when the detections are judged. ``R`` is 4
+after reset.
 For example, with RECORDS = 2 and three detections, ranks 0 and 1 are sent
 with the detection flag set and ``last`` on rank 1, and rank 2 is not sent.
 
@@ -291,26 +323,30 @@ first START that it reports, and the number of STARTs that it reports in bits
 tracking can name every lost burst from the first tag and the count.
 
 The hand-off unit holds a four-entry queue for search records, one slot for a
-dropped record, and a registered output with a skid buffer. When the output
-can take a record, a waiting dropped record goes first. Search records of one
-burst leave in rank order. While a dropped record waits in its slot, every
-further START is dropped and counted into it, which keeps its tags
-consecutive. hof_ready drives the load enables of the output and skid
-registers directly, because a ready registered first would let tracking take
-a record twice. A dropped record leaves its slot only in the cycle after
-hof_ready was high (``ready_seen``, new in release 1.2), so a run of drops
-during a stall stays one record. In release 1.1 it left for an empty output
-register whatever hof_ready was, and a drop after it started a new record
-while the first one still waited at the output.
+dropped record, and a registered output with a skid buffer behind it. A
+record moves from the slot or the queue whenever the skid buffer is empty,
+the slot first, into the output register or, while the output offers a
+record that is not taken, into the skid buffer. No record waits for
+hof_ready before it is offered. Search records of one burst leave in rank
+order. While a dropped record waits in its slot, every further START is
+dropped and counted into it, which keeps its tags consecutive. A dropped
+record that has left its slot waits only in the output or skid register, and
+later drops then start a new record in the slot. hof_ready drives the load
+enables of the output and skid registers directly, because a ready
+registered first would let tracking take a record twice. "Balcony-ACQ
+interface", section Where requests meet, gives the cycles at which a drop
+is counted and a record leaves its slot.
 
 Capture, banks and search control
 ---------------------------------
 
 Configuration packets share the sample bus ("Balcony-ACQ interface" gives the
-word formats and registers). A START is accepted only if no capture is in
-progress, a bank is free and no dropped record waits. An accepted START takes
-a snapshot of the configuration registers for its bank (seeds, Doppler start
-and step, clamped bin count, threshold, RECORDS from release 1.2, and tag),
+word formats and registers). A START is accepted exactly when no capture is
+in progress, a bank is free and no dropped record waits in its slot. A
+dropped record waits from the edge that ends the cycle in which its first
+START is judged until the edge at which it leaves its slot. An accepted START takes a snapshot of the
+configuration registers for its bank (seeds, Doppler start and step, clamped
+bin count, threshold, RECORDS and tag),
 and the next 2,048 sample words are written into the lowest-numbered free
 bank. Packet headers and the data word of a WRITE are never stored or
 counted. Any other START is dropped.
@@ -324,13 +360,10 @@ its last record to the hand-off queue (``scan_done``) before the next search
 may start, so no search writes the tally while the previous one is being
 scanned. A burst that waits meanwhile stays in its bank.
 
-The search time, from the cycle its bank becomes full and the engine is idle
-to the acceptance of its last record with hof_ready held high, is
-``B * G * 384`` plus about ``N/2 + 9N + 2,100`` cycles of preload, read-out,
-tally pipeline and scan, about 174,500 cycles at N = 40 and B = 64. The
-testbench's workload measured 174,531 cycles in both levels' sign-off runs of
-run 027.
-The specification's limit is one preamble time, 524,288 cycles.
+Besides the ``B * G * 384`` cycles of passes, a search spends cycles on the
+preload, the read-out, the tally pipeline and the scan. "Balcony-ACQ
+interface", section Throughput, gives the time from a burst's last word to its
+last record. The specification's limit is one preamble time, 524,288 cycles.
 
 Reset
 -----
@@ -354,14 +387,15 @@ Clock, modes and test
 ---------------------
 
 There is one clock, ``clk``. The modes are ``func`` (694.4 ps, scan_en at 0)
-and ``shift`` (10 ns, scan_en at 1). Scan is full and mux-D. Each tile has two
+and ``shift`` (10 ns, scan_en at 1 from the tester). The shift constraints
+leave scan_en free, so that its own paths to the scan flops and the clock
+gates' test enables are timed against its budget. Scan is full and mux-D. Each tile has two
 chains. Top chain ``c`` runs from ``scan_in[c]`` through chain ``c mod 2`` of
 tile ``c / 2`` and then through a segment of top flops to ``scan_out[c]``, so
 the 16 top chains have equal length. No chain ends on a synchronizer stage.
 ``acq_clock_gate`` (the ICG cell) gates the squarer, noncoherent and result
 registers, the configuration and snapshot registers, and each tile's datapath
-between searches. Since release 2.0 it also gates the top's registers that
-load seldom: the hand-off queue, the code generator's first window, the
+between searches. It also gates the top's registers that load seldom: the hand-off queue, the code generator's first window, the
 threshold unit's slots, product, bar and record registers, and each tally
 bank's read register. Its test enable is scan_en.
 
@@ -569,7 +603,7 @@ collect_first_bin search control collector the pass belongs to bin 0, valid with
 collect_last      search control collector the last pass of the search, valid with the pulse
 search_tag        search control threshold  tag of the running search, stable until the next search starts
 search_threshold  search control threshold  its 8.8 threshold, stable likewise
-search_records    search control threshold  its RECORDS (2 bits), stable likewise, new in release 1.2
+search_records    search control threshold  its RECORDS (2 bits), stable likewise
 scan_done         threshold      search     pulse, the last record of a scan is in the hand-off queue
 drop_valid        capture        hand-off  pulse, one START was dropped
 drop_tag          capture        hand-off  its tag, valid with the pulse
@@ -578,47 +612,3 @@ res_read[7:0]     collector      tiles     one per tile
 res_valid[7:0]    tiles          collector one per tile
 res_energy        tiles          collector 8 x 24 bits, one field per tile
 ================= ============== ========= ==============================================
-
-Changes in release 1.2
-----------------------
-
-Release 1.2 is ECO 1 on release 1.1. It adds RECORDS in bits 17:16 of the
-THRESHOLD register, which caps the records of a search. Release 1.1 ignores
-these bits. A WRITE that leaves them at 0, and an engine whose THRESHOLD is
-never written, behave exactly as in release 1.1. The ports and every other
-function are those of release 1.1. These sections changed:
-
-* Threshold and hand-off records: the cap ``R`` and its example, and the
-  dropped record that leaves its slot only after hof_ready was high.
-* Capture, banks and search control: RECORDS in the snapshot of a START.
-* Unit interfaces inside the top: ``search_records``.
-
-The hand-off change mends release 1.1, whose dropped record could leave its
-slot during a stall and so let later drops start records of their own and a
-later START be accepted. The RECORDS case with a dropped record waiting
-(test=records_write, run 039) found it; the model and the interface already
-kept the record in its slot.
-
-The register, the record rules at the ports and the outcomes where RECORDS
-meets other requests are in "Balcony-ACQ interface", sections Registers,
-Hand-off records and Where requests meet. Release 2.0 folds ECO 1's patches
-into the RTL, the model and the case generator, so that the repository's
-files are release 1.2's function.
-
-Changes in release 2.0
-----------------------
-
-Release 2.0 is a new base for later changes. Its function, ports, pins, pin
-order, clock, modes and budgets are release 1.2's. These things changed:
-
-* ECO 1 is part of the RTL, and both levels are built again from it by the
-  flow, no longer by an ECO on release 1.1's layout.
-* Both levels carry spare cells (section Spare cells).
-* The top's registers that load seldom are clock gated, which saves about
-  1.7 mW, because the spare flops and the rebuilt top took the logic of the
-  hierarchy to within 0.3 mW of 325 mW before the tile's slower recovery
-  (run 047).
-* Hold repair at the top puts the configuration word's hold delays on the
-  branches in front of its load gates, never after them, and paths from the
-  top's inputs keep 25 ps of hold where setup allows (section Port budgets).
-
