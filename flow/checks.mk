@@ -150,11 +150,12 @@ checks:
 	    "check-clones LEVEL=acq_tile" "check-clones LEVEL=acq_top"; do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
-# M4 at the SRAMs' pin edges in the top's GDS
+# M4 horizontal spacing over the top's GDS
 # Sign-off's deck reads the SRAMs' LEF pins as metal, and the kit's abstract
 # puts 35 signal pins of each 256x64 and 19 of each 256x32 24 nm from the
 # same SRAM's supply rows. This check sets those gaps apart and fails on any
-# marker in which the top's own M4 takes part.
+# other M4.S.2 marker on the die, tiles included, and on any SRAM pin that
+# the top leaves under the M4 width.
 CHECK_GDS_acq_top ?= build/acq_top/final.gds
 check-sram-edges:
 	python3 flow/checks/sram_edge_drc.py --gds $(CHECK_GDS_acq_top) --cells fakeram_256x64 fakeram7_256x32
