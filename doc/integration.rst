@@ -7,13 +7,13 @@ and 24 SRAM macros, and the receiver places twelve of them, one per beam
 channel. These notes are for the chip team that places, powers, clocks and
 times the macro. What the ports do is specified in the interface
 description, and the floorplan and grid are derived in "Top floorplan, power
-grid and back end". The current release is 2.0. Its function is release
-1.2's, and both levels are laid out again with spare cells (section Release
-2.0). Release 2.0's layouts have whole sign-off runs in the working build
-(runs 047 and 048) but no record from a clean ``make signoff`` and no
-hand-off views checked yet, so the figures below are those of run 036, the
-layouts of release 1.1 (commit 04f0175), unless a sentence names run 047 or
-048. They were read from both levels' reports and from the views of
+grid and back end". The current release is 2.0, recorded from a clean
+``make signoff`` of commit 985b4c4 (run 050), with its hand-off views
+written and checked by ``make handoff`` in the same clone. Both levels are
+laid out again with spare cells (section Release 2.0). Figures that this
+text does not name with run 047, 048 or 050 are those of run 036, the
+layouts of release 1.1 (commit 04f0175), and are not yet read again from
+release 2.0's files. They were read from both levels' reports and from the views of
 that build. ``make handoff`` in the same clone wrote the views of both
 levels from those layouts and checked them (run 038); the figures of the
 views below were first read from a copy of that build, made with the same
@@ -198,8 +198,16 @@ ports                          functional mode  scan shift       note
 ``rst_n``                      694.4 ps at most 5,000 ps input   asynchronous, no hold check
 ============================== ================ ================ ==========================================
 
-The minimum input and output delays are 0 ps in both modes. In functional
-mode ``rst_n`` is bounded to one period from the pin to the synchronizer,
+The minimum input and output delays are 0 ps in both modes. In scan shift
+``scan_en`` is timed to every scan flop's SE pin and every clock gate's test
+enable at both levels. The tile's Liberty views are written in functional
+mode and carry no ``scan_en`` arc, so at the top the run to each tile's
+``scan_en`` pin is held by the tile's own shift budget and by flat timing
+of the hierarchy in shift mode, not by a path of the top's view. The
+macro's own Liberty views are written in functional mode as well, so the
+chip must hold ``scan_en`` to the 5,000 ps of the shift mode's SDC, which
+no arc of the views checks. In
+functional mode ``rst_n`` is bounded to one period from the pin to the synchronizer,
 with the clock latency left out. How much of it the chip has is given under
 Views, because the Liberty arc of ``rst_n`` cannot carry that bound.
 
@@ -268,14 +276,14 @@ DRC and LVS must treat them as black boxes.
 The kit's SRAM abstracts break the deck's M4 spacing inside themselves. Each
 signal pin is a 24 nm square at the macro's edge, and where it shares a track
 with an M4 supply row the two stand 24 nm apart, under the deck's 40 nm.
-Our check finds 712 such gaps on the die (runs 026, 027 and 036), sign-off's
-DRC reported 612 M4.S.2 markers there in release 1.0 (run 027) and 572 in
-release 1.1 (run 036), and a DRC
+Our check finds 712 such gaps on the die, sign-off's DRC reported 610 M4.S.2
+markers on the windows that its deck ran in release 2.0 (run 050), and a DRC
 of the chip will report them with any layout that uses these abstracts. The
-two unused read-data pins of each tally SRAM get an M4 stub, so that they do not stand alone under the deck's
-width, and ``make check-sram-edges`` fails on any marker at an SRAM's edge
-in which the top's own M4 takes part (none on the layout of run 036, with
-the same 712 gaps of the abstracts).
+two unused read-data pins of each tally SRAM get an M4 stub, so that they do
+not stand alone under the deck's width. ``make check-sram-edges`` runs the
+same spacing rule over the whole top GDS with the tiles' layouts, sets apart
+only the gaps that one abstract makes by itself, and found no other marker
+on release 2.0's GDS (run 050).
 
 Views
 -----
@@ -398,10 +406,11 @@ Release 2.0
 -----------
 
 Release 2.0 builds both levels from RTL that holds ECO 1, so the record cap
-and the dropped-record hand-off above are in every build. There is no ECO
-variant of the top and no second set of views any more. The ports, the pins,
-the pin order, the clock, the modes and the port budgets are those of
-release 1.2. Inside the top, hold repair now keeps 25 ps of hold on the
+is in every build, and its hand-off offers every record without waiting for
+hof_ready (section Record cap and dropped records). There is no ECO variant
+of the top and no second set of views any more. The ports, the pins, the
+pin order, the clock, the modes and the port budgets are those of release
+1.2, and scan_en is now timed in scan shift (section Port budgets). Inside the top, hold repair now keeps 25 ps of hold on the
 paths from the inputs where their loads have setup to spare ("Balcony-ACQ
 specification", section Port budgets).
 
@@ -438,8 +447,8 @@ instance           cell                   connection
 ================== ====================== ===================================
 
 Every tile holds 22 groups (``u_tile_K/spare_0_tie`` to ``spare_21_buf4`` in
-the hierarchy), and the top holds 79, in the west strip, the feeder, the
-SRAM channels and the spine (run 047). The groups are spread so that every
+the hierarchy), and the top holds 83, in the west strip, the feeder, the
+SRAM channels and the spine (run 050). The groups are spread so that every
 register has all cells of one group within 20 um, which the floorplan check
 measures. The global placement stage of each level writes every group's
 number and centre into ``build/LEVEL/reports/spares.txt``, and the cells
@@ -530,11 +539,10 @@ proofs of run 042 show to change no output of the top, with three facts read
 from the RTL rather than proved. A clean ``make signoff`` of release 1.2
 (run 044) rebuilt the same layouts and gave the same verdicts and figures.
 
-Release 2.0 is not signed off. In run 048, made in the working build and
-not from a clean checkout, the tile's whole run gave SIGNOFF PASS and the
-top's SIGNOFF OPEN on the check's three items at the tile nodes and in the
-SRAM abstract alone. Its release record must come from one clean ``make
-signoff`` of its commit.
+Release 2.0 is recorded from run 050, a clean ``make signoff`` of
+985b4c4: the tile's whole run gave SIGNOFF PASS, also with the release
+bars, and the top's SIGNOFF OPEN on the check's three items at the tile
+nodes and in the SRAM abstract alone.
 
 Until these close, the views are those of the best routed layout, and
 figures taken from them are not sign-off figures.

@@ -537,8 +537,8 @@ two groups.
 
 In the tile that gives 3 by 8 rectangles of 20.30 by 15.19 um and 22
 groups, of which a change needs about 8. At the top it gives 26 by 13
-rectangles of 16.00 by 19.77 um and 79 groups, in the west strip, the
-feeder, the SRAM channels and the spine (run 047). The registers of the
+rectangles of 16.00 by 19.77 um and 83 groups (79 in run 047), in the west
+strip, the feeder, the SRAM channels and the spine (run 050). The registers of the
 five units that ECO 1 changed (configuration, capture, search control,
 threshold and hand-off) have 21 groups within 20 um, somewhat fewer than the
 25 that a change of ECO 1's size takes, and the hand-off unit alone has 3.
@@ -569,13 +569,13 @@ Cost
 
 Spares must stay within 2% of a level's standard-cell area, and they count
 toward no size figure of the function. A group takes about 1.17 um2, so the
-tile's 22 groups are 0.45% of its cells' area and the top's 79 groups 1.20%
-(run 047).
+tile's 22 groups are 0.45% of its cells' area and the top's 83 groups 1.24%
+(run 050).
 
 A clocked spare flop costs more than its 0.5 uW clock pin. Its Liberty gives
 about 1.25 uW at TT, and run 033 measured 1.79 uW for an idle register whose
-scan input toggles, which a spare flop in a chain has too. The tile's 24
-flops count eight times, so the hierarchy carries 255 clocked spare flops,
+scan input toggles, which a spare flop in a chain has too. The tile's 22
+flops count eight times, so the hierarchy carries 259 clocked spare flops,
 0.3 to 0.5 mW, most of the 0.60 mW that release 1.2 left below 325 mW. The
 gates only leak. In the rebuilt top the spares and the longer buses of
 column 0 ("Top floorplan, power grid and back end", section Tiles and
@@ -585,7 +585,7 @@ top's own cells from 50.68 to 52.06 mW and the hierarchy to about
 add about 0.6 mW more. So the top's
 registers that load seldom are clock gated, as run 033 proposed, which
 brought the top's own cells to 50.47 mW and the hierarchy to 323.23 mW
-(run 048).
+(run 048), and 51.17 mW and 323.24 mW in release 2.0's record (run 050).
 
 Unit interfaces inside the top
 ------------------------------

@@ -69,3 +69,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 049,acq_top,mutant check of the gated RTL's draw with the extended correlators case (30 of 30 and 17 of 20 caught; 29 of 30 before it),,,,,,,c86597b
 048,acq_tile,whole sign-off with --record in the working build (first run failed electrical on one net; after the ECO's slew repair SIGNOFF PASS),16.8,0.0,4.4,,0,5744,0708ce8
 048,acq_top,whole sign-off with --record in the working build (open on the check's tile nodes and SRAM abstract gaps alone; logic of the hierarchy 323.23 mW),19.0,0.0,6.4,0,576,7687,c86597b
+050,acq_tile,make signoff of release 2.0 in a clean clone (scan_en timed in shift; SIGNOFF PASS),18.4,0.0,4.8,,0,5740,985b4c4
+050,acq_top,make signoff of release 2.0 in a clean clone (hand-off mended; open on the check's tile nodes and SRAM abstract gaps alone; flat top paths +24.4 ps; logic of the hierarchy 323.24 mW),33.0,0.0,6.6,0,610,7819,985b4c4

@@ -16,7 +16,7 @@ Left, the routed top of release 2.0 without its M8 and M9 mesh: SRAMs and
 port logic in the west, the feeder strip with the four stage A boxes level
 with the tile rows, and two rows of four tiles with the broadcast buses on
 M6 over them. Right, the tile's cells with its 22 spare groups in green.
-Both come from the layouts of run 048 at commit 0708ce8.
+Both come from the layouts of run 050 at commit 985b4c4.
 
 ## Releases
 
@@ -25,7 +25,7 @@ Both come from the layouts of run 048 at commit 0708ce8.
 | 1.0 | 1a4a1bf | a660b5d | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, both faults of the check) | 027, 031 |
 | 1.1 | f08ec03 | 06c65aa | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir`, `drc`, the same faults of the check) | 036, 037, 038 |
 | 1.2 (ECO 1 on 1.1) | 0b41e46 | 1ddf78c | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN and acq_top_eco1 SIGNOFF OPEN (`ir`, `drc`, the same faults of the check alone) | 039 to 044 |
-| 2.0 (new base) | not recorded yet | 0708ce8 | not recorded: in run 048 (working build, not a clean checkout) acq_tile SIGNOFF PASS, also with `--release`, and acq_top SIGNOFF OPEN (`ir:drop/VDD`, `ir:drop/VSS`, `drc:rule/M4.S.2`, the faults of the check) | 045 to 048 |
+| 2.0 (new base) | 985b4c4 | 977a51f | acq_tile SIGNOFF PASS, also with `--release`; acq_top SIGNOFF OPEN (`ir:drop/VDD`, `ir:drop/VSS`, `drc:rule/M4.S.2`, the faults of the check alone) | 045 to 050 |
 
 A release is named by the commit that its whole runs were made from, from
 a clean checkout. The commit of its design files is the last one that
@@ -34,7 +34,8 @@ change how the runs are called, records and documents. Release 1.0's
 whole runs were made at a660b5d (run 027) and 1a4a1bf (run 031, a clean
 repeat with identical layouts), release 1.1's at f08ec03 (run 036), and
 release 1.2's at 0b41e46 (run 044, `make signoff` in a clean clone, 4 hours
-37 minutes). Release 1.2 stays buildable from its own commit:
+37 minutes), and release 2.0's at 985b4c4 (run 050, `make signoff` in a clean
+clone, 2 hours). Release 1.2 stays buildable from its own commit:
 `git checkout 0b41e46` and `make signoff` rebuild release 1.1's tile and
 top and ECO 1's top to the same final.def as run 041b, and its verdicts rest
 on run 044, because the locked files follow later work.
@@ -49,49 +50,52 @@ at the spine's mouth and the router's markers at the SRAM stubs (runs 046
 and 047). The top's seldom-loaded registers are clock gated (c8c5f84),
 because the spares and the rebuilt top left the logic of the hierarchy only
 0.3 mW below 325 mW before the tile's recovery to 14 ps, which costs about
-0.6 mW more. Release 2.0 is **not recorded yet**: its figures below come from
-whole sign-off runs of the tile and the top on the layouts of the working
-build (run 048), not from one clean `make signoff` of its commit, which is
-the next step.
+0.6 mW more. Before it was recorded, the hand-off was mended so that no
+record waits for hof_ready before it is offered (977a51f, with the
+ready_follows_valid case), and scan_en is timed in scan shift at both levels
+(8f5722a). Its figures below come from run 050.
 
 ## Targets and results
 
-Neither level of release 2.0 is recorded as signed off yet. In run 048 the
-tile's whole sign-off gives SIGNOFF PASS (27 passed) and the top's
-gives SIGNOFF OPEN (27 passed), open on the check's three items at the tile nodes and in the SRAM abstract alone. The project's own checks pass on the hierarchy but the
-clock of the hierarchy against our own limits, listed below. Release 1.2's
+In run 050 (`make signoff` of 985b4c4 in a clean clone) the tile's whole
+sign-off gives SIGNOFF PASS (26 passed, the lock check N/A outside the
+project's folder) and the top's gives SIGNOFF OPEN (26 passed), open on the
+check's three items at the tile nodes and in the SRAM abstract alone. The
+project's own checks pass on the hierarchy but the clock of the hierarchy
+against our own limits, listed below. Release 1.2's
 figures come from run 044 (commit 0b41e46), its column showing the ECO'd
 top and the hierarchy with it.
 
-| target | limit | release 2.0 (run 048) | release 1.2 (run 044) |
+| target | limit | release 2.0 (run 050) | release 1.2 (run 044) |
 |---|---|---|---|
-| logic power of the hierarchy, workload activity | 325 mW (10% below 1.0) | 323.23 mW (met) | 324.40 mW (met) |
-| tile power |  | 34.10 mW | 34.22 mW |
-| top power in all, SRAMs included |  | 500.14 mW | 501.47 mW |
-| search of 2,048 phases x 64 bins, first read to last record | 196,608 cycles | 174,531 cycles | 174,531 cycles |
+| logic power of the hierarchy, workload activity | 325 mW (10% below 1.0) | 323.24 mW (met) | 324.40 mW (met) |
+| tile power |  | 34.01 mW | 34.22 mW |
+| top power in all, SRAMs included |  | 500.28 mW | 501.47 mW |
+| search of 2,048 phases x 64 bins, from the edge that samples the last word to the one that hands off the last of four records (the limit counts from the first read, which comes later) | 196,608 cycles | 174,531 cycles | 174,531 cycles |
 | read address to accumulator update, every tile | 13 cycles, equal | 12 in every tile | 12 in every tile |
-| placed cells of all levels (estimate 315,000), spares included | | 347,520 (50,096 in the top, 37,178 in each tile) | 345,791 |
+| placed cells of all levels (estimate 315,000), spares included | | 348,158 (51,094 in the top, 37,133 in each tile) | 345,791 |
 | tile cells (estimate 35,000) | 70,000 synthesized | 32,626 synthesized | 32,626 synthesized |
 | tile outline | 8,605 um2 | 7,799 um2 (63.072 x 123.660 um) | 7,799 um2 |
 | top outline | 118,630 um2 | 109,859 um2 (420.336 x 261.360 um) | 109,859 um2 |
-| tile setup and hold, SS and FF, both modes | 0 ps | +16.8 ps, +4.4 ps | +13.0 ps, +8.2 ps |
-| top setup and hold, SS and FF, both modes | 0 ps | +19.0 ps, +6.4 ps | +34.4 ps, +6.1 ps |
-| flat timing of the hierarchy, func SS setup | +9.6 ps for top paths and paths into or out of a tile (own) | top paths +16.0 ps, into a tile +135.3 ps, out of one +100.8 ps; inside the tiles +10.4 ps | top paths +19.2 ps, into +122.7 ps, out of +172.0 ps; inside +6.5 ps |
-| flat timing of the hierarchy, hold at FF | 0 ps, no worse than 1.2 | +6.6 ps | +3.6 ps |
+| tile setup and hold, SS and FF, both modes | 0 ps | +18.4 ps, +4.8 ps | +13.0 ps, +8.2 ps |
+| top setup and hold, SS and FF, both modes | 0 ps | +33.0 ps, +6.6 ps | +34.4 ps, +6.1 ps |
+| scan_en in scan shift, each level | timed, 0 ps | tile +3,861 ps, top +4,190 ps at SS (worst shift setup); the top's view times no tile's scan_en pin | not timed (held by case analysis) |
+| flat timing of the hierarchy, func SS setup | +9.6 ps for top paths and paths into or out of a tile (own) | top paths +24.4 ps, into a tile +123.0 ps, out of one +153.0 ps; inside the tiles +6.0 ps | top paths +19.2 ps, into +122.7 ps, out of +172.0 ps; inside +6.5 ps |
+| flat timing of the hierarchy, hold at FF | 0 ps, no worse than 1.2 | +6.7 ps | +3.6 ps |
 | top global route overflow | none | none, in the flow and routed again from scratch | 4 gcell edges from scratch |
 | router markers at the SRAM stubs | none | 0 | 32 |
 | slew, capacitance and fanout | Liberty's | met at both levels | met |
-| clock, each level (sign-off) | port registers within 30 ps of the mean | tile: port registers within 7.7 ps; top port registers within 14.2 ps | top 28.5 ps skew, 377 ps latency, port registers within 8.6 ps |
-| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 70.8 ps, 371 to 442 ps (miss) | 57.0 ps, 397 to 454 ps (miss) |
-| SLVT share | 35% of cells | tile 15.7%, top 5.2%, hierarchy 14.2% | top 5.2%, hierarchy 13.6% |
-| static drop, tile share | 1% | 0.54% | 0.53% |
-| static drop, top share | 2% | cells 1.68% VDD, SRAMs 1.90%, VSS 1.57% (own check); tile nodes 6.98%, 6.50% (open) | cells 1.81% VDD, 1.58% VSS (own check); tile nodes 7.01%, 6.52% (open) |
-| DRC, LVS | clean | tile clean; top LVS clean, sign-off's routing check 0, DRC 576 M4.S.2 inside the SRAM abstract (open) | LVS clean, DRC 572 M4.S.2 inside the SRAM abstract (open) |
-| coverage, lines and branches | 90% | tile 98.6%, 97.4%; top 99.7%, 99.8% | top 99.7%, 99.8% |
-| mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 100%, 85% (run 049; the whole run 30 of 30 and 17 of 20) | top 90%, 85% |
+| clock, each level (sign-off) | port registers within 30 ps of the mean | tile: port registers within 14.9 ps; top port registers within 23.2 ps | top 28.5 ps skew, 377 ps latency, port registers within 8.6 ps |
+| clock across the hierarchy (own limits 35 ps, 347 ps) | own | 51.3 ps, 407 to 458 ps (miss) | 57.0 ps, 397 to 454 ps (miss) |
+| SLVT share | 35% of cells | tile 16.2%, top 5.4%, hierarchy 14.6% | top 5.2%, hierarchy 13.6% |
+| static drop, tile share | 1% | 0.50% | 0.53% |
+| static drop, top share | 2% | cells 1.70% VDD, SRAMs 1.90%, VSS 1.57% (own check); tile nodes 6.97%, 6.48% (open) | cells 1.81% VDD, 1.58% VSS (own check); tile nodes 7.01%, 6.52% (open) |
+| DRC, LVS | clean | tile clean; top LVS clean, sign-off's routing check 0, DRC 610 M4.S.2 inside the SRAM abstract (open), none elsewhere on the die (own check) | LVS clean, DRC 572 M4.S.2 inside the SRAM abstract (open) |
+| coverage, lines and branches | 90% | tile 98.6%, 97.4%; top 99.7%, 99.8% (1,375 of 1,379, 836 of 838) | top 99.7%, 99.8% |
+| mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 100%, 90% (18 of 20 control) | top 90%, 85% |
 | equivalence of the routed netlist with the RTL | proved | both levels, spares included (sign-off's check and our own) | both |
 | scan shift through every chain, routed | all | 2 tile chains, 16 top chains of 3,799 or 3,800 flops with their tiles | 16 top chains |
-| testbench, twelve runs on RTL | 40 s | 31.9 s in the tile's whole run | eleven runs, 25.4 s |
+| testbench, twelve runs on RTL | 40 s | 35.7 s in the top's whole run | eleven runs, 25.4 s |
 
 Flat timing of the hierarchy counts the port budgets from the top's own
 registers since ebd403c, as the top's sign-off does. Release 1.2's figures
@@ -110,9 +114,9 @@ every gate output open (doc/plan.rst, section Spare cells).
 
 | level | groups | cells | area | farthest register from a group | own limits |
 |---|---|---|---|---|---|
-| tile | 22 | 220 (22 flops) | 25.7 um2, 0.45% of 5,744 um2 | 18.79 um | 20 um, 2% |
-| top | 79 | 790 (79 flops) | 92.1 um2, 1.20% of 7,687 um2 | 19.71 um | 20 um, 2% |
-| hierarchy | 255 | 2,550 (255 flops) | 297.7 um2 | | |
+| tile | 22 | 220 (22 flops) | 25.7 um2, 0.45% of 5,740 um2 | 18.79 um | 20 um, 2% |
+| top | 83 | 830 (83 flops) | 96.8 um2, 1.24% of 7,819 um2 | 18.66 um | 20 um, 2% |
+| hierarchy | 259 | 2,590 (259 flops) | 302.4 um2 | | |
 
 ## Power
 
@@ -125,20 +129,21 @@ about 177 mW, where the estimates alone give 80 mW. This errs high for
 power and drop and is left as it is. The logic of the hierarchy is the top's
 figure less both SRAM shares.
 
-| part | release 2.0 (run 048) | release 1.2 (runs 041b, 044) |
+| part | release 2.0 (run 050) | release 1.2 (runs 041b, 044) |
 |---|---|---|
-| 8 x acq_tile | 272.77 mW | 273.72 mW |
-| the top's own cells | 50.47 mW | 50.68 mW |
-| logic of the hierarchy | 323.23 mW (met) | 324.40 mW (met) |
-| SRAMs, Liberty and estimates | 176.90 mW | 177.07 mW |
-| top in all | 500.14 mW | 501.47 mW |
+| 8 x acq_tile | 272.07 mW | 273.72 mW |
+| the top's own cells | 51.17 mW | 50.68 mW |
+| logic of the hierarchy | 323.24 mW (met) | 324.40 mW (met) |
+| SRAMs, Liberty and estimates | 177.04 mW | 177.07 mW |
+| top in all | 500.28 mW | 501.47 mW |
 
 The spares, the input-hold buffers and column 0's longer buses took the
 top's own cells to 52.06 mW (run 047), which would have left the hierarchy
 at about 324.7 mW with a tile that the later threshold recovery to 14 ps
 makes about 0.08 mW dearer. The top's seldom-loaded registers are therefore clock
 gated (c8c5f84, with run 033's report as its reason), which brought the
-top's own cells to 50.47 mW.
+top's own cells to 50.47 mW in run 048 (51.17 mW in run 050, with four more
+spare groups and the layout built again).
 
 `make power-breakdown` splits a sign-off power run by cell group, register
 and activity, and `make power-estimate` reads a new layout's power at the
@@ -149,53 +154,73 @@ workload's activity before a whole run.
 Closed: the specification (doc/plan.rst, doc/interface.rst) with the
 spare-cell plan, the plan review with a test or run for every finding
 (doc/design_review.rst, with ECO 1's review and release 2.0's), the
-reference model, the RTL with ECO 1 folded in, the self-checking testbench
-with twelve runs, coverage and mutants at both levels (every survivor of
-the main draws caught by a case, runs 045 and 049), the constraints of both
-levels and modes, both levels routed to GDS at full size with their spare
-groups, the tile's whole sign-off, every check of the top's whole run but
-those listed below, flat timing of the hierarchy, the scan chains, the
-reset and per-tile latency simulations of the routed netlists, the
-cloned-set report, the global route without overflow and the router's
-report without markers (runs 046, 047), the proofs of formal/ (run 042),
-and for release 1.2 everything that run 044 recorded.
-
-Not done yet for release 2.0: one clean `make signoff` of its commit, which
-records it, `make signoff-release` and `make handoff` from that clean
-checkout, and a CI run on its commit. Run 048's whole runs were made in the
-working build folder. There the tile's release run (`make signoff-release`)
-gave SIGNOFF PASS with 28 checks and its record passing, and `make handoff`
-wrote both levels' views and
-passed every view check (LEF pins and pin order, and 436 tile and 327 top
-port slacks at SS, TT and FF within 1% or 0.5 ps of the layout's).
+reference model, the RTL with ECO 1 folded in and the hand-off mended so
+that no record waits for hof_ready, the self-checking testbench with twelve
+runs (ready_follows_valid among them, which fails on the hand-off before
+977a51f), coverage and mutants at both levels, the constraints of both
+levels and modes with scan_en timed in scan shift, both levels routed to
+GDS at full size with their spare groups, release 2.0 recorded from a clean
+`make signoff` (run 050) with the tile's whole sign-off and every check of
+the top's whole run but those listed below, flat timing of the hierarchy in
+both modes, the scan chains, the reset and per-tile latency simulations of
+the routed netlists, the cloned-set report, the global route without
+overflow, the proofs of formal/ (run 042), and for release 1.2 everything
+that run 044 recorded.
 
 Open, each with its figure and cause in signoff/pending:
 
 - Sign-off's `ir` on the top, items drop/VDD and drop/VSS (a fault of the
   check). It puts each tile's current at one node at the tile's centre and
-  reads 6.98% (VDD) and 6.50% (VSS) there. Our check `make acq_top-ir`,
+  reads 6.97% (VDD) and 6.48% (VSS) there. Our check `make acq_top-ir`,
   which spreads each tile's current over its M5 straps, passes at 1.90% and
-  1.57% on the same layout (run 048).
+  1.57% on the same layout (run 050).
 - Sign-off's `drc` on the top, rule M4.S.2 (a fault of the check). It reads
-  the kit's SRAM abstract as metal, and 576 markers lie between a signal pin
-  and the same SRAM's supply row, 24 nm apart in the kit's LEF. Our check
-  `make check-sram-edges` finds no marker in which the top's M4 takes part.
-  The pending rows name these three items alone, so any other rule or item
-  fails the run.
+  the kit's SRAM abstract as metal, and 610 markers (on the windows that its
+  deck ran) lie between a signal pin and the same SRAM's supply row, 24 nm
+  apart in the kit's LEF. The pending row waives every M4.S.2 marker on the
+  top, so our check `make check-sram-edges` stands in for the whole die: it
+  runs the rule over the whole top GDS with the tiles' layouts and the SRAMs'
+  LEF pins, sets apart only the 712 gaps that one SRAM's abstract makes by
+  itself, and found no other marker on run 050's GDS (1e47c57, run by hand
+  there, since `make signoff` of 985b4c4 ran the earlier check that looks
+  only beside the SRAMs). It does not see the SRAMs' real internal metal,
+  which the kit lacks, and checks no other M4 rule, which sign-off reports
+  without a waiver. The pending rows name these three items alone, so any
+  other rule or item fails the run.
 - The clock of the whole hierarchy against our own limits of 35 ps skew and
-  347 ps insertion: 70.8 ps and 371 to 442 ps (57.0 ps in release 1.2). No
-  tree reaches the tile pins, up to 396 um from the clock port, within the
-  time that the limit leaves (runs 019 and 029).
-- Control mutants that no input can reveal: 98, 101 and 103 at the top (103
-  rests on the proofs of run 042 and three facts read from the RTL), 99 and
-  101 in the tile; coverage that no input reaches (the noncoherent sum's
-  saturation arm, the threshold sequencer's default arm).
+  347 ps insertion: 51.3 ps and 407 to 458 ps (70.8 ps in run 048, 57.0 ps
+  in release 1.2). No tree reaches the tile pins, up to 396 um from the
+  clock port, within the time that the limit leaves (runs 019 and 029).
+- Control mutants that no input can reveal: 98 and 101 at the top, 99 and
+  101 in the tile. Run 050's draw proved its mutant 103 (the fault of the
+  listed survivor 103) equivalent. Coverage that no input reaches (the
+  noncoherent sum's saturation arm, the threshold sequencer's default arm).
+- scan_en's run from the top's port to each tile's scan_en pin is timed
+  only by the tile's own shift budget and by flat timing in shift mode,
+  because the tile's Liberty view, written in functional mode, has no
+  scan_en arc. The macro's own views have none either (doc/integration.rst,
+  section Port budgets).
+- The locked tests/cases/stall/expect.hex lists its dropped record first,
+  where the engine hands it off third. The testbench matches each tag's
+  records in order, so the run passes, and the case generator's check
+  accepts that one file's order between tags and prints that it does.
+- The reference model judges each START at its own word, not over the two
+  edges in which a dropped record that is about to form already counts as
+  waiting, and records of different tags formed close together can leave in
+  another order in the model than in the engine. No case depends on either.
+  No case runs ready mode 4 with the output stage full.
+- A top GDS written while the tile has no GDS gets empty tile cells without
+  an error from its stage (flow/top.mk reads the tile's GDS by wildcard).
+  `make check-sram-edges` fails on such a GDS (seen in run 050); sign-off's
+  DRC and LVS were not run on one. `make signoff` builds the tile's GDS
+  first.
 - The testbench's time, which follows the machine's load: the twelve runs
-  took 30.7 s in the top's whole run of run 048 and 31.9 s in the tile's,
+  took 35.7 s in the top's whole run of run 050 and the tile's nine 27.5 s,
   against 40 s (up to 46.8 s on a busy machine in run 021).
 - The locked unit benches of tb/unit no longer build since the clock gating,
   because their file lists lack the clock-gate wrapper; with it added on a
-  copy, all five pass. No make target or CI step runs them.
+  copy, all five pass, the hand-off's bench also on the mended unit (run
+  050). No make target or CI step runs them.
 
 RTL freeze was declared at commit d944893. rtl/ changed at 9d54694, because
 the equivalence proof could let an x of the reference match any value (run
@@ -203,7 +228,10 @@ the equivalence proof could let an x of the reference match any value (run
 from the power report of run 033, for release 2.0 at 1050435 (ECO 1's
 patches, applied exactly) and at c8c5f84 (clock gates on the top's
 seldom-loaded registers, with run 033's report as its reason). Ports, cycle
-behaviour and latency stayed the same each time.
+behaviour and latency stayed the same each time. Then it changed at 977a51f,
+because the hand-off could hang for a tracking block that raises hof_ready
+only while hof_valid is 1. That change alters when dropped records leave
+their slot, as "Balcony-ACQ interface" states it, and nothing else.
 
 ## Building and testing
 
@@ -211,9 +239,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-CI passed in 52.8 minutes at 37519bb (release 1.2's last commit, with
-`make proofs`). No CI run of release 2.0's commits is recorded yet; the
-aim is 30 minutes.
+CI passed in 44.5 minutes at 98f669c, the last commit before run 050's
+changes. The aim is 30 minutes.
 
 It runs the model's tests, the proofs of formal/ (`make proofs`, about
 30 s), `signoff run --only lock,design,bench,coverage,mutants` at both
@@ -229,8 +256,8 @@ runs the whole sign-off of the tile and then of the top, each recording its
 figures in runs/signoff.csv, and runs the project's own checks on the
 hierarchy (flow/checks/README.rst), among them `make acq_top-ir`, our drop
 check of the top, which stands in for sign-off's `ir` items at the tile
-nodes, `make check-sram-edges`, which stands in for its `drc` rule M4.S.2 at
-the SRAMs' abstract pins, and `make acq_top-groute`, the top's global route
+nodes, `make check-sram-edges`, which stands in for its `drc` rule M4.S.2 over
+the whole die, and `make acq_top-groute`, the top's global route
 from scratch. `make signoff-release` then runs the tile's whole sign-off
 with the release bars. `make handoff` writes the hand-off views of both
 levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode)
