@@ -120,7 +120,11 @@ the RTL patch. The dropped record that waits while a capped search sends did
 not. test=records_write failed on it with the first ECO RTL (runs 039 and
 041a), because release 1.1's hand-off unit let the record leave its slot
 while hof_ready was low. The patch then kept the dropped record in its slot
-until hof_ready had been high, and the case has passed since (run 041b).
+until hof_ready had been high, and the case passed from run 041b on. That
+rule was later taken out again (977a51f, run 050), because a receiver that
+raises hof_ready only while a record is offered then never got one. The
+record now leaves its slot for the output whatever hof_ready is, and
+records_write's expected records were generated again from the model.
 
 .. list-table::
    :header-rows: 1

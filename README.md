@@ -41,7 +41,7 @@ top and ECO 1's top to the same final.def as run 041b, and its verdicts rest
 on run 044, because the locked files follow later work.
 
 Release 2.0 is a new base. ECO 1 is folded into the RTL (1050435), so that
-the RECORDS field and the hand-off fix are part of every build, and ECO 1's
+the RECORDS field is part of every build, and ECO 1's
 patched copy and its targets left the main line. Both levels are built
 again by the flow at the same clock, constraints, pins and pin order, with
 spare cell groups, and with the causes of release 1.2's layout items fixed
@@ -52,7 +52,8 @@ because the spares and the rebuilt top left the logic of the hierarchy only
 0.3 mW below 325 mW before the tile's recovery to 14 ps, which costs about
 0.6 mW more. Before it was recorded, the hand-off was mended so that no
 record waits for hof_ready before it is offered (977a51f, with the
-ready_follows_valid case), and scan_en is timed in scan shift at both levels
+ready_follows_valid case), which replaces ECO 1's rule that a dropped record
+leaves its slot only after hof_ready was high, and scan_en is timed in scan shift at both levels
 (8f5722a). Its figures below come from run 050.
 
 ## Targets and results
