@@ -189,7 +189,9 @@ scan shift holds no case analysis on scan_en.
 What failed or was not run
 --------------------------
 
-CI was not run by hand. No case runs ready mode 4 with the output stage full. The
+``make ci`` in a clean clone of 12fe5b6 with an empty build folder passed
+in 2,562 s, beside no other run. The CI service itself ran nothing on
+these commits before they landed. No case runs ready mode 4 with the output stage full. The
 model judges each START at its own word, not over the two edges in which a
 dropped record still counts as waiting, and records of different tags
 formed close together can leave in another order in the model than in the
