@@ -329,7 +329,8 @@ the slot first, into the output register or, while the output offers a
 record that is not taken, into the skid buffer. No record waits for
 hof_ready before it is offered. Search records of one burst leave in rank
 order. While a dropped record waits in its slot, every further START is
-dropped and counted into it, which keeps its tags consecutive. A dropped
+dropped, and each drop that reaches the slot before the record leaves is
+counted into it, which keeps its tags consecutive. A dropped
 record that has left its slot waits only in the output or skid register, and
 later drops then start a new record in the slot. hof_ready drives the load
 enables of the output and skid registers directly, because a ready

@@ -192,9 +192,13 @@ Open, each with its figure and cause in signoff/pending:
   347 ps insertion: 51.3 ps and 407 to 458 ps (70.8 ps in run 048, 57.0 ps
   in release 1.2). No tree reaches the tile pins, up to 396 um from the
   clock port, within the time that the limit leaves (runs 019 and 029).
-- Control mutants that no input can reveal: 98 and 101 at the top, 99 and
-  101 in the tile. Run 050's draw proved its mutant 103 (the fault of the
-  listed survivor 103) equivalent. Coverage that no input reaches (the
+- Control mutants that no input can reveal: 98 and 101 at the top, 99 in
+  the tile. Run 050's draw proved its mutant 103 (the fault of the listed
+  survivor 103) equivalent.
+- Tile mutant 101 (despread_dump ignoring in_valid) shows only for bc_dump
+  in a cycle with bc_valid at 0, which the tile's ports allow and the tile
+  ignores, but which the top never drives, and the tile's testbench runs the
+  tile inside the top. Coverage that no input reaches (the
   noncoherent sum's saturation arm, the threshold sequencer's default arm).
 - scan_en's run from the top's port to each tile's scan_en pin is timed
   only by the tile's own shift budget and by flat timing in shift mode,
