@@ -77,7 +77,7 @@ $(ECO_BUILD)/final.def: $(ECO_BUILD)/13_repair.def FORCE
 	$(call eco_stage,$< $(ECO_BUILD)/12_fillers.txt $(ECO_BUILD)/12_start_cells.txt flow/eco/final.tcl,$(PNR) flow/eco/final.tcl)
 
 # GDS as for the release
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/top/gds.py FORCE
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/top/gds.py $(TILE_GDS) FORCE
 	@python3 flow/stage.py --out $@ --log $(ECO_BUILD)/logs/final_gds.log \
 	    --in $< flow/top/gds.py $(TILE_GDS) $(MACRO_LEFS_acq_top) -- \
 	    python3 flow/top/gds.py --def $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS_acq_top) \

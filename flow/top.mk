@@ -50,17 +50,16 @@ build/acq_top/final.def: build/acq_top/11_eco.def FORCE
 	@$(top_env) IN=$< OUT=$@ NETLIST=build/acq_top/final.v \
 	$(call top_stage,$< flow/top/final.tcl,$(PNR) flow/top/final.tcl)
 
-# GDS from the kit's cells and the tile's own GDS once the tile has one.
-# The SRAMs have no layout in the kit and stay empty cells, which sign-off
-# takes as black boxes. Until the tile has its GDS, its cells stay empty too.
-TILE_GDS := $(wildcard build/acq_tile/final.gds)
-build/acq_top/final.gds: build/acq_top/final.def flow/top/gds.py FORCE
+# GDS from the kit's cells and the tile's own GDS. The SRAMs have no layout
+# in the kit and stay empty cells, which sign-off takes as black boxes.
+TILE_GDS := build/acq_tile/final.gds
+build/acq_top/final.gds: build/acq_top/final.def flow/top/gds.py $(TILE_GDS) FORCE
 	@python3 flow/stage.py --out $@ --log build/acq_top/logs/final_gds.log \
 	    --in $< flow/top/gds.py $(TILE_GDS) $(MACRO_LEFS_acq_top) -- \
 	    python3 flow/top/gds.py --def $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS_acq_top) \
 	    --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(TILE_GDS) \
-	    --allow-empty fakeram_256x64 fakeram7_256x32 $(if $(TILE_GDS),,acq_tile) --out $@
+	    --allow-empty fakeram_256x64 fakeram7_256x32 --out $@
 
 # Hand-off views: the abstract comes from the final stage, and each corner's
 # Liberty is written in a session of its own, with the tile's view of the

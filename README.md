@@ -165,8 +165,9 @@ GDS at full size with their spare groups, release 2.0 recorded from a clean
 the top's whole run but those listed below, flat timing of the hierarchy in
 both modes, the scan chains, the reset and per-tile latency simulations of
 the routed netlists, the cloned-set report, the global route without
-overflow, the proofs of formal/ (run 042), and for release 1.2 everything
-that run 044 recorded.
+overflow, the proofs of formal/ (run 042), the top's GDS stage, which now
+has the tile's GDS as a prerequisite and so never writes empty tile cells,
+and for release 1.2 everything that run 044 recorded.
 
 Open, each with its figure and cause in signoff/pending:
 
@@ -214,11 +215,6 @@ Open, each with its figure and cause in signoff/pending:
   waiting, and records of different tags formed close together can leave in
   another order in the model than in the engine. No case depends on either.
   No case runs ready mode 4 with the output stage full.
-- A top GDS written while the tile has no GDS gets empty tile cells without
-  an error from its stage (flow/top.mk reads the tile's GDS by wildcard).
-  `make check-sram-edges` fails on such a GDS (seen in run 050); sign-off's
-  DRC and LVS were not run on one. `make signoff` builds the tile's GDS
-  first.
 - The testbench's time, which follows the machine's load: the twelve runs
   took 35.7 s in the top's whole run of run 050 and the tile's nine 27.5 s,
   against 40 s (up to 46.8 s on a busy machine in run 021).
