@@ -71,3 +71,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 048,acq_top,whole sign-off with --record in the working build (open on the check's tile nodes and SRAM abstract gaps alone; logic of the hierarchy 323.23 mW),19.0,0.0,6.4,0,576,7687,c86597b
 050,acq_tile,make signoff of release 2.0 in a clean clone (scan_en timed in shift; SIGNOFF PASS),18.4,0.0,4.8,,0,5740,985b4c4
 050,acq_top,make signoff of release 2.0 in a clean clone (hand-off mended; open on the check's tile nodes and SRAM abstract gaps alone; flat top paths +24.4 ps; logic of the hierarchy 323.24 mW),33.0,0.0,6.6,0,610,7819,985b4c4
+051,acq_top,power ir and drc of run 050's layouts tried again with signoff 1.6d (ir 6.97%/6.48% and 610 M4.S.2 markers as before; without the tile's whole run the tiles count 0 mW),,,,,610,,985b4c4

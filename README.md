@@ -175,7 +175,12 @@ Open, each with its figure and cause in signoff/pending:
   check). It puts each tile's current at one node at the tile's centre and
   reads 6.97% (VDD) and 6.48% (VSS) there. Our check `make acq_top-ir`,
   which spreads each tile's current over its M5 straps, passes at 1.90% and
-  1.57% on the same layout (run 050).
+  1.57% on the same layout (run 050). Run 051 ran the item again with the
+  installed sign-off and read the same 6.97% and 6.48%. The check takes each
+  tile's power from the tile's whole run in build/signoff/acq_tile, and
+  where that run is missing it counts the tiles as 0 mW, notes it and
+  passes (228.21 mW and 1.90% in run 051), so the top's `power` and `ir`
+  count only after the tile's whole run, as `make signoff` orders them.
 - Sign-off's `drc` on the top, rule M4.S.2 (a fault of the check). It reads
   the kit's SRAM abstract as metal, and 610 markers (on the windows that its
   deck ran) lie between a signal pin and the same SRAM's supply row, 24 nm
@@ -187,8 +192,9 @@ Open, each with its figure and cause in signoff/pending:
   there, since `make signoff` of 985b4c4 ran the earlier check that looks
   only beside the SRAMs). It does not see the SRAMs' real internal metal,
   which the kit lacks, and checks no other M4 rule, which sign-off reports
-  without a waiver. The pending rows name these three items alone, so any
-  other rule or item fails the run.
+  without a waiver. Run 051 ran the check again on run 050's GDS and read
+  the same 610 markers. The pending rows name these three items alone, so
+  any other rule or item fails the run.
 - The clock of the whole hierarchy against our own limits of 35 ps skew and
   347 ps insertion: 51.3 ps and 407 to 458 ps (70.8 ps in run 048, 57.0 ps
   in release 1.2). No tree reaches the tile pins, up to 396 um from the
@@ -214,7 +220,10 @@ Open, each with its figure and cause in signoff/pending:
   edges in which a dropped record that is about to form already counts as
   waiting, and records of different tags formed close together can leave in
   another order in the model than in the engine. No case depends on either.
-  No case runs ready mode 4 with the output stage full.
+  Ready mode 4 takes every offered record at the next edge, so under it the
+  output stage never holds two records. The full stage is run with
+  hof_ready held low (in stall it holds two records when hof_ready rises,
+  run 050).
 - The testbench's time, which follows the machine's load: the twelve runs
   took 35.7 s in the top's whole run of run 050 and the tile's nine 27.5 s,
   against 40 s (up to 46.8 s on a busy machine in run 021).
