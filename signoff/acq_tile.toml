@@ -53,3 +53,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# The tile alone on its own ports. It drives bc_dump, bc_first and bc_last
+# in cycles without bc_valid, which the top never does, and requires the
+# same results as without them.
+[[extra_bench]]
+top = "acq_tile_ports_tb"
+files = ["tb/acq_tile_ports_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
