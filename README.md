@@ -93,7 +93,7 @@ top and the hierarchy with it.
 | static drop, top share | 2% | cells 1.70% VDD, SRAMs 1.90%, VSS 1.57% (own check); tile nodes 6.97%, 6.48% (open) | cells 1.81% VDD, 1.58% VSS (own check); tile nodes 7.01%, 6.52% (open) |
 | DRC, LVS | clean | tile clean; top LVS clean, sign-off's routing check 0, DRC 610 M4.S.2 inside the SRAM abstract (open), none elsewhere on the die (own check) | LVS clean, DRC 572 M4.S.2 inside the SRAM abstract (open) |
 | coverage, lines and branches | 90% | tile 98.6%, 97.4%; top 99.7%, 99.8% (1,375 of 1,379, 836 of 838) | top 99.7%, 99.8% |
-| mutants caught, all and control | 85%, 70% | tile 100%, 90%; top 100%, 90% (18 of 20 control) | top 90%, 85% |
+| mutants caught, all and control | 85%, 70% | tile 100%, 90% (100%, 95% with the port bench, run 052); top 100%, 90% (18 of 20 control) | top 90%, 85% |
 | equivalence of the routed netlist with the RTL | proved | both levels, spares included (sign-off's check and our own) | both |
 | scan shift through every chain, routed | all | 2 tile chains, 16 top chains of 3,799 or 3,800 flops with their tiles | 16 top chains |
 | testbench, twelve runs on RTL | 40 s | 35.7 s in the top's whole run | eleven runs, 25.4 s |
@@ -158,7 +158,8 @@ spare-cell plan, the plan review with a test or run for every finding
 reference model, the RTL with ECO 1 folded in and the hand-off mended so
 that no record waits for hof_ready, the self-checking testbench with twelve
 runs (ready_follows_valid among them, which fails on the hand-off before
-977a51f), coverage and mutants at both levels, the constraints of both
+977a51f), the tile's port bench, which fails on a tile that takes a dump
+in a cycle without bc_valid, coverage and mutants at both levels, the constraints of both
 levels and modes with scan_en timed in scan shift, both levels routed to
 GDS at full size with their spare groups, release 2.0 recorded from a clean
 `make signoff` (run 050) with the tile's whole sign-off and every check of
@@ -205,7 +206,10 @@ Open, each with its figure and cause in signoff/pending:
 - Tile mutant 101 (despread_dump ignoring in_valid) shows only for bc_dump
   in a cycle with bc_valid at 0, which the tile's ports allow and the tile
   ignores, but which the top never drives, and the tile's testbench runs the
-  tile inside the top. Coverage that no input reaches (the
+  tile inside the top. The tile's port bench (tb/acq_tile_ports_tb.sv, an
+  extra bench of the tile's sign-off) drives that input and catches it (run
+  052), but sign-off counts an extra bench only outside a release, so the
+  mutant still survives the bench that binds there. Coverage that no input reaches (the
   noncoherent sum's saturation arm, the threshold sequencer's default arm).
 - scan_en's run from the top's port to each tile's scan_en pin is timed
   only by the tile's own shift budget and by flat timing in shift mode,
@@ -285,7 +289,7 @@ committed, so a clean checkout and CI begin empty.
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/, tests/ | testbench, SRAM models, generated cases and their generator |
+| tb/, tests/ | testbench, the tile's port bench, SRAM models, generated cases and their generator |
 | model/ | bit-exact reference model |
 | constraints/ | SDC per level and mode |
 | flow/, pins/ | floorplan, pins, power grid, placement, spare cells, back end, ECO stages, checks, pin order, hand-off views, power estimate |
