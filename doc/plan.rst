@@ -202,10 +202,10 @@ scan_in    in  2         scan chain inputs
 scan_out   out 2         scan chain outputs
 ========== === ========= ===================================================
 
-A pass has one or more segments, each of at most 1,170 cycles, so that the
-18-bit accumulators cannot overflow. A pass of one segment carries bc_first
-and bc_last on the same dump. The top's passes have three segments of 128
-cycles.
+A pass has one or more segments, each of at most 1,170 sample cycles, so
+that the 18-bit accumulators cannot overflow. A pass of one segment carries
+bc_first and bc_last on the same dump. The top's passes have three segments
+of 128 cycles.
 
 Correlator ``i`` negates lane ``l``'s I and Q where its code bit is 1, adds the
 16 lanes (each sum lies in -112 to +112), and adds the sum into an 18-bit
@@ -238,8 +238,9 @@ with the top's passes).
 ``res_energy``. Both outputs are zero in every other cycle, so the top can OR
 the eight tiles' result buses. A ``res_read`` in cycles ``r + 1`` to
 ``r + N - 1`` is ignored, and one in cycle ``r + N`` or later starts the next
-read-out. Dumps must come at least N cycles apart, because the squarer needs
-N cycles for one dump. The top's dumps come every 128 cycles.
+read-out. Dumps must come at least N clock cycles apart, because the squarer
+needs N cycles for one dump. A bc_dump in a cycle without bc_valid is not a
+dump and counts for nothing. The top's dumps come every 128 cycles.
 
 Result collection and tally
 ---------------------------
