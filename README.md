@@ -253,9 +253,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-CI passed in 44.5 minutes at 98f669c, the last commit before run 050's
-changes. `make ci` in a clean clone of 12fe5b6 with an empty build folder
-passed in 42.7 minutes on this machine (run 050). The aim is 30 minutes.
+CI passed in 41.4 minutes at 0d2dc79. `.ci/run` in a clean clone of
+c197d38 with an empty build folder passed in 52.5 minutes on seven cores
+beside another run (run 052), and `make ci` in a clean clone of 12fe5b6 in
+42.7 minutes alone (run 050). The aim is 30 minutes.
 
 It runs the model's tests, the proofs of formal/ (`make proofs`, about
 30 s), `signoff run --only lock,design,bench,coverage,mutants` at both
