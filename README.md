@@ -159,9 +159,10 @@ reference model, the RTL with ECO 1 folded in and the hand-off mended so
 that no record waits for hof_ready, the self-checking testbench with twelve
 runs (ready_follows_valid among them, which fails on the hand-off before
 977a51f), the tile's port bench, which fails on a tile that takes a dump
-in a cycle without bc_valid, coverage and mutants at both levels, the constraints of both
-levels and modes with scan_en timed in scan shift, both levels routed to
-GDS at full size with their spare groups, release 2.0 recorded from a clean
+in a cycle without bc_valid, coverage and mutants at both levels, the
+constraints of both levels and modes with scan_en timed in scan shift, both
+levels routed to GDS at full size with their spare groups, release 2.0
+recorded from a clean
 `make signoff` (run 050) with the tile's whole sign-off and every check of
 the top's whole run but those listed below, flat timing of the hierarchy in
 both modes, the scan chains, the reset and per-tile latency simulations of
@@ -202,15 +203,15 @@ Open, each with its figure and cause in signoff/pending:
   clock port, within the time that the limit leaves (runs 019 and 029).
 - Control mutants that no input can reveal: 98 and 101 at the top, 99 in
   the tile. Run 050's draw proved its mutant 103 (the fault of the listed
-  survivor 103) equivalent.
+  survivor 103) equivalent. Coverage that no input reaches (the noncoherent
+  sum's saturation arm, the threshold sequencer's default arm).
 - Tile mutant 101 (despread_dump ignoring in_valid) shows only for bc_dump
   in a cycle with bc_valid at 0, which the tile's ports allow and the tile
   ignores, but which the top never drives, and the tile's testbench runs the
   tile inside the top. The tile's port bench (tb/acq_tile_ports_tb.sv, an
   extra bench of the tile's sign-off) drives that input and catches it (run
   052), but sign-off counts an extra bench only outside a release, so the
-  mutant still survives the bench that binds there. Coverage that no input reaches (the
-  noncoherent sum's saturation arm, the threshold sequencer's default arm).
+  mutant still survives the bench that binds there.
 - scan_en's run from the top's port to each tile's scan_en pin is timed
   only by the tile's own shift budget and by flat timing in shift mode,
   because the tile's Liberty view, written in functional mode, has no
