@@ -158,18 +158,18 @@ spare-cell plan, the plan review with a test or run for every finding
 reference model, the RTL with ECO 1 folded in and the hand-off mended so
 that no record waits for hof_ready, the self-checking testbench with twelve
 runs (ready_follows_valid among them, which fails on the hand-off before
-977a51f), the tile's port bench, which fails on a tile that takes a dump
-in a cycle without bc_valid, coverage and mutants at both levels, the
+977a51f), the tile's port bench, which fails on a tile that takes a dump in
+a cycle without bc_valid, coverage and mutants at both levels, the
 constraints of both levels and modes with scan_en timed in scan shift, both
 levels routed to GDS at full size with their spare groups, release 2.0
-recorded from a clean
-`make signoff` (run 050) with the tile's whole sign-off and every check of
-the top's whole run but those listed below, flat timing of the hierarchy in
-both modes, the scan chains, the reset and per-tile latency simulations of
-the routed netlists, the cloned-set report, the global route without
-overflow, the proofs of formal/ (run 042), the top's GDS stage, which now
-has the tile's GDS as a prerequisite and so never writes empty tile cells,
-and for release 1.2 everything that run 044 recorded.
+recorded from a clean `make signoff` (run 050) with the tile's whole
+sign-off and every check of the top's whole run but those listed below,
+flat timing of the hierarchy in both modes, the scan chains, the reset and
+per-tile latency simulations of the routed netlists, the cloned-set report,
+the global route without overflow, the proofs of formal/ (run 042), the
+top's GDS stage, which now has the tile's GDS as a prerequisite and so
+never writes empty tile cells, and for release 1.2 everything that run 044
+recorded.
 
 Open, each with its figure and cause in signoff/pending:
 
