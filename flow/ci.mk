@@ -29,17 +29,15 @@ ci-model:
 # of the two slots. The top's mutants take longest, so its function run
 # follows the tile's at once. The top's configuration includes the bump feed
 # points that its grid stage writes, so that run also waits for the grid.
-# The tile's routed checks close the first chain, so the top's layout
-# starts once the tile's netlist is proved.
-ci-function: ci-routed-acq_tile
+ci-function: ci-function-acq_top
 ci-function-acq_tile: ci-model
 ci-function-acq_top: ci-function-acq_tile ci-top-grid
-ci-routed-acq_tile: ci-function-acq_top ci-equiv-acq_tile
 
 ci-layout: ci-placed
 ci-top-grid: ci-tile
 ci-equiv-acq_tile: ci-top-grid
-ci-top: ci-equiv-acq_tile
+ci-routed-acq_tile: ci-equiv-acq_tile
+ci-top: ci-routed-acq_tile
 ci-equiv-acq_top: ci-top
 ci-routed-acq_top: ci-equiv-acq_top
 ci-placed: ci-routed-acq_top
