@@ -257,7 +257,9 @@ The test command, which CI runs through `.ci/run`, is
 CI passed in 41.4 minutes at 0d2dc79. `.ci/run` in a clean clone of
 c197d38 with an empty build folder passed in 52.5 minutes on seven cores
 beside another run (run 052), and `make ci` in a clean clone of 12fe5b6 in
-42.7 minutes alone (run 050). The aim is 30 minutes.
+42.7 minutes alone (run 050). With the tile's routed checks moved behind
+the top's function run, `.ci/run` took 46.1 minutes alone (ce0b285, run
+053), so that order was dropped. The aim is 30 minutes.
 
 It runs the model's tests, the proofs of formal/ (`make proofs`, about
 30 s), `signoff run --only lock,design,bench,coverage,mutants` at both
