@@ -231,7 +231,9 @@ Open, each with its figure and cause in signoff/pending:
   run 050).
 - The testbench's time, which follows the machine's load: the twelve runs
   took 35.7 s in the top's whole run of run 050 and the tile's nine 27.5 s,
-  against 40 s (up to 46.8 s on a busy machine in run 021).
+  against 40 s (up to 46.8 s on a busy machine in run 021). In CI, with
+  both chains busy, sign-off noted 42 s for the tile's runs and 50 s for
+  the top's (run 053).
 - The locked unit benches of tb/unit no longer build since the clock gating,
   because their file lists lack the clock-gate wrapper; with it added on a
   copy, all five pass, the hand-off's bench also on the mended unit (run
