@@ -197,12 +197,13 @@ judged with the slot empty and can be accepted.
 
 A dropped record that has left its slot waits only at the output, on
 hof_data or behind the record offered there. It does not hold back the
-acceptance of a START, and later drops start a new record in the slot. So with hof_ready low and one record offered, the next dropped record
-moves behind it, and every drop after that is counted into the one record
-in the slot. Example: with the output empty and hof_ready held low, STARTs
-with tags 21 to 26 whose headers come at six consecutive edges during a
-capture give three records. Tag 21 (count 1) is offered, tag 22 (count 1)
-waits behind it, and tags 23 to 26 (count 4) wait in the slot.
+acceptance of a START, and later drops start a new record in the slot. So
+with hof_ready low and one record offered, the next dropped record moves
+behind it, and every drop after that is counted into the one record in the
+slot. Example: with the output empty and hof_ready held low, STARTs with
+tags 21 to 26 whose headers come at six consecutive edges during a capture
+give three records. Tag 21 (count 1) is offered, tag 22 (count 1) waits
+behind it, and tags 23 to 26 (count 4) wait in the slot.
 
 Reset
 -----
