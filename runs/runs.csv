@@ -74,3 +74,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 051,acq_top,power ir and drc of run 050's layouts tried again with signoff 1.6d (ir 6.97%/6.48% and 610 M4.S.2 markers as before; without the tile's whole run the tiles count 0 mW),,,,,610,,985b4c4
 052,acq_tile,whole sign-off with the port bench as extra bench (SIGNOFF PASS; control mutants 19 of 20 and 18 of 20 by the own bench),18.4,0.0,4.8,,0,5740,c197d38
 053,both,make ci in a clean clone with the tile's routed checks after the top's function run (CI PASS in 2764 s; slower than 2562 s and reverted),,,,,,,ce0b285
+054,acq_top,whole sign-off in the working build after run 052 (open on the check's tile nodes and SRAM abstract gaps alone; 28 passed),33.0,0.0,6.6,,610,7819,a87032b

@@ -62,10 +62,12 @@ In run 050 (`make signoff` of 985b4c4 in a clean clone) the tile's whole
 sign-off gives SIGNOFF PASS (26 passed, the lock check N/A outside the
 project's folder) and the top's gives SIGNOFF OPEN (26 passed), open on the
 check's three items at the tile nodes and in the SRAM abstract alone. The
-project's own checks pass on the hierarchy but the clock of the hierarchy
-against our own limits, listed below. Release 1.2's
-figures come from run 044 (commit 0b41e46), its column showing the ECO'd
-top and the hierarchy with it.
+top's whole run of a87032b in the working build (run 054, the same layouts)
+gave the same verdict with the lock check included (28 passed), and the
+tile's of c197d38 SIGNOFF PASS with 28 passed (run 052). The project's own
+checks pass on the hierarchy but the clock of the hierarchy against our own
+limits, listed below. Release 1.2's figures come from run 044 (commit
+0b41e46), its column showing the ECO'd top and the hierarchy with it.
 
 | target | limit | release 2.0 (run 050) | release 1.2 (run 044) |
 |---|---|---|---|
